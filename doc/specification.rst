@@ -315,3 +315,119 @@ each partition, the core logic is gated by the lane's enable or its pipeline
 not being empty, and the lane-clock logic by the lane's enable, synchronized
 to the lane clock. With every lane disabled, standard-cell power is at most
 15% of full load.
+
+6. Floorplan
+============
+
+6.1 Partition
+-------------
+
+The partition is about 80 by 108 um (3:4), which holds the planned 25,000
+cells and three ``fakeregfile_128x64`` (8.36 by 33.6 um each) at a starting
+utilization of 54%. The three macros stand in a column of 100.8 um on the west
+edge, mirrored so that their pins face east into the core. All signal pins are
+on the south edge: raw words and the lane clock in the west third, truth in
+the middle, the entry port and register bus in the east third, and
+``core_clk`` at the centre. The gearbox sits at the foot of the macro column,
+the truth path and encoders in the middle, and compare, runs and histogram in
+the north-east. Signals route on M1 to M6.
+
+6.2 Top
+-------
+
+The top is about 820 by 205 um (4:1). The eight partitions stand in a row
+along the north edge in lane order with 10 um channels, which takes
+8 x 80 + 7 x 10 = 710 um. The four ``fakeram_256x128`` (16.72 by 84 um each)
+stand side by side at the east end of that row. The strip of about 85 um
+below the row holds the port registers, the truth swizzle, the merge tree,
+the configuration engine and the clock trunk. Signals route on M1 to M7.
+
+All wide ports, about 3,450, are on the south edge, west to east: lanes 0 to
+7 (raw word, status, clock, reset), then ``truth_valid``, ``truth_start`` and
+the symbols in order with each symbol's mask bit, then records, then
+commands. ``core_clk`` is at the middle of the south edge. Test ports and
+``core_rst_n`` are on the west edge. The pin-order file is generated from
+this rule.
+
+7. Clock plan
+=============
+
+7.1 Core trunk
+--------------
+
+``core_clk`` runs from its pin north to the strip's north side, then along a
+balanced binary trunk on M6 and M7 with three levels of equal branches to the
+eight partition ``core_clk`` pins. Top registers and log banks hang off the
+trunk's nodes through local trees. Each partition's lane gate sits at its
+``core_clk`` pin, so the trunk arrivals at the eight gates must agree within
+25 ps.
+
+The gate's enable comes from a free-running register beside it, through at
+most three gates. That register's clock arrives up to about 200 ps after the
+gate's, so the enable path keeps 800 - 200 - 24 (uncertainty) - 40 (OCV) -
+155 (ICG setup at SS) = 381 ps, of which clock-to-output and three gates use
+under 150 ps.
+
+7.2 Insertion delay
+-------------------
+
+Insertion at the slow corner, counted from the pin with its driver, is
+planned as given in the table below. The two levels are set together, because
+registers on both sides of every top-to-partition path must also meet the
+100 ps skew across levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Sinks
+     - Planned insertion
+     - Limit
+   * - Trunk at the eight partition pins
+     - about 120 ps, within 25 ps
+     -
+   * - Top registers and log-bank macros
+     - 240 to 300 ps
+     - 350 ps, skew 80 ps
+   * - Partition registers and delay-line read ports
+     - 270 to 320 ps
+     - 595 ps, skew 100 ps across levels
+   * - Lane port registers, partition lane registers, write ports
+     - 250 to 350 ps
+     - 595 ps, skew 100 ps
+
+7.3 Lane clocks
+---------------
+
+Each lane clock runs from its pin to a gated local tree for its raw port
+registers and to its partition's ``lane_clk`` pin, where a second gate sits.
+The raw port registers are kept at 350 ps or less, because their hold against
+the pin-referenced tap budget falls as their insertion grows. Each of the
+sixteen lane gates has a two-flop synchronizer and an enable register on the
+ungated lane clock beside it.
+
+8. Power and test
+=================
+
+8.1 Power grid
+--------------
+
+The partition grid uses M1 rails and M5 and M6 straps, with its supply pins
+on M6. The top grid uses M7 to M9 and joins the partitions' M6 pins from M7.
+It is fed over bump pads on M9 at a pitch of 35 um or less over the
+partitions and the log banks. The static drop limit of 3% per rail is shared
+as 0.5% in the partition, which is fed over all its M6 straps, and 2.5% at the
+top, where the current of the whole block flows. IR analysis takes 3.5 mW for
+each ``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``.
+
+8.2 Scan
+--------
+
+Scan flops replace every functional flop except synchronizers. Chains stay on
+one clock tree each. Each partition has four core chains and one lane chain
+(``scan_in[3:0]`` and ``scan_in[4]``). At the top, chain ``k`` (0 to 7) runs
+through lane ``k``'s raw port registers and then the lane chain of
+``u_lane{k}``, and chain ``8+k`` runs through a share of the top's core
+registers and then the four core chains of ``u_lane{k}``. No chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test
+enable.

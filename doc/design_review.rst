@@ -1,0 +1,176 @@
+..
+   ============================================================================
+   design_review.rst : review findings on the plan and their cover
+   ============================================================================
+
+=============
+Design review
+=============
+
+1. Scope
+========
+
+The plan was reviewed before design work, against the requirements, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second review of the plan added cases
+S1 to S5. Each finding below gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. The column
+"State" says whether that test or run has landed and what it showed.
+
+2. Findings
+===========
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Top registers at 270 ps and partition registers at 400 ps give 130 ps
+       of skew across levels against 100 ps, and a top register at 340 ps
+       reads 382 ps with the port driver and 5% derate against 350 ps.
+     - high
+     - Levels planned together: trunk about 120 ps at the partition pins,
+       top sinks 240 to 300 ps, partition sinks 270 to 320 ps.
+     - Flat per-region clock report at SS and FF on the routed levels.
+     - open
+   * - R2
+     - With all lanes disabled, a read response would pass the gated record
+       path, never reach ``rec_*``, and hold ``cmd_ready`` low, so no lane
+       could ever be enabled.
+     - high
+     - Responses return over the register bus and leave through a
+       free-running output stage ahead of the log-bank drain.
+     - Bench: core reset, read every lane's counters with all lanes
+       disabled, enable lanes, read again.
+     - open
+   * - R3
+     - A lane-clock gate whose enable synchronizer sits behind it closes on
+       a 0 and never samples the 1, so a disabled lane stays disabled.
+     - high
+     - Each of the sixteen lane gates has a two-flop synchronizer and an
+       enable register on the ungated lane clock.
+     - Bench: disable and re-enable each lane in mid-traffic. Crossing check
+       at both levels.
+     - open
+   * - R4
+     - A lane disabled across a core reset sees no clock edge, so stale bin
+       counts and FIFO entries reappear after enabling; gated flops stay
+       unknown at power-up.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted;
+       resets last at least 4 cycles.
+     - Bench: reset with a lane disabled, enable, counters read zero.
+       Four-state reset simulation.
+     - open
+   * - R5
+     - Word B must report two outcomes and a start at codeword 2, which
+       needs 19 codes in 4 bits.
+     - high
+     - A superframe of 144 truth words always starts on a word pair, so 16
+       codes cover idle, word A with outcome and start, and word B with two
+       outcomes.
+     - Bench: every status code driven and checked against the model.
+     - open
+   * - R6
+     - A frame start recurs every 11.3 entries, so the hunt can lock one
+       frame off and compare codeword k with k+17.
+     - high
+     - A superframe spans 136 words against 128 entries, so at most one
+       start is in the line; a missing or overwritten start leaves the lane
+       unaligned.
+     - Bench: leads of 24 and 100 words align; 132 and 2 never align and
+       count nothing.
+     - open
+   * - R7
+     - A lane reset clears the Gray write pointer in one edge, so the core
+       can capture a mix of old and new bits.
+     - high
+     - The pointer moves only by single steps while enabled and is cleared
+       only while disabled; a lane reset holds it.
+     - Bench: lane reset alone in mid-traffic, no false error afterwards.
+       Crossing check.
+     - open
+   * - R8
+     - After a gate opens, the pipeline and interleaver still hold old
+       truth, giving hundreds of false bit errors.
+     - medium
+     - Comparison starts only at a superframe start that reaches the
+       interleaver at least 12 words after fresh truth began to enter it.
+     - Bench: enable a lane in mid-stream with error-free raw words, expect
+       zero counts.
+     - open
+   * - R9
+     - A 160-bit record per errored codeword at 1e-3 needs 1.36 records a
+       cycle against one out, so records drop with ``rec_ready`` high.
+     - medium
+     - 48-bit entries, five to a record, merge nodes forwarding as many
+       entries as their output holds.
+     - Bench: sustained workload at 2e-3 with no drop; back-pressure run
+       with exact drop counts.
+     - open
+   * - R10
+     - Log banks at 3.6 W/mm2 and point feeds give 1.6 to 6% top drop
+       against a 2% share.
+     - medium
+     - Shares set to 0.5% in the partition and 2.5% at the top; bumps at
+       35 um or less over partitions and log banks.
+     - Sign-off IR at both levels.
+     - open
+   * - S1
+     - A start written before a lane reset or disable survives in the line;
+       after the reset truth_start aligns to it while 12 words were lost, so
+       half of all bits count as errors.
+     - high
+     - The stored start is invalidated on both sides at every lane reset
+       and disable, with no false toggle event; only a start written after
+       the lane runs again is taken.
+     - Bench: lane reset between a raw start and its truth_start; nothing
+       counted until the next superframe.
+     - open
+   * - S2
+     - Disabling a lane while its entry valid is 1 freezes the port behind
+       the gated clock, so the merge tree takes the same entry every cycle
+       and never goes idle.
+     - high
+     - On disable, comparison stops, and the core gate stays open until the
+       pipeline and entry FIFO are empty and entry valid is low.
+     - Bench: disable with entries in flight; no duplicate, every entry
+       delivered, entries held returns to 0.
+     - open
+   * - S3
+     - A 48-bit counter read in two halves while it counts can be off by
+       2^32.
+     - medium
+     - A low-half read copies the upper 16 bits into a snapshot that the
+       high-half read returns.
+     - Bench: snapshot read with counting and a clear between the halves.
+     - open
+   * - S4
+     - No rule released a partly filled record or log bank, so the last
+       entries of a measurement could stay inside and keep the clocks
+       running.
+     - medium
+     - Records are offered as soon as the root holds an entry, with empty
+       slots zero; banks swap whenever the drained bank is empty and the
+       other holds records.
+     - Bench: all lanes disabled with a partly filled record; every entry
+       delivered, entries held returns to 0.
+     - open
+   * - S5
+     - Entries carried no lane number, so identical errors of two lanes
+       could not be told apart in a record.
+     - medium
+     - The first merge node adds a 3-bit lane number, carried in the
+       record's spare bits; each lane's order is kept and extension entries
+       are marked.
+     - Bench: identical errors on lanes 2 and 5 in one codeword.
+     - open
