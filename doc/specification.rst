@@ -210,10 +210,14 @@ while the lane stays aligned.
 
 After a lane's gate opens, comparison starts only at a superframe start that
 reaches the interleaver at least 12 words after fresh truth has begun to
-enter it, so that no stale symbol is compared. At the pins, comparison begins
-at the first ``truth_start`` presented 40 or more cycles after the packet
-that enables the lane is taken, and never at one presented fewer than 15
-cycles after.
+enter it, so that no stale symbol is compared. Because a start is only taken
+if it was written while the lane was enabled, a large lead also delays the
+first comparison. At the pins, comparison begins at the first
+``truth_start`` that is presented 40 or more cycles after the packet that
+enables the lane is taken and whose raw start word is presented 20 or more
+lane cycles after that packet. It never begins at a ``truth_start``
+presented fewer than 15 cycles after the packet, nor at one whose start word
+was presented before the packet.
 
 When a lane is disabled, comparison stops at once. Entries already produced
 are delivered, and the partition's core gate closes only when its pipeline and
@@ -307,8 +311,9 @@ histogram and classification follow the compare register and are not counted.
 ==============================
 
 The free-running logic is, at the top, the configuration engine and the output
-stage, and in each partition, the register target, the gate's enable register
-and the lane gates' synchronizers. The top's truth registers are gated by
+stage, and in each partition, the register target, the gate's enable register,
+the lane gates' synchronizers and the synchronizer that tells the core side
+whether the lane is out of reset. The top's truth registers are gated by
 "any lane enabled", its merge tree and log banks by "any lane enabled or
 entries held", and each lane's raw port registers by that lane's enable. In
 each partition, the core logic is gated by the lane's enable or its pipeline
