@@ -1,0 +1,90 @@
+# ============================================================================
+# milarite_fea.tcl : top-level layout settings
+# ============================================================================
+
+set design milarite_fea
+set build  $::env(LAYOUT_BUILD)
+
+# ----------------------------------------------------------------------------
+# Netlist and libraries
+# ----------------------------------------------------------------------------
+
+set partition_cell        fea_lane
+set bank_cell             fakeram_256x128
+set macro_cells           [list $partition_cell $bank_cell]
+set macro_lefs            [list $build/fea_lane/views/fea_lane.lef \
+                                $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef]
+set macro_libs            [list $build/fea_lane/views/fea_lane_@CORNER@.lib \
+                                $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The partition row sets the width: eight 93.024 um partitions with seven
+# 10.08 um channels (814.75 um), and four 16.72 um log-bank macros, each
+# with a 10.08 um channel on its west side for its pins and their hold
+# buffers (107.2 um). Margins of 5.04 um west and 6.13 um east give
+# 933.12 um. At 4:1 the die is 233.28 um high. The 124.2 um partitions
+# stand on the north edge of the core and leave a strip of 104.8 um for the
+# top's own logic.
+set die_area              {0 0 933.12 233.28}
+set core_area             {2.16 2.16 930.96 231.12}
+
+# Partition row, lane 0 at the west end; the pitch is a multiple of 0.144 um
+# so that every copy's pins fall on the top's M3 and M5 tracks.
+set lane_x                5.04
+set lane_pitch            103.104
+set row_top               231.12
+
+# Log banks east of lane 7, side by side
+set bank_x                829.872
+set bank_pitch            26.8
+
+set macro_halo_x          1.08
+set macro_halo_y          1.08
+set row_min_width         14.0
+set tap_distance          25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_order_file        pins/milarite_fea.pins
+set south_pin_layer       M5
+set south_span            {2.16 930.96}
+set west_pin_layer        M4
+set west_span             {20.0 80.0}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width            0.018
+set m5_strap              {width 0.12  spacing 0.072 pitch 10.8 offset 0.3}
+set m6_strap              {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
+set m7_strap              {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set m8_strap              {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
+set m9_strap              {width 1.6   spacing 1.6   pitch 35.0 offset 6.0}
+set supply_pin_layer      M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set first_stage_register  stage1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.35
+set place_seed            1
+set slew_margin           10
+set cap_margin            10
+set setup_margin          0
+set layer_adjustment      0.25
+

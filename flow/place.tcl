@@ -1,0 +1,55 @@
+# ============================================================================
+# place.tcl : global placement, repair and detailed placement
+# ============================================================================
+
+source flow/$::env(DESIGN).tcl
+
+set out $::env(OUT)
+read_db -hier $out/1_scan.odb
+source flow/kit.tcl
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+source flow/rc_$design.tcl
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven \
+  -density     $place_density \
+  -random_seed $place_seed
+write_db $out/2_1_global.odb
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Long wires across the strip are sized and buffered for setup here, before
+# the tree, so that the paths left over are the ones that need RTL changes.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+detailed_placement
+check_placement
+write_db $out/2_place.odb
+write_def $out/2_place.def
+write_verilog $out/2_place.v
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source flow/report_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Congestion probe
+# ----------------------------------------------------------------------------
+
+# A global route of the placed cells, not kept, to read routing demand
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -allow_congestion -verbose
