@@ -1,0 +1,91 @@
+# ============================================================================
+# milarite_fea_shift.sdc : top-level constraints, scan shift mode
+# ============================================================================
+
+set lanes {0 1 2 3 4 5 6 7}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 24.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold   8.0 [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode: every clock mux passes scan_clk, every scan flop takes its
+# scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The clock muxes deselect the functional clocks, so they are held still.
+set_case_analysis 0 [get_ports core_clk]
+foreach lane $lanes {
+  set_case_analysis 0 [get_ports lane_clk$lane]
+}
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] fea_derates.sdc]
+
+# The log-bank RAM has a typical view only, so its delays take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_outside -max 2000.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_outside -min    0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 2000.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min    0.0 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+
+# Shift gives no functional behaviour, but the port registers still sit on
+# the scan clock, so every functional port takes the scan budget.
+set data_inputs [get_ports {
+  truth_data[*] truth_mask[*] truth_valid truth_start
+  cmd_data[*] cmd_valid rec_ready
+}]
+foreach lane $lanes {
+  lappend data_inputs {*}[get_ports "lane_raw${lane}[*] lane_status${lane}[*]"]
+}
+set_input_delay {*}$scan_outside -max 2000.0 $data_inputs
+set_input_delay {*}$scan_outside -min    0.0 $data_inputs
+
+set data_outputs [get_ports {rec_data[*] rec_valid cmd_ready}]
+set_output_delay {*}$scan_outside -max 2000.0 $data_outputs
+set_output_delay {*}$scan_outside -min    0.0 $data_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+# Resets keep their asynchronous bound from the functional mode.
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+foreach lane $lanes {
+  # Lane reset, bounded as in the functional mode.
+  set_max_delay 846.3 -ignore_clock_latency -from [get_ports lane_rst_n$lane]
+  set_false_path -hold -from [get_ports lane_rst_n$lane]
+}

@@ -1,0 +1,49 @@
+include = "signoff/milarite_fea.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/milarite_fea/netlist.v"
+def = "build/layout/milarite_fea/6_final.def"
+gds = "build/layout/milarite_fea/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/milarite_fea_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/milarite_fea_shift.sdc"]
+
+# Port budgets in shift mode, beside the specification's functional ones
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fea_lane"
+lef = "build/layout/fea_lane/views/fea_lane.lef"
+gds = "build/layout/fea_lane/6_final.gds"
+lib = { slow = "build/layout/fea_lane/views/fea_lane_SS.lib", typical = "build/layout/fea_lane/views/fea_lane_TT.lib", fast = "build/layout/fea_lane/views/fea_lane_FF.lib" }
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
