@@ -125,6 +125,10 @@ foreach net_name {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 check supply_pins [expr {$supply_layers eq $supply_pin_layer}] "on $supply_layers, planned $supply_pin_layer"
 
+source flow/check_supplies.tcl
+check supplies_connected [expr {[llength $supply_faults] == 0}] \
+  "[llength $supply_faults] supply faults[examples $supply_faults]"
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ PIN_ORDER    := pins/milarite_fea.pins
 LANE_VIEWS := $(LANE_DIR)/views/fea_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/views/fea_lane_$(corner).lib)
 
 .PHONY: place-lane place-top pin-order check-pin-order check-floorplan \
-        check-floorplan-lane check-floorplan-top check-floorplan-test FORCE
+        check-floorplan-lane check-floorplan-top check-floorplan-test check-supply-test FORCE
 
 place-lane: $(LANE_DIR)/2_place.odb $(LANE_VIEWS) $(LANE_DIR)/2_place.png
 place-top:  $(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.png check-floorplan-top
@@ -133,7 +133,7 @@ define layout_check
 endef
 
 # CI holds the partition to its targets; the top is checked as it is placed
-check-floorplan: check-pin-order check-floorplan-lane check-floorplan-test
+check-floorplan: check-pin-order check-floorplan-lane check-floorplan-test check-supply-test
 
 check-floorplan-lane: $(LANE_DIR)/1_floorplan.odb $(LANE_DIR)/2_place.odb
 	$(call layout_check,fea_lane,$(LANE_DIR),floorplan,1_floorplan)
@@ -154,6 +154,19 @@ check-floorplan-test: $(LANE_DIR)/2_place.odb
 	    echo "floorplan check: bad input $(BAD_FLOORPLAN) detected"; \
 	  else \
 	    echo "floorplan check: bad input $(BAD_FLOORPLAN) NOT detected"; exit 1; \
+	  fi
+
+# The same for an instance whose supply pin is left off the grid
+BAD_SUPPLY := tests/cases/supply_pin_open.tcl
+check-supply-test: $(LANE_DIR)/2_place.odb
+	@mkdir -p $(LANE_DIR)/check
+	@DESIGN=fea_lane LAYOUT_BUILD=$(LAYOUT_DIR) STAGE=place DB=$(LANE_DIR)/2_place.odb CASE=$(BAD_SUPPLY) \
+	  $(PNR) -exit -no_init flow/check_floorplan.tcl > $(LANE_DIR)/check/bad_supply.log 2>&1 \
+	  && status=0 || status=$$?; grep '^FAIL' $(LANE_DIR)/check/bad_supply.log || true; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL supplies_connected' $(LANE_DIR)/check/bad_supply.log; then \
+	    echo "supply check: bad input $(BAD_SUPPLY) detected"; \
+	  else \
+	    echo "supply check: bad input $(BAD_SUPPLY) NOT detected"; exit 1; \
 	  fi
 
 FORCE:

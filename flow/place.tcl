@@ -34,6 +34,12 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 detailed_placement
 check_placement
+
+# Supply pins left off the grid stop the flow here
+source flow/check_supplies.tcl
+if {[llength $supply_faults]} {
+  error "supply faults: [lrange $supply_faults 0 4]"
+}
 write_db $out/2_place.odb
 write_def $out/2_place.def
 write_verilog $out/2_place.v
