@@ -553,7 +553,8 @@ below.
    * - Bits
      - Field
    * - 63 to 60
-     - Opcode: 1 write, 2 read; other values give status 2 and no access
+     - Opcode: 1 write, 2 read; other values give status 2 and no access,
+       whatever the target
    * - 59 to 56
      - Target: 0 to 7 lane, 15 top; 8 to 14 give status 1 and no access
    * - 55 to 48
@@ -610,7 +611,7 @@ The top registers are listed in the table below.
      - RO
      - 0
      - Bits 7 to 0: lane ``k``'s core gate open; bit 8: entries held in the
-       merge tree or log banks
+       merge tree, the log banks or the output stage
    * - 0x04, 0x05
      - ``RECORDS_SENT``
      - RO
@@ -695,7 +696,8 @@ counter's low half returns bits 31 to 0 and, in the same cycle, copies bits
 bits 15 to 0, with bits 31 to 16 zero. Software reads the low half and then
 the high half of the same counter, with no other read of that target in
 between, and gets one consistent 48-bit value. The snapshot is not changed by
-``CONTROL``, by a core reset or by counting.
+``CONTROL``, by a core reset or by counting, so its value is undefined until
+the first low-half read after power-up.
 
 7.4 Requests that meet
 ----------------------
@@ -716,6 +718,9 @@ The outcomes where requests meet are given in the table below.
        increment.
    * - ``CONTROL`` clear between a low-half and a high-half read
      - The high half returns the snapshot taken before the clear.
+   * - ``CONTROL`` clear while a burst run is open
+     - The run is counted after the clear, when it ends. Codewords still in
+       the pipeline at the clear are counted after it.
    * - Response and entry record ready in one cycle
      - The response goes first.
    * - Entries of two lanes at one merge node

@@ -179,7 +179,9 @@ When ``truth_start`` reaches the raw unpacker, the read side takes the stored
 start address if it is valid, and from there reads the raw words in step with
 the truth codewords. The lane is then aligned. If the stored start is invalid,
 the lane is unaligned and compares nothing until a later ``truth_start`` finds
-a valid one. An aligned lane realigns at every ``truth_start``. While aligned,
+a valid one. An aligned lane realigns at every ``truth_start``. A superframe
+holds exactly 144 valid truth words, so a 145th word without ``truth_start``
+drops alignment. While aligned,
 the read side drops alignment when a word that it needs has not been written,
 or when so many words are held that unread words would be overwritten.
 
@@ -269,9 +271,11 @@ not counted.
 Every compared codeword with an error count above 0 or a class other than 0
 gives a head entry, and one with more than three errors also gives three
 extension entries (interface, section 5.3). They enter the lane's entry FIFO,
-32 entries deep, in codeword order. When the FIFO lacks room for all the
-entries of a codeword, that codeword's entries are dropped and counted. The
-FIFO sends up to two entries per cycle over the entry port.
+32 entries deep, in codeword order. When the FIFO, as filled at the start of
+the cycle, lacks room for all the entries of a codeword, that codeword's
+entries are dropped and counted; the other codeword of the same cycle is
+judged on its own. The FIFO sends up to two entries per cycle over the entry
+port, whose registers hold up to four more.
 
 3.10 Merge tree and log banks
 -----------------------------
