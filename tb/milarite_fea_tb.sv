@@ -1,0 +1,1687 @@
+// ============================================================================
+// milarite_fea_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module milarite_fea_tb;
+
+  import fea_model_pkg::*;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  logic          core_clk;
+  logic          core_rst_n;
+  logic          lane_clk    [LANES];
+  logic          lane_rst_n  [LANES];
+  lane_word_t    lane_raw    [LANES];
+  logic [3:0]    lane_status [LANES];
+  truth_data_t   truth_data;
+  truth_mask_t   truth_mask;
+  logic          truth_valid;
+  logic          truth_start;
+  record_t       rec_data;
+  logic          rec_valid;
+  logic          rec_ready;
+  packet_t       cmd_data;
+  logic          cmd_valid;
+  logic          cmd_ready;
+  logic          scan_clk;
+  logic          scan_en;
+  logic          test_mode;
+  logic [15:0]   scan_in;
+  logic [15:0]   scan_out;
+
+  milarite_fea dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .lane_clk0    (lane_clk[0]),
+    .lane_clk1    (lane_clk[1]),
+    .lane_clk2    (lane_clk[2]),
+    .lane_clk3    (lane_clk[3]),
+    .lane_clk4    (lane_clk[4]),
+    .lane_clk5    (lane_clk[5]),
+    .lane_clk6    (lane_clk[6]),
+    .lane_clk7    (lane_clk[7]),
+    .lane_rst_n0  (lane_rst_n[0]),
+    .lane_rst_n1  (lane_rst_n[1]),
+    .lane_rst_n2  (lane_rst_n[2]),
+    .lane_rst_n3  (lane_rst_n[3]),
+    .lane_rst_n4  (lane_rst_n[4]),
+    .lane_rst_n5  (lane_rst_n[5]),
+    .lane_rst_n6  (lane_rst_n[6]),
+    .lane_rst_n7  (lane_rst_n[7]),
+    .lane_raw0    (lane_raw[0]),
+    .lane_raw1    (lane_raw[1]),
+    .lane_raw2    (lane_raw[2]),
+    .lane_raw3    (lane_raw[3]),
+    .lane_raw4    (lane_raw[4]),
+    .lane_raw5    (lane_raw[5]),
+    .lane_raw6    (lane_raw[6]),
+    .lane_raw7    (lane_raw[7]),
+    .lane_status0 (lane_status[0]),
+    .lane_status1 (lane_status[1]),
+    .lane_status2 (lane_status[2]),
+    .lane_status3 (lane_status[3]),
+    .lane_status4 (lane_status[4]),
+    .lane_status5 (lane_status[5]),
+    .lane_status6 (lane_status[6]),
+    .lane_status7 (lane_status[7]),
+    .truth_data   (truth_data),
+    .truth_mask   (truth_mask),
+    .truth_valid  (truth_valid),
+    .truth_start  (truth_start),
+    .rec_data     (rec_data),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .cmd_data     (cmd_data),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam longint LANE_PERIOD_FS = 846300;
+  localparam longint CORE_FIRST_FS  = 2000000;
+  localparam real    SAMPLE_NS      = 0.1;
+  localparam int     FIRST_PIN      = 200;
+  localparam int     MAX_FAILURES   = 25;
+
+  string          test_name;
+  longint         seed;
+  real            core_period_ns;
+  longint         core_period_fs;
+  longint         lane_first_fs [LANES];
+  bit             clocks_ready = 1'b0;
+  bit             running      = 1'b0;
+  bit             monitor_on   = 1'b0;
+  int             failures;
+  real            watchdog_ns;
+
+  fea_random      traffic_random;
+  fea_random      ready_random;
+  fea_random      packet_random;
+
+  // ==========================================================================
+  // Traffic plan
+  // ==========================================================================
+
+  int                 num_sf;
+  int                 lead [LANES];
+  int                 kind [];
+  bit                 clear_after [];
+  int                 reset_superframe;
+  bit                 drops_allowed;
+  int                 error_bits;
+  int                 flag_ppm;
+  longint             sf_pin [];
+  int                 gap_word [];
+  int                 gap_length [];
+  longint             lane_start [];
+  fea_truth_stream    stream;
+  fea_lane_frame      frames [];
+  fea_lane_expect     expected [LANES];
+  fea_lane_scoreboard board [LANES];
+
+  function automatic int slot_of(int lane, int superframe);
+    return lane * num_sf + superframe;
+  endfunction
+
+  function automatic int kind_of(int lane, int superframe);
+    if (superframe < 0 || superframe >= num_sf) begin
+      return KIND_SKIP;
+    end
+    return kind[slot_of(lane, superframe)];
+  endfunction
+
+  function automatic void set_kind(int lane, int first, int last, int value);
+    for (int superframe = first; superframe <= last; superframe++) begin
+      kind[slot_of(lane, superframe)] = value;
+    end
+  endfunction
+
+  function automatic longint pin(int superframe);
+    return sf_pin[superframe];
+  endfunction
+
+  // Core cycles from a superframe's truth_start to the next one
+  function automatic longint span(int superframe);
+    return longint'(SF_TRUTH_WORDS + gap_length[superframe]);
+  endfunction
+
+  // ==========================================================================
+  // Time bookkeeping
+  // ==========================================================================
+
+  longint core_edge;
+  longint lane_edge [LANES];
+
+  function automatic longint core_time_fs(longint cycle);
+    return CORE_FIRST_FS + cycle * core_period_fs;
+  endfunction
+
+  function automatic longint lane_time_fs(int lane, longint cycle);
+    return lane_first_fs[lane] + cycle * LANE_PERIOD_FS;
+  endfunction
+
+  // Lane cycle that holds a given instant
+  function automatic longint lane_cycle_at(int lane, longint time_fs);
+    return (time_fs - lane_first_fs[lane]) / LANE_PERIOD_FS;
+  endfunction
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  function automatic void end_run();
+    note($sformatf("run %s ends at core cycle %0d", test_name, core_edge));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d checks failed in run %s", failures, test_name);
+      $error("milarite_fea_tb: run %s failed", test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    $display("FAIL at %0.3f ns (core cycle %0d): %s", now_ns(), core_edge, text);
+    if (failures >= MAX_FAILURES) begin
+      $display("Too many failures, run stopped");
+      end_run();
+    end
+  endfunction
+
+  function automatic void fatal(string text);
+    fail(text);
+    end_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.3f ns: %s", now_ns(), text);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    core_clk = 1'b0;
+    wait (clocks_ready);
+    #(real'(CORE_FIRST_FS) * 1.0e-6);
+    forever begin
+      core_clk  = 1'b1;
+      core_edge = core_edge + 1;
+      #(real'(core_period_fs / 2) * 1.0e-6);
+      core_clk  = 1'b0;
+      #(real'(core_period_fs - core_period_fs / 2) * 1.0e-6);
+    end
+  end
+
+  initial begin : scan_clock
+    scan_clk = 1'b0;
+  end
+
+  // ==========================================================================
+  // Lane drivers
+  // ==========================================================================
+
+  int         lane_sf      [LANES];
+  longint     lane_reset_assert  [LANES];
+  longint     lane_reset_release [LANES];
+  lane_word_t idle_pattern [LANES];
+  bit         code_seen    [16];
+
+  // Word w of a superframe goes out w lane cycles after its start word, so
+  // the lead stays exact and the spare cycle of every 136.12 becomes an idle
+  // word ahead of the next start.
+  function automatic void drive_lane(int lane);
+    longint        cycle;
+    longint        word_index;
+    int            superframe;
+    fea_lane_frame frame;
+    cycle = lane_edge[lane] + 1;
+    if (cycle == lane_reset_assert[lane]) begin
+      lane_rst_n[lane] = 1'b0;
+    end
+    if (cycle == lane_reset_release[lane]) begin
+      lane_rst_n[lane] = 1'b1;
+    end
+    superframe = lane_sf[lane];
+    word_index = -1;
+    if (superframe < num_sf && lane_start[slot_of(lane, superframe)] >= 0) begin
+      if (cycle >= lane_start[slot_of(lane, superframe)]) begin
+        word_index = cycle - lane_start[slot_of(lane, superframe)];
+      end
+    end
+    if (word_index >= SF_LANE_WORDS) begin
+      fatal($sformatf("bench: lane %0d missed superframe %0d", lane, superframe));
+    end
+    if (word_index >= 0) begin
+      frame             = frames[slot_of(lane, superframe)];
+      lane_raw[lane]    = frame.word[word_index];
+      lane_status[lane] = frame.status[word_index];
+      if (kind_of(lane, superframe) == KIND_COMPARE) begin
+        code_seen[frame.status[word_index]] = 1'b1;
+      end
+      if (word_index == SF_LANE_WORDS - 1) begin
+        lane_sf[lane] = superframe + 1;
+      end
+    end else begin
+      idle_pattern[lane] = {idle_pattern[lane][190:0], idle_pattern[lane][191] ^ idle_pattern[lane][122]};
+      lane_raw[lane]     = idle_pattern[lane];
+      lane_status[lane]  = 4'd0;
+      if (kind_of(lane, superframe) == KIND_COMPARE && kind_of(lane, superframe - 1) == KIND_COMPARE) begin
+        code_seen[0] = 1'b1;
+      end
+    end
+  endfunction
+
+  for (genvar k = 0; k < LANES; k++) begin : lane_side
+    initial begin : lane_clock
+      lane_clk[k] = 1'b0;
+      wait (clocks_ready);
+      #(real'(lane_first_fs[k]) * 1.0e-6);
+      forever begin
+        lane_clk[k]  = 1'b1;
+        lane_edge[k] = lane_edge[k] + 1;
+        #(real'(LANE_PERIOD_FS / 2) * 1.0e-6);
+        lane_clk[k]  = 1'b0;
+        #(real'(LANE_PERIOD_FS - LANE_PERIOD_FS / 2) * 1.0e-6);
+      end
+    end
+
+    always @(negedge lane_clk[k]) begin
+      if (running) begin
+        drive_lane(k);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core-side driver and monitor
+  // ==========================================================================
+
+  int          truth_sf;
+  longint      core_reset_assert;
+  longint      core_reset_release;
+  longint      ready_low_from;
+  longint      ready_low_until;
+  longint      ready_random_from;
+  longint      ready_random_until;
+  int          ready_random_ppm;
+
+  bit          cmd_request;
+  packet_t     cmd_request_packet;
+  bit          cmd_drop;
+  longint      cmd_offer_edge;
+  longint      cmd_take_edge;
+  longint      cmd_taken;
+  bit          outstanding;
+  packet_t     outstanding_packet;
+  bit          ready_fault_reported;
+  longint      responses;
+  record_t     last_response;
+  longint      response_edge;
+
+  bit          offer_held;
+  record_t     held_record;
+  longint      records_taken;
+  longint      last_entry_edge;
+  logic [7:0]  enable_mask;
+
+  function automatic void drive_truth(longint cycle);
+    longint word_index;
+    int     stream_index;
+    bit     in_gap;
+    in_gap = 1'b0;
+    if (truth_sf < num_sf && sf_pin[truth_sf] >= 0 && cycle >= sf_pin[truth_sf]) begin
+      word_index = cycle - sf_pin[truth_sf];
+      if (gap_word[truth_sf] >= 0 && word_index >= gap_word[truth_sf]) begin
+        in_gap     = word_index < gap_word[truth_sf] + gap_length[truth_sf];
+        word_index = word_index - gap_length[truth_sf];
+      end
+    end
+    if (truth_sf < num_sf && sf_pin[truth_sf] >= 0 && cycle >= sf_pin[truth_sf] && !in_gap) begin
+      if (word_index >= SF_TRUTH_WORDS) begin
+        fatal($sformatf("bench: truth of superframe %0d overrun", truth_sf));
+      end
+      stream_index = SF_TRUTH_WORDS * truth_sf + int'(word_index);
+      truth_data   = stream.data[stream_index];
+      truth_mask   = stream.mask[stream_index];
+      truth_valid = 1'b1;
+      truth_start = (word_index == 0);
+      if (word_index == SF_TRUTH_WORDS - 1) begin
+        truth_sf = truth_sf + 1;
+      end
+    end else begin
+      truth_data  = ~truth_data;
+      truth_mask  = ~truth_mask;
+      truth_valid = 1'b0;
+      truth_start = 1'b0;
+    end
+  endfunction
+
+  function automatic bit ready_policy(longint cycle);
+    if (cycle >= ready_low_from && cycle < ready_low_until) begin
+      return 1'b0;
+    end
+    if (cycle >= ready_random_from && cycle < ready_random_until) begin
+      return ready_random.chance(ready_random_ppm);
+    end
+    return 1'b1;
+  endfunction
+
+  // Entries queued inside the block are lost at a core reset
+  function automatic void core_reset_taken();
+    for (int lane = 0; lane < LANES; lane++) begin
+      board[lane].flush_through(reset_superframe);
+    end
+    records_taken = 0;
+    enable_mask   = 8'h00;
+    offer_held    = 1'b0;
+    if (outstanding || cmd_valid) begin
+      fatal("bench: core reset with a packet in flight");
+    end
+  endfunction
+
+  function automatic void core_drive(longint cycle);
+    if (cycle == core_reset_assert) begin
+      core_rst_n = 1'b0;
+      core_reset_taken();
+    end
+    if (cycle == core_reset_release) begin
+      core_rst_n = 1'b1;
+    end
+    drive_truth(cycle);
+    if (cmd_drop) begin
+      cmd_valid = 1'b0;
+      cmd_drop  = 1'b0;
+    end
+    if (!cmd_valid && cmd_request && !outstanding && core_rst_n) begin
+      cmd_valid      = 1'b1;
+      cmd_data       = cmd_request_packet;
+      cmd_request    = 1'b0;
+      cmd_offer_edge = cycle;
+    end
+    rec_ready = core_rst_n && monitor_on && ready_policy(cycle);
+  endfunction
+
+  function automatic void take_entry_record(longint cycle, record_t record);
+    int     full;
+    int     lane [SLOTS];
+    entry_t entry [SLOTS];
+    string  problem;
+    full = record_slots(record, lane, entry, problem);
+    if (full < 0) begin
+      fail($sformatf("entry record %h: %s", record, problem));
+      return;
+    end
+    for (int slot = 0; slot < full; slot++) begin
+      if (!board[lane[slot]].accept(entry[slot])) begin
+        fail($sformatf("entry stream: %s (record slot %0d)", board[lane[slot]].problem, slot));
+      end
+    end
+    records_taken   = records_taken + 1;
+    last_entry_edge = cycle;
+  endfunction
+
+  function automatic void take_response(longint cycle, record_t record);
+    if (!outstanding) begin
+      fail($sformatf("response record without a packet: %h", record));
+      return;
+    end
+    if (record[254:128] != '0 || record[63:34] != '0 || record[127:64] !== outstanding_packet) begin
+      fail($sformatf("response %h does not match packet %h", record, outstanding_packet));
+    end
+    last_response = record;
+    response_edge = cycle;
+    outstanding   = 1'b0;
+    responses     = responses + 1;
+  endfunction
+
+  function automatic void core_sample(longint cycle);
+    if (!monitor_on) begin
+      return;
+    end
+    if (!core_rst_n) begin
+      if (cycle > core_reset_assert && (rec_valid !== 1'b0 || cmd_ready !== 1'b0)) begin
+        fail($sformatf("rec_valid %b or cmd_ready %b not low during core reset", rec_valid, cmd_ready));
+      end
+      offer_held = 1'b0;
+      return;
+    end
+    if ($isunknown(rec_valid) || $isunknown(cmd_ready)) begin
+      fail($sformatf("rec_valid %b or cmd_ready %b unknown", rec_valid, cmd_ready));
+    end
+
+    // command channel
+    if (outstanding && cmd_ready === 1'b1 && !ready_fault_reported) begin
+      fail($sformatf("cmd_ready high before the response of packet %h was taken", outstanding_packet));
+      ready_fault_reported = 1'b1;
+    end
+    if (cmd_valid && cmd_ready === 1'b1 && !outstanding) begin
+      outstanding          = 1'b1;
+      outstanding_packet   = cmd_data;
+      ready_fault_reported = 1'b0;
+      cmd_take_edge        = cycle;
+      cmd_taken            = cmd_taken + 1;
+      cmd_drop             = 1'b1;
+    end
+    if (cmd_valid && !cmd_drop && cycle - cmd_offer_edge > 3000) begin
+      fatal($sformatf("packet %h offered for 3000 cycles and never taken", cmd_data));
+    end
+    if (outstanding && cycle - cmd_take_edge > 40000) begin
+      fatal($sformatf("no response to packet %h", outstanding_packet));
+    end
+
+    // record channel
+    if (offer_held && (rec_valid !== 1'b1 || rec_data !== held_record)) begin
+      fail("offered record withdrawn or changed before its transfer");
+    end
+    offer_held = 1'b0;
+    if (rec_valid === 1'b1) begin
+      if ($isunknown(rec_data)) begin
+        fail("rec_data unknown while rec_valid is high");
+      end else if (rec_ready) begin
+        if (rec_data[255]) begin
+          take_response(cycle, rec_data);
+        end else begin
+          take_entry_record(cycle, rec_data);
+        end
+      end else begin
+        offer_held  = 1'b1;
+        held_record = rec_data;
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (running) begin
+      core_drive(core_edge + 1);
+      #(SAMPLE_NS);
+      core_sample(core_edge + 1);
+    end
+  end
+
+  initial begin : watchdog
+    wait (clocks_ready);
+    #(watchdog_ns);
+    fatal($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+  end
+
+  // ==========================================================================
+  // Stimulus generation
+  // ==========================================================================
+
+  // Flags of a quiet superframe are cleared from 12 words ahead of it, so
+  // that no interleaved symbol of that superframe carries a flag.
+  function automatic bit flags_quiet(int lane, int word);
+    int superframe;
+    int position;
+    superframe = word / SF_TRUTH_WORDS;
+    position   = word % SF_TRUTH_WORDS;
+    if (kind_quiet(kind_of(lane, superframe))) begin
+      return 1'b1;
+    end
+    return position >= SF_TRUTH_WORDS - 12 && kind_quiet(kind_of(lane, superframe + 1));
+  endfunction
+
+  function automatic int run_length();
+    int draw;
+    draw = traffic_random.below(100);
+    if (draw < 80) begin
+      return 1;
+    end
+    if (draw < 95) begin
+      return 2 + traffic_random.below(14);
+    end
+    return 16 + traffic_random.below(25);
+  endfunction
+
+  // Error runs are placed until 2e-3 of the frame's bits are in error. The
+  // first run is over 16 bits and crosses a codeword boundary, as do half of
+  // the later long runs. Decoder outcomes are then loosely tied to the errors.
+  function automatic void add_noise(fea_lane_frame frame);
+    int placed;
+    int start;
+    int length;
+    int count;
+    int draw;
+    int position;
+    placed = 0;
+    while (placed < error_bits) begin
+      length = placed == 0 ? HIST_BINS + 1 + traffic_random.below(24) : run_length();
+      if (length > error_bits - placed) begin
+        length = error_bits - placed;
+      end
+      if (length >= HIST_BINS && (placed == 0 || traffic_random.chance(500000))) begin
+        start = CODEWORD_BITS * (1 + traffic_random.below(SF_CODEWORDS - 1)) - length / 2;
+      end else begin
+        start = traffic_random.below(SF_CODEWORDS * CODEWORD_BITS - length);
+      end
+      for (int offset = 0; offset < length; offset++) begin
+        position = start + offset;
+        if (!frame.error[position / CODEWORD_BITS][position % CODEWORD_BITS]) begin
+          frame.error[position / CODEWORD_BITS][position % CODEWORD_BITS] = 1'b1;
+          placed++;
+        end
+      end
+    end
+    for (int m = 0; m < SF_CODEWORDS; m++) begin
+      count = frame.error_count(m);
+      draw  = traffic_random.below(1000);
+      if (count == 0) begin
+        frame.outcome[m] = draw < 970 ? OUTCOME_CLEAN : (draw < 985 ? OUTCOME_CORRECTED : OUTCOME_UNCORRECTABLE);
+      end else if (count == 1) begin
+        frame.outcome[m] = draw < 900 ? OUTCOME_CORRECTED : (draw < 950 ? OUTCOME_CLEAN : OUTCOME_UNCORRECTABLE);
+      end else begin
+        frame.outcome[m] = draw < 600 ? OUTCOME_UNCORRECTABLE : (draw < 900 ? OUTCOME_CORRECTED : OUTCOME_CLEAN);
+      end
+    end
+    frame.outcome[0] = (frame.superframe + frame.lane) % 3;
+  endfunction
+
+  function automatic codeword_t random_mask(int bits);
+    codeword_t mask;
+    mask = '0;
+    while ($countones(mask) < bits) begin
+      mask[traffic_random.below(CODEWORD_BITS)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic void apply_special(fea_lane_frame frame);
+    int lane;
+    int superframe;
+    lane       = frame.lane;
+    superframe = frame.superframe;
+    if (test_name == "workload" && superframe == 4 && (lane == 2 || lane == 5)) begin
+      frame.error[100]   = (128'h1 << 3) | (128'h1 << 40) | (128'h1 << 41) | (128'h1 << 99) | (128'h1 << 126);
+      frame.outcome[100] = OUTCOME_UNCORRECTABLE;
+    end
+    if (test_name == "backpressure" && lane == 4 && (superframe == 3 || superframe == 4)) begin
+      add_noise(frame);
+    end
+    if (test_name == "enable_cycle" && superframe == 1 && lane <= 1) begin
+      for (int m = 199; m <= 202; m++) begin
+        frame.error[m]   = random_mask(5);
+        frame.outcome[m] = OUTCOME_UNCORRECTABLE;
+      end
+    end
+    if (test_name == "enable_cycle" && superframe == 6 && (lane == 1 || lane == 3)) begin
+      frame.error[200] = 128'h1 << 17;
+      frame.error[202] = 128'h1 << 64;
+    end
+  endfunction
+
+  task automatic generate_traffic();
+    truth_data_t   data;
+    truth_mask_t   mask;
+    logic [63:0]   value;
+    fea_lane_frame frame;
+    stream = new();
+    for (int superframe = 0; superframe < num_sf; superframe++) begin
+      for (int word = 0; word < SF_TRUTH_WORDS; word++) begin
+        for (int part = 0; part < 43; part++) begin
+          value = traffic_random.next();
+          if (part < 42) begin
+            data[32 * part +: 32] = value[31:0];
+          end else begin
+            data[1359:1344] = value[15:0];
+          end
+        end
+        mask = '0;
+        for (int symbol = 0; symbol < TRUTH_SYMBOLS; symbol++) begin
+          if (traffic_random.chance(flag_ppm)) begin
+            mask[symbol] = 1'b1;
+          end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (flags_quiet(lane, SF_TRUTH_WORDS * superframe + word)) begin
+            for (int share = 0; share < SHARE_SYMBOLS; share++) begin
+              mask[8 * share + lane] = 1'b0;
+            end
+          end
+        end
+        stream.add(data, mask);
+      end
+    end
+    frames = new[LANES * num_sf];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int superframe = 0; superframe < num_sf; superframe++) begin
+        frame = new(lane, superframe);
+        frame.build_truth(stream);
+        if (!kind_quiet(kind_of(lane, superframe))) begin
+          add_noise(frame);
+          apply_special(frame);
+        end
+        if (kind_of(lane, superframe + 1) == KIND_CUT || kind_of(lane, superframe + 1) == KIND_CLEAR) begin
+          frame.error[SF_CODEWORDS - 1][CODEWORD_BITS - 1] = 1'b0;
+        end
+        frame.pack();
+        frames[slot_of(lane, superframe)] = frame;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Expected results
+  // ==========================================================================
+
+  function automatic void plan_expectations();
+    int            kind_now;
+    bit            aligned;
+    int            sf_number;
+    fea_lane_frame frame;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected[lane] = new();
+      board[lane]    = new(lane, drops_allowed);
+      aligned        = 1'b0;
+      sf_number      = 0;
+      for (int superframe = 0; superframe < num_sf; superframe++) begin
+        kind_now = kind_of(lane, superframe);
+        frame    = frames[slot_of(lane, superframe)];
+        if (kind_now == KIND_SKIP) begin
+          if (aligned) begin
+            fatal($sformatf("bench plan: lane %0d stops comparing at superframe %0d without a cut", lane, superframe));
+          end
+        end else if (kind_now == KIND_CUT) begin
+          if (expected[lane].open_run != 0) begin
+            fatal($sformatf("bench plan: lane %0d has an open run into cut superframe %0d", lane, superframe));
+          end
+          expected[lane].compared_slack += SF_CODEWORDS;
+          expected[lane].stop();
+          aligned = 1'b0;
+        end else begin
+          if (!aligned) begin
+            aligned   = 1'b1;
+            sf_number = 0;
+            expected[lane].align_count++;
+          end
+          if (kind_now == KIND_CLEAR) begin
+            expected[lane].clear();
+            expected[lane].compared_slack = SF_CODEWORDS;
+            expected[lane].compare_frame(frame, 1'b0);
+          end else begin
+            expected[lane].compare_frame(frame, 1'b1);
+          end
+          board[lane].add_frame(frame, sf_number);
+          sf_number++;
+        end
+        if (superframe == reset_superframe) begin
+          expected[lane].clear();
+          aligned = 1'b0;
+        end
+        if (clear_after[slot_of(lane, superframe)]) begin
+          expected[lane].clear();
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Schedule
+  // ==========================================================================
+
+  task automatic schedule_superframe(int superframe, longint cycle);
+    longint start;
+    longint previous;
+    sf_pin[superframe] = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start = lane_cycle_at(lane, core_time_fs(cycle)) - lead[lane];
+      if (superframe > 0) begin
+        previous = lane_start[slot_of(lane, superframe - 1)];
+        if (previous >= 0 && start < previous + SF_LANE_WORDS) begin
+          fatal($sformatf("bench: superframe %0d overlaps the previous one on lane %0d", superframe, lane));
+        end
+      end
+      if (start <= lane_edge[lane] + 1) begin
+        fatal($sformatf("bench: superframe %0d scheduled too late for lane %0d", superframe, lane));
+      end
+      lane_start[slot_of(lane, superframe)] = start;
+    end
+  endtask
+
+  task automatic schedule_run(int first, int count, longint cycle);
+    longint next;
+    next = cycle;
+    for (int superframe = first; superframe < first + count; superframe++) begin
+      schedule_superframe(superframe, next);
+      next = next + span(superframe);
+    end
+  endtask
+
+  task automatic wait_edge(longint cycle);
+    wait (core_edge >= cycle);
+  endtask
+
+  task automatic wait_truth_done();
+    wait (truth_sf >= num_sf);
+    wait_edge(core_edge + 40);
+  endtask
+
+  // ==========================================================================
+  // Packets
+  // ==========================================================================
+
+  task automatic command(input packet_t packet, output logic [31:0] data, output longint take);
+    longint     wanted;
+    logic [1:0] status;
+    wanted             = cmd_taken + 1;
+    cmd_request_packet = packet;
+    cmd_request        = 1'b1;
+    wait (cmd_taken >= wanted);
+    take = cmd_take_edge;
+    wait (responses >= wanted);
+    status = last_response[33:32];
+    data   = last_response[31:0];
+    if (status !== packet_status(packet)) begin
+      fail($sformatf("packet %h: status %0d, expected %0d", packet, status, packet_status(packet)));
+    end
+    if (status == RESPONSE_DONE && packet[63:60] == OPCODE_WRITE && data !== 32'h0) begin
+      fail($sformatf("write %h returned data %h", packet, data));
+    end
+  endtask
+
+  function automatic packet_t new_packet(logic [3:0] opcode, logic [3:0] target, logic [7:0] address, logic [31:0] data);
+    logic [63:0] spare;
+    spare = packet_random.next();
+    return make_packet(opcode, target, address, data, spare[7:0], spare[15:8]);
+  endfunction
+
+  task automatic read_register(input logic [3:0] target, input logic [7:0] address, output logic [31:0] data);
+    longint take;
+    command(new_packet(OPCODE_READ, target, address, 32'h0), data, take);
+  endtask
+
+  task automatic write_register(input logic [3:0] target, input logic [7:0] address, input logic [31:0] value,
+                                output longint take);
+    logic [31:0] data;
+    command(new_packet(OPCODE_WRITE, target, address, value), data, take);
+  endtask
+
+  task automatic expect_register(input logic [3:0] target, input logic [7:0] address,
+                                 input logic [31:0] value, input string name);
+    logic [31:0] data;
+    read_register(target, address, data);
+    if (data !== value) begin
+      fail($sformatf("%s (target %0d, address %h) read %h, expected %h", name, target, address, data, value));
+    end
+  endtask
+
+  // Low half, then high half from the snapshot
+  task automatic read_counter(input logic [3:0] target, input logic [7:0] address, output counter_t value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(target, address, low);
+    read_register(target, address + 8'd1, high);
+    if (high[31:16] !== 16'h0) begin
+      fail($sformatf("high half at target %0d address %h has bits 31..16 set: %h", target, address + 8'd1, high));
+    end
+    value = {high[15:0], low};
+  endtask
+
+  // ==========================================================================
+  // Enables and their timing
+  // ==========================================================================
+
+  // These checks fail the run when a scenario leaves the window in which the
+  // comparison rules fix the outcome exactly.
+  function automatic void check_enable_timing(int lane, longint take);
+    longint take_fs;
+    longint margin_fs;
+    longint distance;
+    take_fs = core_time_fs(take);
+    if (lane_rst_n[lane] !== 1'b1) begin
+      note($sformatf("lane %0d enabled at cycle %0d while in reset", lane, take));
+      return;
+    end
+    if (lead[lane] <= 4 || lead[lane] >= 130) begin
+      return;
+    end
+    for (int superframe = 0; superframe < num_sf; superframe++) begin
+      if (sf_pin[superframe] < 0 || sf_pin[superframe] <= take) begin
+        continue;
+      end
+      distance = sf_pin[superframe] - take;
+      if (kind_compares(kind_of(lane, superframe))) begin
+        margin_fs = lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) - take_fs;
+        note($sformatf("lane %0d enabled at cycle %0d, compared truth_start %0d cycles and its start word %0d lane cycles later",
+                       lane, take, distance, margin_fs / LANE_PERIOD_FS));
+        if (distance < 40 || margin_fs < 16 * LANE_PERIOD_FS) begin
+          fatal($sformatf("bench timing: lane %0d enable at cycle %0d leaves superframe %0d outside the exact window",
+                          lane, take, superframe));
+        end
+        return;
+      end
+      if (distance >= 15 && lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) > take_fs) begin
+        fatal($sformatf("bench timing: lane %0d could take skipped superframe %0d", lane, superframe));
+      end
+    end
+  endfunction
+
+  function automatic void check_disable_timing(int lane, longint take);
+    for (int superframe = 0; superframe < num_sf; superframe++) begin
+      if (sf_pin[superframe] >= 0 && take >= sf_pin[superframe] && take < sf_pin[superframe] + span(superframe)) begin
+        if (kind_of(lane, superframe) != KIND_CUT) begin
+          fatal($sformatf("bench timing: lane %0d disabled in superframe %0d, which is not planned as cut", lane, superframe));
+        end
+        if (take < sf_pin[superframe] + 14 || take > sf_pin[superframe] + span(superframe) - 20) begin
+          fatal($sformatf("bench timing: lane %0d disabled at cycle %0d, too near a superframe boundary", lane, take));
+        end
+        return;
+      end
+    end
+  endfunction
+
+  task automatic set_lane_enable(input logic [7:0] mask, input longint cycle);
+    longint     take;
+    logic [7:0] previous;
+    previous = enable_mask;
+    wait_edge(cycle - 1);
+    write_register(TARGET_TOP, TOP_LANE_ENABLE, {24'h0, mask}, take);
+    enable_mask = mask;
+    note($sformatf("LANE_ENABLE %h taken at cycle %0d", mask, take));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mask[lane] && !previous[lane]) begin
+        check_enable_timing(lane, take);
+      end
+      if (!mask[lane] && previous[lane]) begin
+        check_disable_timing(lane, take);
+      end
+    end
+  endtask
+
+  // A clear in mid-run is only exact once the lane's older entries are out
+  task automatic clear_lane(input int lane, input longint latest);
+    longint take;
+    int     superframe;
+    superframe = 0;
+    while (superframe + 1 < num_sf && sf_pin[superframe + 1] >= 0 && sf_pin[superframe + 1] <= core_edge) begin
+      superframe++;
+    end
+    while (board[lane].pending_before(superframe + 1) && core_edge < latest) begin
+      @(posedge core_clk);
+    end
+    if (board[lane].pending_before(superframe + 1)) begin
+      fatal($sformatf("bench timing: lane %0d entries still pending at its clear", lane));
+    end
+    write_register(4'(lane), LANE_CONTROL, 32'h1, take);
+    board[lane].clear_tallies();
+    if (kind_of(lane, superframe) == KIND_CLEAR
+        && (take < sf_pin[superframe] + 40 || take > sf_pin[superframe] + span(superframe) - 20)) begin
+      fatal($sformatf("bench timing: lane %0d clear at cycle %0d outside its quiet superframe", lane, take));
+    end
+    note($sformatf("CONTROL clear of lane %0d taken at cycle %0d", lane, take));
+  endtask
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+
+  counter_t compared_read [LANES];
+  bit       read_high_halves;
+
+  task automatic check_idle_top();
+    logic [31:0] data;
+    expect_register(TARGET_TOP, TOP_ID, ID_VALUE, "ID");
+    expect_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0, "LANE_ENABLE");
+    read_register(TARGET_TOP, TOP_STATUS, data);
+    if (data[8:0] !== 9'h0) begin
+      fail($sformatf("top STATUS %h with every lane disabled and nothing held", data));
+    end
+  endtask
+
+  task automatic check_lane_running(input int lane, input int align_count);
+    logic [31:0] data;
+    read_register(4'(lane), LANE_STATUS, data);
+    if (data[2:0] !== 3'b111) begin
+      fail($sformatf("lane %0d STATUS %h while aligned and enabled, expected bits 2..0 = 111", lane, data));
+    end
+    if (align_count >= 0) begin
+      expect_register(4'(lane), LANE_ALIGN_COUNT, 32'(align_count), $sformatf("lane %0d ALIGN_COUNT", lane));
+    end
+  endtask
+
+  // Every counter reads zero after a core reset, so low halves suffice
+  task automatic check_lane_zero(input int lane);
+    logic [31:0] data;
+    counter_t    value;
+    read_register(4'(lane), LANE_STATUS, data);
+    if (data[2:0] !== 3'b100) begin
+      fail($sformatf("lane %0d STATUS %h after core reset, expected bits 2..0 = 100", lane, data));
+    end
+    expect_register(4'(lane), LANE_ALIGN_COUNT, 32'h0, $sformatf("lane %0d ALIGN_COUNT", lane));
+    read_counter(4'(lane), counter_address(CW_COMPARED), value);
+    if (value !== '0) begin
+      fail($sformatf("lane %0d CW_COMPARED reads %0d after core reset", lane, value));
+    end
+    for (int slot = CW_COMPARED + 1; slot < COUNTERS; slot++) begin
+      read_register(4'(lane), counter_address(slot), data);
+      if (data !== '0) begin
+        fail($sformatf("lane %0d %s low half reads %0d after core reset", lane, counter_name(slot), data));
+      end
+    end
+  endtask
+
+  task automatic check_lane_final(input int lane);
+    bit          never_aligned;
+    logic [31:0] data;
+    counter_t    value;
+    counter_t    wanted;
+    read_register(4'(lane), LANE_STATUS, data);
+    if (data[2] !== lane_rst_n[lane]) begin
+      fail($sformatf("lane %0d STATUS bit 2 is %b with lane_rst_n %b", lane, data[2], lane_rst_n[lane]));
+    end
+    never_aligned = 1'b1;
+    for (int superframe = 0; superframe < num_sf; superframe++) begin
+      if (kind_of(lane, superframe) != KIND_SKIP) begin
+        never_aligned = 1'b0;
+      end
+    end
+    if (never_aligned && data[0] !== 1'b0) begin
+      fail($sformatf("lane %0d STATUS %h: aligned at the end although no superframe start was usable", lane, data));
+    end
+    expect_register(4'(lane), LANE_ALIGN_COUNT, 32'(expected[lane].align_count), $sformatf("lane %0d ALIGN_COUNT", lane));
+    for (int slot = 0; slot < COUNTERS; slot++) begin
+      if (read_high_halves) begin
+        read_counter(4'(lane), counter_address(slot), value);
+      end else begin
+        read_register(4'(lane), counter_address(slot), data);
+        value = {16'h0, data};
+      end
+      case (slot)
+        CW_COMPARED : begin
+          compared_read[lane] = value;
+          if (value < expected[lane].value[slot] || value > expected[lane].value[slot] + 48'(expected[lane].compared_slack)) begin
+            fail($sformatf("lane %0d CW_COMPARED %0d, expected %0d to %0d", lane, value,
+                           expected[lane].value[slot], expected[lane].value[slot] + 48'(expected[lane].compared_slack)));
+          end
+        end
+        ENTRY_DROPS  : wanted = 48'(board[lane].dropped);
+        ENTRIES_SENT : wanted = 48'(board[lane].sent);
+        default      : wanted = expected[lane].value[slot];
+      endcase
+      if (slot != CW_COMPARED && value !== wanted) begin
+        fail($sformatf("lane %0d %s reads %0d, expected %0d", lane, counter_name(slot), value, wanted));
+      end
+    end
+  endtask
+
+  task automatic check_records_sent();
+    counter_t value;
+    read_counter(TARGET_TOP, TOP_RECORDS_SENT, value);
+    if (value !== 48'(records_taken)) begin
+      fail($sformatf("RECORDS_SENT reads %0d, %0d entry records were taken", value, records_taken));
+    end
+  endtask
+
+  task automatic wait_drained();
+    longint      limit;
+    logic [31:0] data;
+    int          busy;
+    limit = core_edge + 4000;
+    if (drops_allowed) begin
+      while (core_edge < last_entry_edge + 400 && core_edge < limit) begin
+        @(posedge core_clk);
+      end
+    end else begin
+      busy = 1;
+      while (busy > 0 && core_edge < limit) begin
+        busy = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          busy += board[lane].pending_entries();
+        end
+        if (busy > 0) begin
+          @(posedge core_clk);
+        end
+      end
+    end
+    for (int poll = 0; poll < 20; poll++) begin
+      read_register(TARGET_TOP, TOP_STATUS, data);
+      if (data[8] === 1'b0) begin
+        return;
+      end
+    end
+    fail($sformatf("top STATUS %h: entries still held after the stream drained", data));
+  endtask
+
+  task automatic final_checks();
+    string text;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!board[lane].finish(text)) begin
+        fail(text);
+      end
+    end
+    expect_register(TARGET_TOP, TOP_LANE_ENABLE, {24'h0, enable_mask}, "LANE_ENABLE");
+    check_records_sent();
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_lane_final(lane);
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint offered;
+    longint compared;
+    int     classes [4];
+    real    rate;
+    logic [31:0] data;
+    schedule_run(0, num_sf, FIRST_PIN);
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+
+    // mid-run state
+    wait_edge(pin(5) + 30);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_lane_running(lane, 1);
+    end
+    read_register(TARGET_TOP, TOP_STATUS, data);
+    if (data[7:0] !== 8'hFF) begin
+      fail($sformatf("top STATUS %h with every lane enabled", data));
+    end
+
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+
+    // throughput from the lanes' own counts
+    offered  = 0;
+    compared = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      compared += longint'(compared_read[lane]);
+      for (int superframe = 0; superframe < num_sf; superframe++) begin
+        if (kind_of(lane, superframe) == KIND_COMPARE) begin
+          offered += SF_CODEWORDS;
+        end
+      end
+    end
+    $display("FIGURE throughput_pct %0d", (100 * compared) / offered);
+    note($sformatf("codewords compared %0d of %0d offered while aligned", compared, offered));
+
+    // stimulus error rate and long runs
+    for (int lane = 0; lane < LANES; lane++) begin
+      rate = real'(expected[lane].value[BIT_ERRORS]) / (real'(expected[lane].value[CW_COMPARED]) * CODEWORD_BITS);
+      note($sformatf("lane %0d: bit error rate %0.2e, %0d runs over %0d bits across a codeword boundary",
+                     lane, rate, expected[lane].long_crossing, HIST_BINS));
+      if (rate < 1.9e-3 || rate > 2.1e-3 || expected[lane].long_crossing == 0) begin
+        fail($sformatf("bench: lane %0d stimulus is off its target error profile", lane));
+      end
+    end
+
+    // the run must have driven every status code and produced every class
+    for (int code = 0; code < 16; code++) begin
+      if (!code_seen[code]) begin
+        fail($sformatf("bench: status code %0d never driven in a compared superframe", code));
+      end
+    end
+    classes = '{0, 0, 0, 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int failure = 0; failure < 4; failure++) begin
+        classes[failure] += expected[lane].class_seen[failure];
+      end
+    end
+    note($sformatf("entries by class: none %0d, miscorrection %0d, detected %0d, erasure miss %0d",
+                   classes[0], classes[1], classes[2], classes[3]));
+    for (int failure = 0; failure < 4; failure++) begin
+      if (classes[failure] == 0) begin
+        fail($sformatf("bench: failure class %0d never produced", failure));
+      end
+    end
+  endtask
+
+  task automatic run_backpressure();
+    longint take;
+    longint dropped;
+    counter_t value;
+    schedule_run(0, num_sf, FIRST_PIN);
+    ready_low_from     = pin(1) + 10;
+    ready_low_until    = pin(5) + 100;
+    ready_random_from  = pin(5) + 160;
+    ready_random_until = pin(8);
+    ready_random_ppm   = 500000;
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+
+    // lane 4 disabled with its FIFO held full, response delayed
+    set_lane_enable(8'hEF, pin(5) + 30);
+    if (response_edge < ready_low_until) begin
+      fail($sformatf("response taken at cycle %0d while rec_ready was held low", response_edge));
+    end
+    set_lane_enable(8'hFF, pin(7) - 100);
+
+    // a counter read while the record stream is throttled
+    wait_edge(pin(7) + 60);
+    read_counter(4'd0, counter_address(ENTRY_DROPS), value);
+    note($sformatf("lane 0 ENTRY_DROPS %0d in mid-run", value));
+
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+    dropped = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      dropped += board[lane].dropped;
+      note($sformatf("lane %0d: %0d entries received, %0d dropped", lane, board[lane].sent, board[lane].dropped));
+    end
+    if (dropped == 0) begin
+      fail("bench: back-pressure produced no drops");
+    end
+    if (!board[4].dropped_in.exists(4)) begin
+      fail("bench: lane 4 entry FIFO was not full before its disable");
+    end
+  endtask
+
+  task automatic run_core_reset();
+    longint      release_edge;
+    longint      take;
+    logic [31:0] data;
+    counter_t    value;
+    schedule_run(0, 6, FIRST_PIN);
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+    set_lane_enable(8'hFB, pin(3) + 40);
+
+    // core reset in mid-traffic, and a packet in the first cycle after it
+    core_reset_assert  = pin(4) + 50;
+    core_reset_release = pin(4) + 58;
+    release_edge       = core_reset_release;
+    wait_edge(release_edge - 1);
+    command(new_packet(OPCODE_READ, TARGET_TOP, TOP_LANE_ENABLE, 32'h0), data, take);
+    note($sformatf("packet offered with the reset release taken at cycle %0d, %0d cycles later", take, take - release_edge));
+    if (data !== 32'h0) begin
+      fail($sformatf("LANE_ENABLE reads %h after core reset", data));
+    end
+    if (take > release_edge + 5) begin
+      fail($sformatf("cmd_ready rose %0d cycles after the core reset ended", take - release_edge));
+    end
+    read_register(TARGET_TOP, TOP_STATUS, data);
+    if (data[8:0] !== 9'h0) begin
+      fail($sformatf("top STATUS %h after core reset", data));
+    end
+    check_records_sent();
+
+    // every lane read while all are disabled
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_lane_zero(lane);
+    end
+
+    // traffic resumes after a gap, then every lane comes back
+    schedule_run(6, num_sf - 6, core_edge + 300);
+    set_lane_enable(8'hFF, pin(7) - 130);
+    read_register(4'd2, counter_address(CW_COMPARED), data);
+    if (data !== 32'h0 && core_edge < pin(7)) begin
+      fail($sformatf("lane 2 CW_COMPARED %h right after enabling", data));
+    end
+    read_register(4'd2, counter_address(BIT_ERRORS), data);
+    if (data !== 32'h0 && core_edge < pin(7)) begin
+      fail($sformatf("lane 2 BIT_ERRORS %h right after enabling", data));
+    end
+    read_register(4'd2, counter_address(HIST_SLOT), data);
+    if (data !== 32'h0 && core_edge < pin(7)) begin
+      fail($sformatf("lane 2 HIST[0] %h right after enabling", data));
+    end
+
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+  endtask
+
+  task automatic run_lane_reset();
+    longint      cycle;
+    longint      assert_edge;
+    longint      release_edge;
+    logic [31:0] data;
+    schedule_run(0, num_sf, FIRST_PIN);
+    check_idle_top();
+
+    // lane 7 is enabled while still in reset
+    set_lane_enable(8'hFF, pin(1) - 130);
+    read_register(4'd7, LANE_STATUS, data);
+    if (data[2:1] !== 2'b01) begin
+      fail($sformatf("lane 7 STATUS %h while enabled in reset, expected gate open and reset seen", data));
+    end
+
+    // lane 6 reset between a start word and its truth_start
+    assert_edge = lane_cycle_at(6, core_time_fs(pin(3) - 60));
+    lane_reset_assert[6]  = assert_edge;
+    lane_reset_release[6] = assert_edge + 8;
+    if (lane_start[slot_of(6, 3)] >= assert_edge) begin
+      fatal("bench timing: lane 6 start word not ahead of its reset");
+    end
+
+    // lane 7 leaves reset ahead of superframe 4
+    release_edge = lane_cycle_at(7, core_time_fs(pin(3) + 30));
+    lane_reset_release[7] = release_edge;
+    if (lane_start[slot_of(7, 4)] < release_edge + 10) begin
+      fatal("bench timing: lane 7 start word too near its reset release");
+    end
+
+    // lane 3 reset in mid-superframe, status read while held
+    assert_edge  = lane_cycle_at(3, core_time_fs(pin(3) + 40));
+    release_edge = assert_edge + 45;
+    lane_reset_assert[3]  = assert_edge;
+    lane_reset_release[3] = release_edge;
+    if (lane_start[slot_of(3, 4)] < release_edge + 10) begin
+      fatal("bench timing: lane 3 start word too near its reset release");
+    end
+    wait_edge(pin(3) + 46);
+    read_register(4'd3, LANE_STATUS, data);
+    if (core_time_fs(response_edge) < lane_time_fs(3, release_edge)) begin
+      if (data[2] !== 1'b0) begin
+        fail($sformatf("lane 3 STATUS %h while its reset is held", data));
+      end
+    end else begin
+      note("lane 3 STATUS response came after the reset ended; bit 2 not judged");
+    end
+    wait_edge(pin(4) + 40);
+    read_register(4'd3, LANE_STATUS, data);
+    if (data[2:0] !== 3'b111) begin
+      fail($sformatf("lane 3 STATUS %h after realigning", data));
+    end
+    read_register(4'd7, LANE_STATUS, data);
+    if (data[2:0] !== 3'b111) begin
+      fail($sformatf("lane 7 STATUS %h after its reset", data));
+    end
+
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+  endtask
+
+  task automatic run_enable_cycle();
+    logic [31:0] data;
+    int          poll;
+    schedule_run(0, 8, FIRST_PIN);
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+
+    // pairs of lanes leave and come back in turn
+    set_lane_enable(8'hFC, pin(2) + 20);
+    clear_lane(0, pin(3) - 20);
+    set_lane_enable(8'hF0, pin(3) + 20);
+    set_lane_enable(8'hF3, pin(4) - 45);
+    set_lane_enable(8'hC3, pin(4) + 20);
+    set_lane_enable(8'hCF, pin(5) - 100);
+    set_lane_enable(8'h0F, pin(5) + 20);
+    set_lane_enable(8'h3F, pin(6) - 100);
+
+    // every lane off with a few entries still in flight
+    set_lane_enable(8'h00, pin(7) + 20);
+    poll = 0;
+    data = 32'hFFFF_FFFF;
+    while (poll < 40 && data[8:0] !== 9'h0) begin
+      read_register(TARGET_TOP, TOP_STATUS, data);
+      poll++;
+    end
+    if (data[8:0] !== 9'h0) begin
+      fail($sformatf("top STATUS %h long after every lane was disabled", data));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (board[lane].pending_entries_before(8) != 0) begin
+        fail($sformatf("lane %0d: %0d entries undelivered once every lane was disabled, next %s",
+                       lane, board[lane].pending_entries_before(8), board[lane].expected_text()));
+      end
+    end
+
+    // all lanes back after a gap
+    schedule_run(8, num_sf - 8, core_edge + 300);
+    set_lane_enable(8'hFF, pin(9) - 130);
+
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+  endtask
+
+  task automatic run_lead();
+    logic [31:0] data;
+    bit          aligned;
+    schedule_run(0, num_sf, FIRST_PIN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("lane %0d leads its truth_start by %0d words", lane, lead[lane]));
+    end
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+    wait_edge(pin(3) + 30);
+    for (int lane = 0; lane < LANES; lane++) begin
+      aligned = kind_of(lane, 3) == KIND_COMPARE;
+      read_register(4'(lane), LANE_STATUS, data);
+      if (data[2:0] !== {2'b11, aligned}) begin
+        fail($sformatf("lane %0d with lead %0d: STATUS %h, expected aligned %b", lane, lead[lane], data, aligned));
+      end
+    end
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] count_before;
+    longint      take;
+    counter_t    value;
+
+    // identification, enables and status at rest
+    check_idle_top();
+    write_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0000_00A5, take);
+    expect_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0000_00A5, "LANE_ENABLE");
+    write_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0, take);
+    expect_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0, "LANE_ENABLE");
+    write_register(TARGET_TOP, TOP_ID, 32'h0, take);
+    expect_register(TARGET_TOP, TOP_ID, ID_VALUE, "ID after a write");
+    write_register(TARGET_TOP, TOP_STATUS, 32'h1FF, take);
+    read_register(TARGET_TOP, TOP_STATUS, data);
+    if (data[8:0] !== 9'h0) begin
+      fail($sformatf("top STATUS %h after a write to it", data));
+    end
+
+    // unknown targets and opcodes
+    for (int target = 8; target <= 14; target++) begin
+      command(new_packet(OPCODE_READ, 4'(target), 8'h00, 32'h0), data, take);
+    end
+    command(new_packet(4'd0, TARGET_TOP, TOP_ID, 32'h0), data, take);
+    command(new_packet(4'd3, 4'd1, LANE_STATUS, 32'h0), data, take);
+    command(new_packet(4'd15, TARGET_TOP, TOP_LANE_ENABLE, 32'hFF), data, take);
+    expect_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0, "LANE_ENABLE after a write with a bad opcode");
+
+    // unassigned and write-only addresses
+    expect_register(TARGET_TOP, 8'h03, 32'h0, "top address 03");
+    expect_register(TARGET_TOP, 8'h06, 32'h0, "top address 06");
+    expect_register(4'd0, LANE_CONTROL, 32'h0, "lane 0 CONTROL");
+    expect_register(4'd0, 8'h03, 32'h0, "lane 0 address 03");
+    expect_register(4'd5, 8'h14, 32'h0, "lane 5 address 14");
+    expect_register(4'd6, 8'(HIST_BASE + 2 * HIST_BINS), 32'h0, "lane 6 address past the histogram");
+    write_register(4'd4, 8'h15, 32'hFFFF_FFFF, take);
+    write_register(4'd2, counter_address(CW_COMPARED), 32'h1234_5678, take);
+    write_register(4'd2, LANE_ALIGN_COUNT, 32'h55, take);
+
+    schedule_run(0, num_sf, core_edge + 300);
+    set_lane_enable(8'hFF, pin(1) - 130);
+
+    // snapshot held across counting and a clear
+    wait_edge(pin(3) + 40);
+    read_register(4'd1, counter_address(CW_COMPARED), count_before);
+    read_register(4'd2, counter_address(BIT_ERRORS), data);
+    read_register(4'd2, counter_address(HIST_SLOT + 5) + 8'd1, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("lane 2 high half after a low read of a small counter: %h", data));
+    end
+    clear_lane(1, pin(4) - 30);
+    read_register(4'd1, counter_address(CW_COMPARED) + 8'd1, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("lane 1 CW_COMPARED high half %h differs from the snapshot of its low read", data));
+    end
+    read_register(4'd1, counter_address(CW_COMPARED), data);
+    if (data >= count_before) begin
+      fail($sformatf("lane 1 CW_COMPARED %0d after a clear, %0d before it", data, count_before));
+    end
+    expect_register(4'd1, LANE_ALIGN_COUNT, 32'h0, "lane 1 ALIGN_COUNT after a clear");
+
+    // top state in mid-run
+    read_register(TARGET_TOP, TOP_STATUS, data);
+    if (data[7:0] !== 8'hFF) begin
+      fail($sformatf("top STATUS %h with every lane enabled", data));
+    end
+    read_counter(TARGET_TOP, TOP_RECORDS_SENT, value);
+    if (value > 48'(records_taken)) begin
+      fail($sformatf("RECORDS_SENT %0d ahead of the %0d records taken", value, records_taken));
+    end
+
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Run set-up
+  // ==========================================================================
+
+  task automatic configure();
+    num_sf           = 10;
+    reset_superframe = -1;
+    drops_allowed    = 1'b0;
+    error_bits       = 52;
+    read_high_halves = test_name == "workload";
+    flag_ppm         = 3906;
+    watchdog_ns      = 40000.0;
+    case (test_name)
+      "workload"     : num_sf = 10;
+      "backpressure" : num_sf = 10;
+      "core_reset"   : num_sf = 10;
+      "lane_reset"   : num_sf = 8;
+      "enable_cycle" : num_sf = 10;
+      "lead"         : num_sf = 6;
+      "registers"    : num_sf = 6;
+      default        : begin
+        $display("Unknown run +test=%s", test_name);
+        failures++;
+        end_run();
+      end
+    endcase
+    kind        = new[LANES * num_sf];
+    clear_after = new[LANES * num_sf];
+    sf_pin      = new[num_sf];
+    gap_word    = new[num_sf];
+    gap_length  = new[num_sf];
+    lane_start  = new[LANES * num_sf];
+    for (int index = 0; index < LANES * num_sf; index++) begin
+      kind[index]        = KIND_SKIP;
+      clear_after[index] = 1'b0;
+      lane_start[index]  = -1;
+    end
+    for (int superframe = 0; superframe < num_sf; superframe++) begin
+      sf_pin[superframe]     = -1;
+      gap_word[superframe]   = -1;
+      gap_length[superframe] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lead[lane] = 40 + 6 * lane;
+    end
+
+    case (test_name)
+      "workload" : begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lead[lane] = 30 + 8 * lane;
+          set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+        end
+      end
+      "backpressure" : begin
+        drops_allowed = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+        end
+        set_kind(4, 5, 5, KIND_CUT);
+        set_kind(4, 6, 6, KIND_SKIP);
+      end
+      "core_reset" : begin
+        reset_superframe = 4;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lead[lane] = 36 + 7 * lane;
+          set_kind(lane, 1, 3, KIND_COMPARE);
+          set_kind(lane, 4, 4, KIND_RESET);
+          set_kind(lane, 7, num_sf - 1, KIND_COMPARE);
+        end
+        set_kind(2, 3, 3, KIND_CUT);
+        set_kind(2, 4, 4, KIND_SKIP);
+      end
+      "lane_reset" : begin
+        lead = '{40, 45, 50, 30, 60, 65, 90, 50};
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+        end
+        set_kind(3, 3, 3, KIND_CUT);
+        set_kind(6, 2, 2, KIND_CUT);
+        set_kind(6, 3, 3, KIND_SKIP);
+        set_kind(7, 1, 3, KIND_SKIP);
+      end
+      "enable_cycle" : begin
+        lead = '{24, 26, 60, 64, 50, 60, 40, 44};
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_kind(lane, 1, 6, KIND_COMPARE);
+          set_kind(lane, 7, 7, KIND_CUT);
+          set_kind(lane, 9, 9, KIND_COMPARE);
+        end
+        for (int lane = 0; lane <= 1; lane++) begin
+          set_kind(lane, 2, 2, KIND_CUT);
+          set_kind(lane, 3, 3, KIND_SKIP);
+        end
+        set_kind(0, 4, 6, KIND_QUIET);
+        set_kind(0, 9, 9, KIND_QUIET);
+        clear_after[slot_of(0, 2)] = 1'b1;
+        for (int lane = 2; lane <= 3; lane++) begin
+          set_kind(lane, 3, 3, KIND_CUT);
+          set_kind(lane, 4, 4, KIND_SKIP);
+        end
+        for (int lane = 4; lane <= 5; lane++) begin
+          set_kind(lane, 4, 4, KIND_CUT);
+          set_kind(lane, 5, 5, KIND_SKIP);
+        end
+        for (int lane = 6; lane <= 7; lane++) begin
+          set_kind(lane, 5, 5, KIND_CUT);
+          set_kind(lane, 6, 7, KIND_SKIP);
+        end
+      end
+      "lead" : begin
+        lead = '{24, 100, 132, 2, 60, 130, 4, 0};
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == 0 || lane == 1 || lane == 4) begin
+            set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+          end
+        end
+      end
+      "registers" : begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lead[lane] = 35 + 6 * lane;
+          set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+        end
+        set_kind(1, 3, 3, KIND_CLEAR);
+
+        // truth_valid drops inside compared superframes
+        gap_word   = '{-1, -1, 37, -1, 1, 143};
+        gap_length = '{0, 0, 9, 0, 17, 3};
+      end
+      default : ;
+    endcase
+  endtask
+
+  task automatic reset_state();
+    core_edge            = -1;
+    core_rst_n           = 1'b0;
+    truth_data           = '0;
+    truth_mask           = '0;
+    truth_valid          = 1'b0;
+    truth_start          = 1'b0;
+    rec_ready            = 1'b0;
+    cmd_data             = '0;
+    cmd_valid            = 1'b0;
+    scan_en              = 1'b0;
+    test_mode            = 1'b0;
+    scan_in              = '0;
+    truth_sf             = 0;
+    core_reset_assert    = -1;
+    core_reset_release   = 12;
+    ready_low_from       = -1;
+    ready_low_until      = -1;
+    ready_random_from    = -1;
+    ready_random_until   = -1;
+    ready_random_ppm     = 1000000;
+    cmd_request          = 1'b0;
+    cmd_request_packet   = '0;
+    cmd_drop             = 1'b0;
+    cmd_offer_edge       = 0;
+    cmd_take_edge        = 0;
+    cmd_taken            = 0;
+    outstanding          = 1'b0;
+    outstanding_packet   = '0;
+    ready_fault_reported = 1'b0;
+    responses            = 0;
+    last_response        = '0;
+    response_edge        = 0;
+    offer_held           = 1'b0;
+    held_record          = '0;
+    records_taken        = 0;
+    last_entry_edge      = 0;
+    enable_mask          = 8'h00;
+    monitor_on           = 1'b0;
+    failures             = 0;
+    for (int code = 0; code < 16; code++) begin
+      code_seen[code] = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_first_fs[lane]      = 2050000 + 103000 * lane;
+      lane_edge[lane]          = -1;
+      lane_rst_n[lane]         = 1'b0;
+      lane_raw[lane]           = '0;
+      lane_status[lane]        = 4'd0;
+      lane_sf[lane]            = 0;
+      lane_reset_assert[lane]  = -1;
+      lane_reset_release[lane] = 10;
+      idle_pattern[lane]       = {6{32'h9E37_79B9 ^ 32'(lane)}};
+      compared_read[lane]      = '0;
+    end
+    if (test_name == "lane_reset") begin
+      lane_reset_release[7] = -1;
+    end
+  endtask
+
+  initial begin : main
+    running      = 1'b0;
+    clocks_ready = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.8;
+    end
+    core_period_fs = longint'(core_period_ns * 1.0e6 + 0.5);
+    traffic_random = new(seed);
+    ready_random   = new(seed + 1000);
+    packet_random  = new(seed + 2000);
+    reset_state();
+    configure();
+    note($sformatf("run %s, seed %0d, core period %0.4f ns, lane period %0.4f ns",
+                   test_name, seed, real'(core_period_fs) * 1.0e-6, real'(LANE_PERIOD_FS) * 1.0e-6));
+    generate_traffic();
+    plan_expectations();
+    clocks_ready = 1'b1;
+    running      = 1'b1;
+
+    // reset has acted on every domain before any output is judged
+    wait_edge(24);
+    monitor_on = 1'b1;
+
+    case (test_name)
+      "workload"     : run_workload();
+      "backpressure" : run_backpressure();
+      "core_reset"   : run_core_reset();
+      "lane_reset"   : run_lane_reset();
+      "enable_cycle" : run_enable_cycle();
+      "lead"         : run_lead();
+      "registers"    : run_registers();
+      default        : ;
+    endcase
+    end_run();
+  end
+
+endmodule
