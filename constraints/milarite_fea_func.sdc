@@ -83,9 +83,13 @@ foreach lane $lanes {
 # ----------------------------------------------------------------------------
 
 # Resets assert asynchronously and release through a synchronizer in each
-# domain. The bound of one core period keeps every synchronizer within one
-# cycle of the others, well inside the 4-cycle minimum reset.
-set_max_delay 800.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# domain. core_rst_n crosses the whole die from the west edge to nine
+# synchronizers. Two core periods keep every release within two cycles of
+# the others, inside the 4-cycle minimum reset, and no partition is reached
+# before the top has been out of reset for 4 cycles (cmd_ready rises 3
+# cycles after the release, and a register request leaves a cycle after a
+# packet is taken).
+set_max_delay 1600.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 foreach lane $lanes {

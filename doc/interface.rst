@@ -23,8 +23,8 @@ high. A valid/ready sender holds its data and valid until the transfer. Times
 are in core cycles (0.800 ns) unless a lane cycle (0.8463 ns) is named.
 
 ``HIST_BINS`` is the number of burst histogram bins per lane. It is a
-parameter of ``fea_lane`` with the value 16, and the register map below is
-written for any value from 8 to 32.
+parameter of ``fea_lane`` with the value 8 (specification, section 1.1), and
+the register map below is written for any value from 8 to 32.
 
 2. Top-level ports
 ==================

@@ -51,6 +51,14 @@ eight times. The levels are given in the table below.
 
 Partition instances are ``u_lane0`` to ``u_lane7``.
 
+``HIST_BINS``, the number of burst histogram bins per lane, sizes the
+partition most. The requirements accept 8 to 32. At the first synthesis the
+partition held 30,584 cells at 8 bins, 34,012 at 16 and 39,529 at 32, so no
+allowed value reaches the planned 25,000, and ``HIST_BINS`` is set to 8, the
+nearest. Most of the excess is one inverter per register, because the
+library's scan flop drives only an inverted output, and the entry FIFO, whose
+storage bits each need a hold multiplexer.
+
 2. Clocks, modes and resets
 ===========================
 

@@ -18,7 +18,7 @@ package fea_model_pkg;
   localparam int CODEWORD_BITS  = 128;
   localparam int DATA_BITS      = 120;
   localparam int BRANCH_STEP    = 68;
-  localparam int HIST_BINS      = 16;
+  localparam int HIST_BINS      = 8;
   localparam int SLOTS          = 5;
   localparam int COUNTERS       = 8 + HIST_BINS;
 

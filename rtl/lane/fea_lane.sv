@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fea_lane #(
-  parameter int HIST_BINS = 16
+  parameter int HIST_BINS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
