@@ -173,9 +173,13 @@ early-top: $(SYNTH_TOP)/netlist.v
 RUNS := $(BUILD)/signoff_runs
 
 .PHONY: ci ci-bench
+# The mutant check rebuilds the bench for every mutant, so it takes most of
+# the machine while it runs; nothing else runs beside it in CI.
+BENCH_THREADS ?= 12
+
 ci-bench:
-	$(SIGNOFF) run signoff/fea_lane.toml --only lock,design,bench --out $(RUNS)/ci_fea_lane -j $(THREADS)
-	$(SIGNOFF) run signoff/milarite_fea.toml --only lock,design,bench --out $(RUNS)/ci_milarite_fea -j $(THREADS)
+	$(SIGNOFF) run signoff/fea_lane.toml --only lock,design,bench,mutants --out $(RUNS)/ci_fea_lane -j $(BENCH_THREADS)
+	$(SIGNOFF) run signoff/milarite_fea.toml --only lock,design,bench,mutants --out $(RUNS)/ci_milarite_fea -j $(BENCH_THREADS)
 
 ci: ci-bench
 	$(MAKE) place-lane
