@@ -20,19 +20,20 @@ set pin_layers_vertical   {M3 M5}
 # ----------------------------------------------------------------------------
 
 # The outline is sized for 54% starting utilization at 3:4 (W:H). The
-# first synthesis gives 33,362 cells of 5,136 um2 beside the three register
-# files of 8.36 x 33.6 um (843 um2), so the core needs 5,979 / 0.54 =
-# 11,072 um2: W = sqrt(11,072 * 3 / 4) = 91.1 um and H = 121.5 um. With
-# 1.08 um margins the die is 93.024 um wide, a multiple of 0.144 um so that
-# its M3 and M5 pin tracks fall on the top's tracks, and 124.2 um high for
-# 452 rows. The core of 90.828 x 122.04 um then starts at 53.9%.
-set die_area              {0 0 93.024 124.2}
-set core_area             {1.08 1.08 91.944 123.12}
+# synthesis at HIST_BINS = 8 gives 30,491 cells of 4,726 um2 beside the
+# three register files of 8.36 x 33.6 um (843 um2), so the core needs
+# 5,569 / 0.54 = 10,312 um2: W = sqrt(10,312 * 3 / 4) = 87.9 um and
+# H = 117.3 um. With 1.08 um margins the die is 90.144 um wide, a multiple
+# of 0.144 um so that its M3 and M5 pin tracks fall on the top's tracks, and
+# 119.34 um high for 434 rows. The core of 87.984 x 117.18 um then starts
+# at 54.0%.
+set die_area              {0 0 90.144 119.34}
+set core_area             {1.08 1.08 89.064 118.26}
 set target_utilization    54.0
 
 # Delay-line column on the west edge, north end first, pins facing east
 set column_x              1.08
-set column_top            123.12
+set column_top            118.26
 set column_orientation    MY
 
 # Rows are kept 3.24 um clear of the column's pin side for pin escape, and
@@ -47,9 +48,9 @@ set tap_distance          25
 # ----------------------------------------------------------------------------
 
 # Thirds of the south edge, in um
-set pins_west             {0.5 30.8}
-set pins_middle           {31.0 62.0}
-set pins_east             {62.2 92.5}
+set pins_west             {0.5 29.8}
+set pins_middle           {30.0 60.0}
+set pins_east             {60.2 89.6}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -73,6 +74,7 @@ set first_stage_register  stage1
 # ----------------------------------------------------------------------------
 
 set place_density         0.62
+set route_target          1.0
 set place_seed            1
 set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 set slew_margin           10

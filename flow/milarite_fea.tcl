@@ -24,24 +24,24 @@ set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The partition row sets the width: eight 93.024 um partitions with seven
-# 10.08 um channels (814.75 um), and four 16.72 um log-bank macros, each
+# The partition row sets the width: eight 90.144 um partitions with seven
+# 10.08 um channels (791.71 um), and four 16.72 um log-bank macros, each
 # with a 10.08 um channel on its west side for its pins and their hold
-# buffers (107.2 um). Margins of 5.04 um west and 6.13 um east give
-# 933.12 um. At 4:1 the die is 233.28 um high. The 124.2 um partitions
-# stand on the north edge of the core and leave a strip of 104.8 um for the
-# top's own logic.
-set die_area              {0 0 933.12 233.28}
-set core_area             {2.16 2.16 930.96 231.12}
+# buffers (107.2 um). Margins of 5.04 um west and 5.41 um east give
+# 909.36 um, a multiple of 2.16 um. At 4:1 the die is 227.34 um high. The
+# 119.34 um partitions stand on the north edge of the core and leave a strip
+# of 103.68 um for the top's own logic.
+set die_area              {0 0 909.36 227.34}
+set core_area             {2.16 2.16 907.2 225.18}
 
 # Partition row, lane 0 at the west end; the pitch is a multiple of 0.144 um
 # so that every copy's pins fall on the top's M3 and M5 tracks.
 set lane_x                5.04
-set lane_pitch            103.104
-set row_top               231.12
+set lane_pitch            100.224
+set row_top               225.18
 
 # Log banks east of lane 7, side by side
-set bank_x                829.872
+set bank_x                806.832
 set bank_pitch            26.8
 
 set macro_halo_x          1.08
@@ -55,7 +55,7 @@ set tap_distance          25
 
 set pin_order_file        pins/milarite_fea.pins
 set south_pin_layer       M5
-set south_span            {2.16 930.96}
+set south_span            {2.16 907.2}
 set west_pin_layer        M4
 set west_span             {20.0 80.0}
 
@@ -81,7 +81,12 @@ set first_stage_register  stage1
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density         0.35
+# A low density and a routing target of 0.8 spread the strip's cells into
+# its mostly empty south part. Left denser, they gather under the partition
+# pins, where the buses between the lanes run east and west, and overflow
+# that band.
+set place_density         0.25
+set route_target          0.8
 set place_seed            1
 set slew_margin           10
 set cap_margin            10

@@ -16,7 +16,8 @@ set_dont_use $dont_use
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven \
+global_placement -timing_driven -routability_driven \
+  -routability_target_rc_metric $route_target \
   -density     $place_density \
   -random_seed $place_seed
 write_db $out/2_1_global.odb

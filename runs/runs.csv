@@ -10,3 +10,7 @@ place_05,fea_lane,2_place,6.6,0.0,not timed (ideal clocks),1,not routed,6849,pla
 place_05,milarite_fea,2_place,33.9,0.0,not timed (ideal clocks),71,not routed,103210,place_04_top_density.rst
 place_06,fea_lane,2_place,23.6,0.0,not timed (ideal clocks),0,not routed,6848,place_06_lane_gates.rst
 place_06,milarite_fea,2_place,-0.2,-0.2,not timed (ideal clocks),83,not routed,103207,place_06_lane_gates.rst
+place_07,fea_lane,2_place,13.5,0.0,not timed (ideal clocks),0,not routed,6333,place_07_final_netlists.rst
+place_07,milarite_fea,2_place,17.5,0.0,not timed (ideal clocks),888,not routed,96842,place_07_final_netlists.rst
+place_08,fea_lane,2_place,13.5,0.0,not timed (ideal clocks),0,not routed,6333,place_07_final_netlists.rst
+place_08,milarite_fea,2_place,30.1,0.0,not timed (ideal clocks),4,not routed,96861,place_07_final_netlists.rst
