@@ -42,12 +42,12 @@ eight times. The levels are given in the table below.
      - ``milarite_fea``
      - 18,000 own (plan)
      - 4 ``fakeram_256x128``, 8 ``fea_lane``
-     - about 820 x 205 um, M1 to M7
+     - 909.36 x 227.34 um, M1 to M7
    * - Partition
      - ``fea_lane``
      - 25,000 (plan)
      - 3 ``fakeregfile_128x64``
-     - about 80 x 108 um, M1 to M6
+     - 90.144 x 119.34 um, M1 to M6
 
 Partition instances are ``u_lane0`` to ``u_lane7``.
 
@@ -339,9 +339,12 @@ to the lane clock. With every lane disabled, standard-cell power is at most
 6.1 Partition
 -------------
 
-The partition is about 80 by 108 um (3:4), which holds the planned 25,000
-cells and three ``fakeregfile_128x64`` (8.36 by 33.6 um each) at a starting
-utilization of 54%. The three macros stand in a column of 100.8 um on the west
+The partition is 90.144 by 119.34 um (3:4). Its 4,726 um2 of cells at 8
+histogram bins and the three ``fakeregfile_128x64`` (8.36 by 33.6 um each,
+843 um2) fill the core at a starting utilization of 54.0%. The plan of 80 by
+108 um held the planned 25,000 cells; the outline follows the synthesized
+area instead (section 1.1). The die width is a whole number of 0.144 um pin
+tracks, so that the partition's pins fall on the top's tracks. The three macros stand in a column of 100.8 um on the west
 edge, mirrored so that their pins face east into the core. All signal pins are
 on the south edge: raw words and the lane clock in the west third, truth in
 the middle, the entry port and register bus in the east third, and
@@ -352,11 +355,11 @@ the north-east. Signals route on M1 to M6.
 6.2 Top
 -------
 
-The top is about 820 by 205 um (4:1). The eight partitions stand in a row
-along the north edge in lane order with 10 um channels, which takes
-8 x 80 + 7 x 10 = 710 um. The four ``fakeram_256x128`` (16.72 by 84 um each)
-stand side by side at the east end of that row. The strip of about 85 um
-below the row holds the port registers, the truth swizzle, the merge tree,
+The top is 909.36 by 227.34 um (4:1). The eight partitions stand in a row
+along the north edge in lane order at a pitch of 100.224 um, which leaves
+10.08 um channels. The four ``fakeram_256x128`` (16.72 by 84 um each) stand
+side by side at the east end of that row. The strip of 103.68 um below the
+row holds the port registers, the truth swizzle, the merge tree,
 the configuration engine and the clock trunk. Signals route on M1 to M7.
 
 All wide ports, about 3,450, are on the south edge, west to east: lanes 0 to
