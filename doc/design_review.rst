@@ -16,7 +16,8 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added cases
 S1 to S5. Each finding below gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. The column
-"State" says whether that test or run has landed and what it showed.
+"State" says whether that test or run has landed and what it showed; the
+bench figures come from the sign-off bench check at commit 7680777.
 
 2. Findings
 ===========
@@ -41,7 +42,7 @@ The findings are listed in the table below.
      - Levels planned together: trunk about 120 ps at the partition pins,
        top sinks 240 to 300 ps, partition sinks 270 to 320 ps.
      - Flat per-region clock report at SS and FF on the routed levels.
-     - open
+     - open: needs clock trees and routing
    * - R2
      - With all lanes disabled, a read response would pass the gated record
        path, never reach ``rec_*``, and hold ``cmd_ready`` low, so no lane
@@ -51,7 +52,7 @@ The findings are listed in the table below.
        free-running output stage ahead of the log-bank drain.
      - Bench: core reset, read every lane's counters with all lanes
        disabled, enable lanes, read again.
-     - open
+     - landed: bench ``test=core_reset`` passes
    * - R3
      - A lane-clock gate whose enable synchronizer sits behind it closes on
        a 0 and never samples the 1, so a disabled lane stays disabled.
@@ -60,7 +61,7 @@ The findings are listed in the table below.
        enable register on the ungated lane clock.
      - Bench: disable and re-enable each lane in mid-traffic. Crossing check
        at both levels.
-     - open
+     - bench ``test=enable_cycle`` passes; crossing check not run
    * - R4
      - A lane disabled across a core reset sees no clock edge, so stale bin
        counts and FIFO entries reappear after enabling; gated flops stay
@@ -70,7 +71,7 @@ The findings are listed in the table below.
        resets last at least 4 cycles.
      - Bench: reset with a lane disabled, enable, counters read zero.
        Four-state reset simulation.
-     - open
+     - bench ``test=core_reset`` passes; four-state simulation not written
    * - R5
      - Word B must report two outcomes and a start at codeword 2, which
        needs 19 codes in 4 bits.
@@ -79,7 +80,7 @@ The findings are listed in the table below.
        codes cover idle, word A with outcome and start, and word B with two
        outcomes.
      - Bench: every status code driven and checked against the model.
-     - open
+     - landed: bench ``test=workload`` passes
    * - R6
      - A frame start recurs every 11.3 entries, so the hunt can lock one
        frame off and compare codeword k with k+17.
@@ -89,7 +90,7 @@ The findings are listed in the table below.
        unaligned.
      - Bench: leads of 24 and 100 words align; 132 and 2 never align and
        count nothing.
-     - open
+     - landed: bench ``test=lead`` passes
    * - R7
      - A lane reset clears the Gray write pointer in one edge, so the core
        can capture a mix of old and new bits.
@@ -98,7 +99,7 @@ The findings are listed in the table below.
        only while disabled; a lane reset holds it.
      - Bench: lane reset alone in mid-traffic, no false error afterwards.
        Crossing check.
-     - open
+     - bench ``test=lane_reset`` passes; crossing check not run
    * - R8
      - After a gate opens, the pipeline and interleaver still hold old
        truth, giving hundreds of false bit errors.
@@ -107,7 +108,7 @@ The findings are listed in the table below.
        interleaver at least 12 words after fresh truth began to enter it.
      - Bench: enable a lane in mid-stream with error-free raw words, expect
        zero counts.
-     - open
+     - landed: bench ``test=enable_cycle`` passes
    * - R9
      - A 160-bit record per errored codeword at 1e-3 needs 1.36 records a
        cycle against one out, so records drop with ``rec_ready`` high.
@@ -116,7 +117,7 @@ The findings are listed in the table below.
        entries as their output holds.
      - Bench: sustained workload at 2e-3 with no drop; back-pressure run
        with exact drop counts.
-     - open
+     - landed: ``test=workload`` and ``test=backpressure`` pass
    * - R10
      - Log banks at 3.6 W/mm2 and point feeds give 1.6 to 6% top drop
        against a 2% share.
@@ -124,7 +125,7 @@ The findings are listed in the table below.
      - Shares set to 0.5% in the partition and 2.5% at the top; bumps at
        35 um or less over partitions and log banks.
      - Sign-off IR at both levels.
-     - open
+     - open: needs routing and the bump sources
    * - S1
      - A start written before a lane reset or disable survives in the line;
        after the reset truth_start aligns to it while 12 words were lost, so
@@ -135,7 +136,7 @@ The findings are listed in the table below.
        the lane runs again is taken.
      - Bench: lane reset between a raw start and its truth_start; nothing
        counted until the next superframe.
-     - open
+     - landed: bench ``test=lane_reset`` passes
    * - S2
      - Disabling a lane while its entry valid is 1 freezes the port behind
        the gated clock, so the merge tree takes the same entry every cycle
@@ -145,7 +146,7 @@ The findings are listed in the table below.
        pipeline and entry FIFO are empty and entry valid is low.
      - Bench: disable with entries in flight; no duplicate, every entry
        delivered, entries held returns to 0.
-     - open
+     - landed: bench ``test=enable_cycle`` passes
    * - S3
      - A 48-bit counter read in two halves while it counts can be off by
        2^32.
@@ -153,7 +154,7 @@ The findings are listed in the table below.
      - A low-half read copies the upper 16 bits into a snapshot that the
        high-half read returns.
      - Bench: snapshot read with counting and a clear between the halves.
-     - open
+     - bench ``test=registers`` passes; no short run reaches a carry into bit 32
    * - S4
      - No rule released a partly filled record or log bank, so the last
        entries of a measurement could stay inside and keep the clocks
@@ -164,7 +165,7 @@ The findings are listed in the table below.
        other holds records.
      - Bench: all lanes disabled with a partly filled record; every entry
        delivered, entries held returns to 0.
-     - open
+     - landed: bench ``test=enable_cycle`` passes
    * - S5
      - Entries carried no lane number, so identical errors of two lanes
        could not be told apart in a record.
@@ -173,4 +174,4 @@ The findings are listed in the table below.
        record's spare bits; each lane's order is kept and extension entries
        are marked.
      - Bench: identical errors on lanes 2 and 5 in one codeword.
-     - open
+     - landed: bench ``test=workload`` passes
