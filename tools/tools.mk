@@ -45,3 +45,13 @@ LAYOUT_VERSION = $(shell laypnr -version 2>/dev/null)
 
 SIMULATE         = poppy sim
 SIMULATE_VERSION = $(shell poppy --version 2>/dev/null)
+
+# A placed netlist with the kit's cell models, paths and timing checks off:
+# $(call simulate_netlist,TOP,DEFINES,FILES)
+simulate_netlist = $(SIMULATE) -nospecify --threads $(THREADS) --top $(1) $(addprefix -D,$(2)) $(3)
+
+# Hooks that hold the router's own commands
+LAYOUT_HOOKS = tools/hooks
+
+# The GDS merge runs in KLayout's Python module
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
