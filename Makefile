@@ -107,6 +107,8 @@ synth-top: $(SYNTH_TOP)/netlist.v
 # in place, and the synthesized one before.
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include checks/scan.mk
+include checks/flat.mk
 LANE_LAST_STAGE   := place-lane
 LANE_LAST_NETLIST := $(BUILD)/layout/fea_lane/2_place.v
 LANE_EARLY_INPUT  := $(BUILD)/layout/fea_lane/2_place.def

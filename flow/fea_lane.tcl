@@ -69,6 +69,38 @@ set supply_pin_layer      M6
 # every synchronizer stay plain flops.
 set first_stage_register  stage1
 
+# Chain and the clock port of its tree. The core tree's flops are split
+# into bands stacked south to north in chain order.
+set scan_chains {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+  4 lane_clk
+}
+set scan_band_axis        y
+set scan_ends             {}
+set scan_out_buffer       BUFx2_ASAP7_75t_R
+set lockup_cell           DLLx1_ASAP7_75t_R
+
+# Repair must have split scan_en into a tree by the end of placement. No
+# net of it may drive more pins than this.
+set scan_enable_fanout    64
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Registers on port paths must stay within 30 ps of their clock's mean
+# arrival, and clock pins within 60 ps of slew at the typical corner.
+set cts_buffers           {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer       BUFx12f_ASAP7_75t_SL
+set cts_max_skew          25
+set cts_max_slew          45
+set cts_cluster_size      20
+set hold_margin           8
+set cts_extra_args        {}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -18,15 +18,20 @@ LANE_SDC     ?= constraints/fea_lane_func.sdc
 TOP_SDC      ?= constraints/milarite_fea_func.sdc
 SDC_FILES    := $(wildcard constraints/*.sdc)
 CORNERS      := SS TT FF
+REPAIR_CORNERS := SS FF
+CELL_GDS     := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS  := fakeregfile_128x64 fakeram_256x128
 PIN_ORDER    := pins/milarite_fea.pins
 
 LANE_VIEWS := $(LANE_DIR)/views/fea_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/views/fea_lane_$(corner).lib)
 
-.PHONY: place-lane place-top pin-order check-pin-order check-floorplan \
+.PHONY: place-lane place-top layout-lane layout-top pin-order check-pin-order check-floorplan \
         check-floorplan-lane check-floorplan-top check-floorplan-test check-supply-test FORCE
 
-place-lane: $(LANE_DIR)/2_place.odb $(LANE_VIEWS) $(LANE_DIR)/2_place.png
+place-lane: $(LANE_DIR)/2_place.odb $(LANE_DIR)/2_place.png
 place-top:  $(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.png check-floorplan-top
+layout-lane: $(LANE_DIR)/6_final.gds $(LANE_VIEWS)
+layout-top:  $(TOP_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -46,7 +51,7 @@ endef
 define layout_stage
 	@mkdir -p $(2)/logs
 	@echo "$(1): $(basename $(notdir $(5))) -> $(2)/logs/$(6).log"
-	@DESIGN=$(1) NETLIST=$(3) SDC=$(4) OUT=$(2) LAYOUT_BUILD=$(LAYOUT_DIR) $(7) \
+	@DESIGN=$(1) NETLIST=$(3) SDC=$(4) OUT=$(2) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(7) \
 	  $(PNR) -threads $(THREADS) -exit -no_init $(5) > $(2)/logs/$(6).log 2>&1 \
 	  || { tail -20 $(2)/logs/$(6).log; exit 1; }
 endef
@@ -55,7 +60,7 @@ endef
 # Stages of one level
 # ----------------------------------------------------------------------------
 
-# layout_level DESIGN DIR NETLIST SDC EXTRA_FLOORPLAN_INPUTS
+# layout_level DESIGN DIR NETLIST SDC EXTRA_FLOORPLAN_INPUTS BLOCK_GDS BLOCK_LEF
 define layout_level
 
 $(2)/1_floorplan.stamp: $(3) $(5) FORCE
@@ -72,10 +77,40 @@ $(2)/1_scan.odb: $(2)/1_scan.stamp | $(2)/1_floorplan.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/scan_swap.tcl,1_scan)
 
 $(2)/2_place.stamp: $(2)/1_scan.stamp FORCE
-	$$(call layout_stamp,$(2)/1_scan.stamp flow/place.tcl flow/report_timing.tcl)
+	$$(call layout_stamp,$(2)/1_scan.stamp flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl)
 
 $(2)/2_place.odb: $(2)/2_place.stamp | $(2)/1_scan.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/place.tcl,2_place)
+
+# The chain report is written by the placement stage
+$(2)/scan_chains.txt: $(2)/2_place.odb ;
+
+$(2)/3_cts.stamp: $(2)/2_place.stamp FORCE
+	$$(call layout_stamp,$(2)/2_place.stamp flow/cts.tcl $(wildcard flow/trunk_$(1).tcl) $(LAYOUT_HOOKS)/timing_aim.tcl)
+
+$(2)/3_cts.odb: $(2)/3_cts.stamp | $(2)/2_place.odb
+	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/cts.tcl,3_cts,CORNERS="$(REPAIR_CORNERS)")
+
+$(2)/5_route.stamp: $(2)/3_cts.stamp FORCE
+	$$(call layout_stamp,$(2)/3_cts.stamp flow/route.tcl $(LAYOUT_HOOKS)/routed_repair.tcl)
+
+$(2)/5_route.odb: $(2)/5_route.stamp | $(2)/3_cts.odb
+	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/route.tcl,5_route,CORNERS="$(REPAIR_CORNERS)")
+
+$(2)/6_final.stamp: $(2)/5_route.stamp FORCE
+	$$(call layout_stamp,$(2)/5_route.stamp flow/finish.tcl)
+
+$(2)/6_final.def: $(2)/6_final.stamp | $(2)/5_route.odb
+	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/finish.tcl,6_final,CORNERS="$(REPAIR_CORNERS)")
+
+$(2)/6_gds.stamp: $(2)/6_final.stamp $(6) FORCE
+	$$(call layout_stamp,$(2)/6_final.stamp flow/gds_merge.py $(6))
+
+$(2)/6_final.gds: $(2)/6_gds.stamp | $(2)/6_final.def
+	@echo "$(1): gds_merge -> $(2)/logs/6_gds.log"
+	@LYT=$(KIT)/KLayout/asap7.lyt DEF=$(2)/6_final.def GDS=$$@ \
+	  LEFS="$(KIT_LEF) $(7)" CELL_GDS="$(CELL_GDS) $(6)" EMPTY_CELLS="$(EMPTY_CELLS)" \
+	  $(KLAYOUT_PYTHON) flow/gds_merge.py > $(2)/logs/6_gds.log 2>&1 || { tail -20 $(2)/logs/6_gds.log; exit 1; }
 
 $(2)/picture.stamp: $(2)/2_place.stamp FORCE
 	$$(call layout_stamp,$(2)/2_place.stamp flow/picture.tcl flow/checks_$(1).tcl)
@@ -87,8 +122,8 @@ $(2)/2_place.png: $(2)/picture.stamp | $(2)/2_place.odb
 
 endef
 
-$(eval $(call layout_level,fea_lane,$(LANE_DIR),$(LANE_NETLIST),$(LANE_SDC),))
-$(eval $(call layout_level,milarite_fea,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(PIN_ORDER) $(LANE_VIEWS)))
+$(eval $(call layout_level,fea_lane,$(LANE_DIR),$(LANE_NETLIST),$(LANE_SDC),,,))
+$(eval $(call layout_level,milarite_fea,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(PIN_ORDER) $(LANE_VIEWS) $(LANE_DIR)/scan_chains.txt,$(LANE_DIR)/6_final.gds,$(LANE_DIR)/views/fea_lane.lef))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -96,14 +131,14 @@ $(eval $(call layout_level,milarite_fea,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(P
 
 # Each corner is written in a session of its own; with several corners
 # loaded every view would get the slow clock-to-output.
-$(LANE_DIR)/views.stamp: $(LANE_DIR)/2_place.stamp FORCE
-	$(call layout_stamp,$(LANE_DIR)/2_place.stamp flow/abstract.tcl)
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/6_final.stamp FORCE
+	$(call layout_stamp,$(LANE_DIR)/6_final.stamp flow/abstract.tcl)
 
 # The LEF comes with the slow view
-$(LANE_DIR)/views/fea_lane_SS.lib $(LANE_DIR)/views/fea_lane.lef &: $(LANE_DIR)/views.stamp | $(LANE_DIR)/2_place.odb
+$(LANE_DIR)/views/fea_lane_SS.lib $(LANE_DIR)/views/fea_lane.lef &: $(LANE_DIR)/views.stamp | $(LANE_DIR)/6_final.def
 	$(call layout_stage,fea_lane,$(LANE_DIR),$(LANE_NETLIST),$(LANE_SDC),flow/abstract.tcl,views_SS,CORNER=SS)
 
-$(LANE_DIR)/views/fea_lane_%.lib: $(LANE_DIR)/views.stamp | $(LANE_DIR)/2_place.odb
+$(LANE_DIR)/views/fea_lane_%.lib: $(LANE_DIR)/views.stamp | $(LANE_DIR)/6_final.def
 	$(call layout_stage,fea_lane,$(LANE_DIR),$(LANE_NETLIST),$(LANE_SDC),flow/abstract.tcl,views_$*,CORNER=$*)
 
 # ----------------------------------------------------------------------------

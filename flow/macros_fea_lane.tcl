@@ -16,6 +16,8 @@ if {[llength $column] != 3} {
   error "expected three delay-line macros, found [llength $column]"
 }
 
+source flow/macro_tracks.tcl
+
 # Slice 0 at the north end, the rest stacked below it without a gap
 set top [expr {round($column_top * $dbu)}]
 foreach inst $column {
@@ -23,6 +25,8 @@ foreach inst $column {
   set top [expr {$top - $height}]
   $inst setOrient $column_orientation
   $inst setLocation [expr {round($column_x * $dbu)}] $top
+  lassign [snap_macro_to_tracks $block $inst] shift_x shift_y
+  set top [expr {$top - $shift_y}]
   $inst setPlacementStatus FIRM
-  puts "macro [$inst getName] at $column_x [expr {$top / double($dbu)}] $column_orientation"
+  puts "macro [$inst getName] at [expr {([lindex [$inst getLocation] 0]) / double($dbu)}] [expr {$top / double($dbu)}] $column_orientation"
 }

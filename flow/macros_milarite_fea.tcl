@@ -2,6 +2,8 @@
 # macros_milarite_fea.tcl : partition row and log banks on the north edge
 # ============================================================================
 
+source flow/macro_tracks.tcl
+
 proc instances_of {block cell} {
   set found {}
   foreach inst [$block getInsts] {
@@ -25,6 +27,7 @@ set x $lane_x
 foreach inst $lanes {
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_top * $dbu) - [[$inst getMaster] getHeight]}]
+  snap_macro_to_tracks $block $inst
   $inst setPlacementStatus FIRM
   puts "partition [$inst getName] at $x"
   set x [expr {$x + $lane_pitch}]
@@ -39,6 +42,7 @@ set x $bank_x
 foreach inst $banks {
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_top * $dbu) - [[$inst getMaster] getHeight]}]
+  snap_macro_to_tracks $block $inst
   $inst setPlacementStatus FIRM
   puts "log bank [$inst getName] at $x"
   set x [expr {$x + $bank_pitch}]

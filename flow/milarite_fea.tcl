@@ -77,6 +77,47 @@ set supply_pin_layer      M9
 
 set first_stage_register  stage1
 
+# Chain k takes the top flops of lane clock k's tree and chain 8+k a band
+# of the core tree's, bands west to east, so that band k lies under
+# partition k. Each segment then enters its partition through a lockup.
+set scan_chains           {}
+set scan_ends             {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend scan_chains $lane lane_clk$lane
+  lappend scan_ends   $lane "u_lane$lane/scan_in\[4\]"
+}
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend scan_chains [expr {8 + $lane}] core_clk
+  lappend scan_ends   [expr {8 + $lane}] "u_lane$lane/scan_in\[0\]"
+}
+set scan_band_axis        x
+set scan_out_buffer       BUFx2_ASAP7_75t_R
+set lockup_cell           DLLx1_ASAP7_75t_R
+set partition_report      $build/fea_lane/scan_chains.txt
+
+# Repair must have split scan_en into a tree by the end of placement. No
+# net of it may drive more pins than this.
+set scan_enable_fanout    64
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The core trunk stands 6 um below the partition row, its leaf buffers 2 um
+# below their partition's pin, and the top's tap 4 um below the trunk.
+set trunk_buffer          BUFx12f_ASAP7_75t_SL
+set trunk_drop            6.0
+set trunk_leaf_drop       2.0
+set top_tap_buffer        BUFx12f_ASAP7_75t_SL
+set top_tap_drop          4.0
+
+set cts_buffers           {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer       BUFx12f_ASAP7_75t_SL
+set cts_max_skew          25
+set cts_max_slew          45
+set cts_cluster_size      20
+set hold_margin           8
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -23,6 +23,13 @@ global_placement -timing_driven -routability_driven \
 write_db $out/2_1_global.odb
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains are stitched by location once the flops have their global places
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 

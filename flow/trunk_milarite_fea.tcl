@@ -1,0 +1,139 @@
+# ============================================================================
+# trunk_milarite_fea.tcl : core clock trunk to the eight partitions
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc place_near {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Root net
+# ----------------------------------------------------------------------------
+
+# The core clock mux is the one cell that the core_clk port drives
+set port_net [[$block findBTerm core_clk] getNet]
+set mux ""
+foreach iterm [$port_net getITerms] {
+  set mux [$iterm getInst]
+}
+set root_net [output_net $mux]
+puts "trunk: core clock mux [$mux getName], root net [$root_net getName]"
+
+# Partition clock pins, west to east
+set lane_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $partition_cell]} {
+    set box [$iterm getBBox]
+    lappend lane_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $iterm]
+  }
+}
+set lane_pins [lsort -integer -index 0 $lane_pins]
+if {[llength $lane_pins] != 8} {
+  error "trunk: expected eight partition clock pins on [$root_net getName], found [llength $lane_pins]"
+}
+
+# ----------------------------------------------------------------------------
+# Trunk buffers
+# ----------------------------------------------------------------------------
+
+# Three levels of equal branches below the root node, each level halving
+# the span, so every partition pin sees the same wire and the same cells.
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set trunk_y      [expr {[lindex $lane_pins 0 1] - round($trunk_drop * $dbu)}]
+set leaf_y       [expr {[lindex $lane_pins 0 1] - round($trunk_leaf_drop * $dbu)}]
+
+proc trunk_buffer {block master name x y input_net} {
+  set inst [odb::dbInst_create $block $master $name]
+  place_near $inst $x $y
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
+}
+
+# Node positions from the leaves up: pair, quad and root midpoints
+set pair_x {}
+foreach {west east} $lane_pins {
+  lappend pair_x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+}
+set quad_x {}
+foreach {west east} $pair_x {
+  lappend quad_x [expr {($west + $east) / 2}]
+}
+set root_x [expr {([lindex $quad_x 0] + [lindex $quad_x 1]) / 2}]
+
+lassign [trunk_buffer $block $trunk_master clk_trunk_root $root_x $trunk_y $root_net] root_inst root_out
+set quad_nets {}
+foreach x $quad_x index {0 1} {
+  lassign [trunk_buffer $block $trunk_master clk_trunk_l1_$index $x $trunk_y $root_out] inst net
+  lappend quad_nets $net
+}
+set pair_nets {}
+foreach x $pair_x index {0 1 2 3} {
+  lassign [trunk_buffer $block $trunk_master clk_trunk_l2_$index $x $trunk_y \
+    [lindex $quad_nets [expr {$index / 2}]]] inst net
+  lappend pair_nets $net
+}
+
+# Leaf buffers stand at the partition pins and drive them alone
+set leaf_nets {}
+foreach pin $lane_pins index {0 1 2 3 4 5 6 7} {
+  set parent [lindex $pair_nets [expr {$index / 2}]]
+  lassign $pin x y iterm
+  lassign [trunk_buffer $block $trunk_master clk_trunk_leaf_$index $x $leaf_y $parent] inst net
+  $iterm disconnect
+  $iterm connect $net
+  lappend leaf_nets $net
+}
+
+# ----------------------------------------------------------------------------
+# Top registers
+# ----------------------------------------------------------------------------
+
+# The top's own sinks hang off the root node through a tap buffer, on a
+# local tree that the tree builder makes.
+lassign [trunk_buffer $block [[ord::get_db] findMaster $top_tap_buffer] clk_top_tap $root_x \
+  [expr {$trunk_y - round($top_tap_drop * $dbu)}] $root_net] tap_inst top_tap_net
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $mux || $inst eq $root_inst || $inst eq $tap_inst} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $top_tap_net
+}
+puts "trunk: root at [expr {$root_x / double($dbu)}] [expr {$trunk_y / double($dbu)}],\
+ [llength [$top_tap_net getITerms]] top sinks on the tap"
+
+# The trunk is placed by hand and kept as built
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees below the trunk
+# ----------------------------------------------------------------------------
+
+# The tree builder makes the rest in one pass: the wire from the mux to the
+# root node, the top's trees below the tap and behind its clock gates, and
+# the lane clocks. It balances the tap's sinks against the partitions'
+# insertion that their timing views give, and leaves the trunk as built.
+set cts_extra_args {}
