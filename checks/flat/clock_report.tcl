@@ -1,0 +1,96 @@
+# ============================================================================
+# clock_report.tcl : insertion and skew by clock region, flat
+# ============================================================================
+
+source checks/flat/load.tcl
+if {[info exists ::env(CASE)]} {
+  source $::env(CASE)
+}
+
+# Arrival of the rising clock edge at each pin, in ps, from the clock's
+# source with the port's driver
+proc arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+      error "clock report: no clock arrival at [get_full_name $pin]"
+    }
+    lappend found [list [get_full_name $pin] [expr {$time}]]
+  }
+  if {![llength $found]} {
+    error "clock report: a region has no sinks"
+  }
+  return $found
+}
+
+set failures 0
+proc region {name pins insertion_limit skew_limit} {
+  global failures
+  set times [lsort -real -index 1 [arrivals $pins]]
+  set early [lindex $times 0]
+  set late  [lindex $times end]
+  set skew  [expr {[lindex $late 1] - [lindex $early 1]}]
+  set state PASS
+  if {$insertion_limit ne "" && [lindex $late 1] > $insertion_limit} {
+    set state FAIL
+  }
+  if {$skew_limit ne "" && $skew > $skew_limit} {
+    set state FAIL
+  }
+  if {$state eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%-4s %-34s %6d sinks  insertion %6.1f to %6.1f ps (limit %s)  skew %6.1f ps (limit %s)" \
+    $state $name [llength $times] [lindex $early 1] [lindex $late 1] \
+    [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] $skew [expr {$skew_limit eq "" ? "-" : $skew_limit}]]
+  puts "       earliest [lindex $early 0]"
+  puts "       latest   [lindex $late 0]"
+}
+
+proc in_partition {pins yes} {
+  set kept {}
+  foreach pin $pins {
+    if {[string match u_lane* [get_full_name $pin]] == $yes} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+set core_registers [all_registers -clock core_clk -clock_pins -edge_triggered]
+set top_registers  {}
+set top_macros     {}
+foreach pin [in_partition $core_registers 0] {
+  if {[get_property [get_property $pin instance] is_macro]} {
+    lappend top_macros $pin
+  } else {
+    lappend top_registers $pin
+  }
+}
+set partition_registers [in_partition $core_registers 1]
+
+puts "clock report at corner $corner"
+region "top registers"               $top_registers 350 80
+region "top macros (log banks)"      $top_macros 350 ""
+region "top registers and macros"    [concat $top_registers $top_macros] 350 80
+region "partition core registers"    $partition_registers 595 ""
+region "core, across levels"         [concat $top_registers $top_macros $partition_registers] "" 100
+
+foreach lane {0 1 2 3 4 5 6 7} {
+  set sinks [all_registers -clock lane_clk$lane -clock_pins -edge_triggered]
+  region "lane_clk$lane sinks and write ports" $sinks 595 100
+}
+
+# The trunk's arrivals at the partitions' lane gates
+region "core trunk at the lane gates" [get_pins u_lane*/u_core_gate.u_icg/CLK] "" 25
+
+if {$failures} {
+  puts "clock report: FAIL, $failures regions outside their limits at corner $corner"
+  exit 1
+}
+puts "clock report: PASS at corner $corner"
