@@ -295,8 +295,9 @@ root packs up to five entries into a record whenever it holds at least one
 entry and the log banks can take a record.
 
 Records go into two ping-pong log banks, each of two ``fakeram_256x128``
-(256 records of 256 bits). One bank is written while the other is drained to
-``rec_*``. The banks swap whenever the drained bank is empty and the written
+(256 records of 256 bits). A record passes a write register beside the RAMs
+one cycle after the root offers it. One bank is written while the other is
+drained to ``rec_*``. The banks swap whenever the drained bank is empty and the written
 bank holds at least one record. When the written bank is full and the other
 is not yet drained, the merge tree stops.
 

@@ -76,7 +76,13 @@ foreach {west east} $pair_x {
 }
 set root_x [expr {([lindex $quad_x 0] + [lindex $quad_x 1]) / 2}]
 
-lassign [trunk_buffer $block $trunk_master clk_trunk_root $root_x $trunk_y $root_net] root_inst root_out
+# The mux stays at the pin and drives only a buffer beside it; that buffer
+# drives the wire north to the root node, where the trunk and the top's
+# tap start.
+set mux_box [$mux getBBox]
+place_near $mux [$mux_box xMin] [$mux_box yMin]
+lassign [trunk_buffer $block $trunk_master clk_trunk_pin [$mux_box xMax] [$mux_box yMin] $root_net] pin_inst north_net
+lassign [trunk_buffer $block $trunk_master clk_trunk_root $root_x $trunk_y $north_net] root_inst root_out
 set quad_nets {}
 foreach x $quad_x index {0 1} {
   lassign [trunk_buffer $block $trunk_master clk_trunk_l1_$index $x $trunk_y $root_out] inst net
@@ -107,10 +113,10 @@ foreach pin $lane_pins index {0 1 2 3 4 5 6 7} {
 # The top's own sinks hang off the root node through a tap buffer, on a
 # local tree that the tree builder makes.
 lassign [trunk_buffer $block [[ord::get_db] findMaster $top_tap_buffer] clk_top_tap $root_x \
-  [expr {$trunk_y - round($top_tap_drop * $dbu)}] $root_net] tap_inst top_tap_net
+  [expr {$trunk_y - round($top_tap_drop * $dbu)}] $north_net] tap_inst top_tap_net
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if {$inst eq $mux || $inst eq $root_inst || $inst eq $tap_inst} {
+  if {$inst eq $mux || $inst eq $pin_inst} {
     continue
   }
   $iterm disconnect
@@ -122,7 +128,7 @@ puts "trunk: root at [expr {$root_x / double($dbu)}] [expr {$trunk_y / double($d
 # The trunk is placed by hand and kept as built
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]]} {
+  if {[string match clk_trunk_* [$inst getName]] || $inst eq $mux} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
   }

@@ -16,9 +16,10 @@ module fea_log_banks (
 
   localparam int DEPTH = 256;
 
-  // Admission stops five records early, because after room falls a record can
-  // still come from each of the three node levels, the ports and the grant.
-  localparam int IN_FLIGHT = 5;
+  // Admission stops six records early, because after room falls a record can
+  // still come from each of the three node levels, the ports, the grant and
+  // the write register.
+  localparam int IN_FLIGHT = 6;
 
   logic              write_bank;
   logic [8:0]        write_count;
@@ -32,12 +33,30 @@ module fea_log_banks (
   logic [1:0]        bank_enable;
   logic [1:0][7:0]   bank_addr;
   logic [1:0][255:0] bank_data;
+  logic [255:0]      write_data;
+  logic              write_valid;
+
+  // Write register beside the RAMs, so that their inputs come from nearby
+  // registers and their hold buffers stay off the merge tree's paths
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= record_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      write_data <= record_data;
+    end
+  end
 
   // bank control
   assign swap = (drain_count == 9'd0) && (write_count != 9'd0);
   assign read = (drain_count != 9'd0) && read_ready;
 
-  assign write_count_next = swap ? 9'd0 : write_count + 9'(record_valid);
+  assign write_count_next = swap ? 9'd0 : write_count + 9'(write_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,7 +70,7 @@ module fea_log_banks (
       room        <= (write_count_next <= 9'(DEPTH - IN_FLIGHT));
       if (swap) begin
         write_bank  <= ~write_bank;
-        drain_count <= write_count + 9'(record_valid);
+        drain_count <= write_count + 9'(write_valid);
         read_addr   <= 8'd0;
       end else if (read) begin
         drain_count <= drain_count - 9'd1;
@@ -71,7 +90,7 @@ module fea_log_banks (
   // RAM ports, written bank and drained bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_port
     assign bank_write[bank]  = (write_bank == 1'(bank));
-    assign bank_enable[bank] = bank_write[bank] ? record_valid : read;
+    assign bank_enable[bank] = bank_write[bank] ? write_valid : read;
     assign bank_addr[bank]   = bank_write[bank] ? write_count[7:0] : read_addr;
   end
 
@@ -80,7 +99,7 @@ module fea_log_banks (
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .addr         (bank_addr[0]),
-    .write_data   (record_data[127:0]),
+    .write_data   (write_data[127:0]),
     .read_data    (bank_data[0][127:0])
   );
 
@@ -89,7 +108,7 @@ module fea_log_banks (
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .addr         (bank_addr[0]),
-    .write_data   (record_data[255:128]),
+    .write_data   (write_data[255:128]),
     .read_data    (bank_data[0][255:128])
   );
 
@@ -98,7 +117,7 @@ module fea_log_banks (
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .addr         (bank_addr[1]),
-    .write_data   (record_data[127:0]),
+    .write_data   (write_data[127:0]),
     .read_data    (bank_data[1][127:0])
   );
 
@@ -107,12 +126,12 @@ module fea_log_banks (
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .addr         (bank_addr[1]),
-    .write_data   (record_data[255:128]),
+    .write_data   (write_data[255:128]),
     .read_data    (bank_data[1][255:128])
   );
 
   assign read_data   = bank_data[read_bank];
   assign read_issued = read;
-  assign banks_busy  = (write_count != 9'd0) || (drain_count != 9'd0);
+  assign banks_busy  = write_valid || (write_count != 9'd0) || (drain_count != 9'd0);
 
 endmodule
