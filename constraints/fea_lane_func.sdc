@@ -55,10 +55,12 @@ set_load 5.0 [all_outputs]
 #
 #   input, top side:   30 launch skew + 60 clock to output
 #                      + 390 strip wires and buffers                = 480
-#   output, top side:  25 capture skew + 380 strip wires and buffers
-#                      + 35 setup                                   = 440
+#   output, top side:  25 capture skew + 520 strip wires, buffers,
+#                      merge grant or response mux + 35 setup       = 580
+#   scan output:       25 capture skew + 380 wires + 35 setup      = 440
 #   core_clk inside:   800 - 24 - 480 = 296 from pin to register
-#                      800 - 24 - 440 = 336 from register to pin
+#                      800 - 24 - 440 = 336 from register to scan pin
+#                      800 - 24 - 580 = 196 from register to data pin
 #   lane_clk inside:   846.3 - 25 - 480 = 341 from pin to register
 #
 # The minimum delays are 0, so the partition holds data that change from
@@ -82,14 +84,20 @@ set core_inputs [get_ports {
 set_input_delay {*}$core_outside -max 480.0 $core_inputs
 set_input_delay {*}$core_outside -min   0.0 $core_inputs
 
+# The data outputs come straight from registers, so the partition keeps
+# only their drive and wire, and the top keeps 580 ps for the merge grant
+# and the response mux, which gather all eight partitions.
 set core_outputs [get_ports {
-  scan_out[0] scan_out[1] scan_out[2] scan_out[3]
   reg_rsp_valid reg_rsp_rdata[*]
   entry_data[*] entry_valid[*]
   lane_active
 }]
-set_output_delay {*}$core_outside -max 440.0 $core_outputs
+set_output_delay {*}$core_outside -max 580.0 $core_outputs
 set_output_delay {*}$core_outside -min   0.0 $core_outputs
+
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -max 440.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min   0.0 $core_scan_outputs
 
 set lane_inputs [get_ports {scan_in[4] lane_raw[*] lane_status[*]}]
 set_input_delay {*}$lane_outside -max 480.0 $lane_inputs

@@ -81,3 +81,18 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Lane reset, bounded as in the functional mode.
 set_max_delay 846.3 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# In shift mode one scan clock drives both trees, so the lane-to-core and
+# core-to-lane crossings become paths of one clock. The synchronizer stages
+# they enter are on no scan chain (the chain report lists every scan flop),
+# their first stages feed only their second, and every scan flop takes its
+# scan input while scan_en is high, so nothing these stages capture during
+# shift reaches a chain. Their hold is left out; setup keeps the functional
+# bound of one core period.
+set synchronizer_stages [get_cells -hierarchical {*stage1*}]
+set_max_delay 800.0 -ignore_clock_latency -to $synchronizer_stages
+set_false_path -hold -to $synchronizer_stages

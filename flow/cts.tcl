@@ -43,7 +43,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold waits for the global routes: on estimated wires it padded paths that
+# then missed setup, and most of that padding proved unneeded once routed.
 detailed_placement
 check_placement
 

@@ -105,9 +105,11 @@ set scan_enable_fanout    64
 
 # The core trunk stands 6 um below the partition row, its leaf buffers 2 um
 # below their partition's pin, and the top's tap 4 um below the trunk.
+# Repeaters every 125 um keep the resistive wires' delay near its least.
 set trunk_buffer          BUFx12f_ASAP7_75t_SL
 set trunk_drop            6.0
 set trunk_leaf_drop       2.0
+set trunk_repeater_pitch  125.0
 set top_tap_buffer        BUFx12f_ASAP7_75t_SL
 set top_tap_drop          4.0
 

@@ -33,6 +33,8 @@ source flow/scan_stitch.tcl
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
+# Every switching port gets a buffer of its own
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

@@ -55,7 +55,16 @@ set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_y      [expr {[lindex $lane_pins 0 1] - round($trunk_drop * $dbu)}]
 set leaf_y       [expr {[lindex $lane_pins 0 1] - round($trunk_leaf_drop * $dbu)}]
 
-proc trunk_buffer {block master name x y input_net} {
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "trunk: net [$net getName] has no driving cell"
+}
+
+proc new_stage {block master name x y input_net} {
   set inst [odb::dbInst_create $block $master $name]
   place_near $inst $x $y
   set net [odb::dbNet_create $block ${name}_out]
@@ -63,6 +72,31 @@ proc trunk_buffer {block master name x y input_net} {
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
   return [list $inst $net]
+}
+
+# A trunk buffer at (x, y) fed from the driver of input_net. Repeaters stand
+# along the way, north or south first, at most trunk_repeater_pitch apart,
+# so that equal branches get equal stages.
+proc trunk_buffer {block master name x y input_net} {
+  global dbu trunk_repeater_pitch
+  lassign [driver_location $input_net] from_x from_y
+  set rise [expr {$y - $from_y}]
+  set run  [expr {$x - $from_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set stages [expr {int(ceil($length / ($trunk_repeater_pitch * $dbu)))}]
+  set net $input_net
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set along [expr {$length * $stage / double($stages)}]
+    if {$along <= abs($rise)} {
+      set stage_x $from_x
+      set stage_y [expr {$from_y + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set stage_x [expr {$from_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set stage_y $y
+    }
+    lassign [new_stage $block $master ${name}_r$stage $stage_x $stage_y $net] repeater net
+  }
+  return [new_stage $block $master $name $x $y $net]
 }
 
 # Node positions from the leaves up: pair, quad and root midpoints
@@ -128,11 +162,24 @@ puts "trunk: root at [expr {$root_x / double($dbu)}] [expr {$trunk_y / double($d
 # The trunk is placed by hand and kept as built
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]] || $inst eq $mux} {
+  if {[regexp {^clk_(trunk|top_tap)} [$inst getName]] || $inst eq $mux} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+
+# Its nets too, from the port to the partition pins and the tap, or the
+# tree builder buffers them again
+set trunk_nets [list $port_net $root_net]
+foreach net [$block getNets] {
+  if {[regexp {^clk_(trunk|top_tap_r)} [$net getName]]} {
+    lappend trunk_nets $net
+  }
+}
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "trunk: [llength $trunk_nets] nets kept as built"
 
 # ----------------------------------------------------------------------------
 # Trees below the trunk

@@ -68,10 +68,13 @@ module fea_output_stage (
   // read-ahead through the RAM output and one skid register
   // The RAM keeps its read data until its next read, so a record waits there
   // until it moves on. A read is issued only when the record waiting at the
-  // RAM output is sure to move on in the same cycle.
+  // RAM output is sure to move on in the same cycle. A record enters the skid
+  // register only while that is empty, so the skid's 255 enables do not wait
+  // for rec_ready; behind a full skid it stays at the RAM output a cycle
+  // longer, which leaves the record order and timing at the port unchanged.
   assign skid_to_out  = out_free && !response_first && skid_full;
   assign read_to_out  = out_free && !response_first && !skid_full && read_held;
-  assign read_to_skid = read_held && !read_to_out && (!skid_full || skid_to_out);
+  assign read_to_skid = read_held && !skid_full && !read_to_out;
   assign read_ready   = !read_held || !skid_full;
 
   always_ff @(posedge clk) begin
@@ -85,7 +88,7 @@ module fea_output_stage (
   end
 
   always_ff @(posedge clk) begin
-    if (read_to_skid) begin
+    if (read_held && !skid_full) begin
       skid_data <= read_data[254:0];
     end
   end
