@@ -66,7 +66,7 @@ set core_registers [all_registers -clock core_clk -clock_pins -edge_triggered]
 set top_registers  {}
 set top_macros     {}
 foreach pin [in_partition $core_registers 0] {
-  if {[get_property [get_property $pin instance] is_macro]} {
+  if {[string match fakeram_* [get_property [get_property $pin instance] ref_name]]} {
     lappend top_macros $pin
   } else {
     lappend top_registers $pin

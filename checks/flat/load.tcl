@@ -5,27 +5,26 @@
 # The partition's netlist is linked as a module of the top, and each copy
 # gets the partition's own extracted parasitics.
 set design milarite_fea
-set macro_lefs {}
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+                     $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef]
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
                      $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
 source flow/kit.tcl
 
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design milarite_fea
+link_design -hier milarite_fea
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 read_spef $::env(TOP_SPEF)
-set partitions [get_cells -filter "ref_name == fea_lane" *]
-if {[llength $partitions] != 8} {
-  error "flat: expected eight partition instances, found [llength $partitions]"
+foreach lane {0 1 2 3 4 5 6 7} {
+  if {![llength [get_cells u_lane$lane/*]]} {
+    error "flat: partition u_lane$lane has no cells"
+  }
+  read_spef -path u_lane$lane $::env(LANE_SPEF)
 }
-foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $::env(LANE_SPEF)
-}
+report_parasitic_annotation
 puts "flat: [llength [get_cells -hierarchical *]] instances at corner $corner"
