@@ -1,10 +1,14 @@
 include = "signoff/fea_lane.limits.toml"
 design = "designs/fea_lane.json"
 
+# Layout folder; a trial layout elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/fea_lane/netlist.v"
-def = "build/layout/fea_lane/6_final.def"
-gds = "build/layout/fea_lane/6_final.gds"
+def = "$layout/fea_lane/6_final.def"
+gds = "$layout/fea_lane/6_final.gds"
 
 # Modes
 

@@ -1,10 +1,14 @@
 include = "signoff/milarite_fea.limits.toml"
 design = "design.json"
 
+# Layout folder; a trial layout elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/milarite_fea/netlist.v"
-def = "build/layout/milarite_fea/6_final.def"
-gds = "build/layout/milarite_fea/6_final.gds"
+def = "$layout/milarite_fea/6_final.def"
+gds = "$layout/milarite_fea/6_final.gds"
 
 # Modes
 
@@ -36,9 +40,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fea_lane"
-lef = "build/layout/fea_lane/views/fea_lane.lef"
-gds = "build/layout/fea_lane/6_final.gds"
-lib = { slow = "build/layout/fea_lane/views/fea_lane_SS.lib", typical = "build/layout/fea_lane/views/fea_lane_TT.lib", fast = "build/layout/fea_lane/views/fea_lane_FF.lib" }
+lef = "$layout/fea_lane/views/fea_lane.lef"
+gds = "$layout/fea_lane/6_final.gds"
+lib = { slow = "$layout/fea_lane/views/fea_lane_SS.lib", typical = "$layout/fea_lane/views/fea_lane_TT.lib", fast = "$layout/fea_lane/views/fea_lane_FF.lib" }
 
 # Scan
 
@@ -47,3 +51,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves a top clock tree for a partition's tree"
