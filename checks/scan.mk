@@ -38,13 +38,14 @@ define scan_shift
 	  fi
 endef
 
-scan-shift-lane: $(LANE_DIR)/2_place.odb $(SCAN_CELLS)
+# The routed netlists, with the tree and repair buffers on the chains
+scan-shift-lane: $(LANE_DIR)/6_final.def $(SCAN_CELLS)
 	$(call scan_shift,$(LANE_DIR)/scan/shift.log,$(LANE_DIR)/scan_chains.txt,, \
-	  $(SCAN_LANE_FILES) $(LANE_DIR)/2_place.v)
+	  $(SCAN_LANE_FILES) $(LANE_DIR)/6_final.v)
 
-scan-shift-top: $(TOP_DIR)/2_place.odb $(LANE_DIR)/2_place.odb $(SCAN_CELLS)
+scan-shift-top: $(TOP_DIR)/6_final.def $(LANE_DIR)/6_final.def $(SCAN_CELLS)
 	$(call scan_shift,$(TOP_DIR)/scan/shift.log,$(TOP_DIR)/scan_chains.txt,SCAN_TOP, \
-	  $(SCAN_TOP_FILES) $(LANE_DIR)/2_place.v $(TOP_DIR)/2_place.v)
+	  $(SCAN_TOP_FILES) $(LANE_DIR)/6_final.v $(TOP_DIR)/6_final.v)
 
 # The shift must fail on a netlist with one link cut, and on that link alone
 scan-shift-test: $(LANE_DIR)/2_place.odb $(SCAN_CELLS)
