@@ -106,6 +106,15 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 2000.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
+# The lockup latches that the scan stitch adds pass scan data only, into the
+# partitions' scan inputs, which scan_en deselects here. They take the same
+# static bound. The synthesized netlist has none yet.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_max_delay 2000.0 -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
+}
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------

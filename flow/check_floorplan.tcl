@@ -252,10 +252,17 @@ check macros_fixed [expr {[llength $unfixed] == 0}] \
 if {$design eq "fea_lane"} {
   set column [sorted_by_name $macros]
   set wrong {}
+  # The column stands at the core's north edge, moved down by less than
+  # one M4 track step so that its pins sit on tracks, then stacks unbroken.
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin count step
   set top [$core yMax]
+  set first 1
   foreach inst $column {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne $column_orientation || [$box xMin] != [$core xMin] || [$box yMax] != $top} {
+    set drop [expr {$top - [$box yMax]}]
+    set stacked [expr {$first ? ($drop >= 0 && $drop < $step) : ($drop == 0)}]
+    set first 0
+    if {[$inst getOrient] ne $column_orientation || [$box xMin] != [$core xMin] || !$stacked} {
       lappend wrong "[$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMax]]"
     }
     set top [$box yMin]

@@ -19,6 +19,16 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Each partition's crossings from its lane clock into the core clock keep
+# the bound that the partition's own constraints give them; the top's
+# constraints see no such path, because the partition is a block there.
+if {[llength [get_clocks -quiet core_clk]]} {
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set_max_delay 800.0 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+  }
+}
+
 read_spef $::env(TOP_SPEF)
 foreach lane {0 1 2 3 4 5 6 7} {
   if {![llength [get_cells u_lane$lane/*]]} {
