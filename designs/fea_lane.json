@@ -63,7 +63,8 @@
       "+test=lane_reset",
       "+test=enable_cycle",
       "+test=lead",
-      "+test=registers"
+      "+test=registers",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -222,10 +222,11 @@ After a lane's gate opens, comparison starts only at a superframe start that
 reaches the interleaver at least 12 words after fresh truth has begun to
 enter it, so that no stale symbol is compared. Because a start is only taken
 if it was written while the lane was enabled, a large lead also delays the
-first comparison. At the pins, comparison begins at the first
-``truth_start`` that is presented 40 or more cycles after the packet that
-enables the lane is taken and whose raw start word is presented 20 or more
-lane cycles after that packet. It never begins at a ``truth_start``
+first comparison. At the pins, with a valid truth word presented in every
+cycle from the packet on, comparison begins at the first ``truth_start``
+that is presented 40 or more cycles after the packet that enables the lane
+is taken and whose raw start word is presented 20 or more lane cycles after
+that packet. Where truth pauses, the rule on fresh truth above decides. It never begins at a ``truth_start``
 presented fewer than 15 cycles after the packet, nor at one whose start word
 was presented before the packet.
 

@@ -95,6 +95,16 @@ module milarite_fea_tb;
   localparam real    SAMPLE_NS      = 0.1;
   localparam int     FIRST_PIN      = 200;
   localparam int     MAX_FAILURES   = 25;
+  localparam int     LEAD_SECOND    = 6;
+  localparam int     LEAD_TURN      = 2;
+  localparam int     LEAD_PAUSE     = 150;
+  localparam int     LEAD_NO_START  = 8;
+  localparam int     OVERRUN_GAP    = 140;
+  localparam int     BOUNDARY_GAP   = 20;
+  localparam int     STALE_OFF      = -5;
+  localparam int     STALE_ON       = 7;
+  localparam int     IDLE_FROM      = FIRST_PIN;
+  localparam int     IDLE_CYCLES    = 2600;
 
   string          test_name;
   longint         seed;
@@ -126,7 +136,9 @@ module milarite_fea_tb;
   longint             sf_pin [];
   int                 gap_word [];
   int                 gap_length [];
+  bit                 start_dropped [];
   longint             lane_start [];
+  int                 sf_lead [];
   fea_truth_stream    stream;
   fea_lane_frame      frames [];
   fea_lane_expect     expected [LANES];
@@ -147,6 +159,11 @@ module milarite_fea_tb;
     for (int superframe = first; superframe <= last; superframe++) begin
       kind[slot_of(lane, superframe)] = value;
     end
+  endfunction
+
+  // Leads of 24 to 100 words always align, and the lead run uses no other aligning ones
+  function automatic bit lead_aligns(int words);
+    return words >= 24 && words <= 100;
   endfunction
 
   function automatic longint pin(int superframe);
@@ -344,6 +361,8 @@ module milarite_fea_tb;
   longint      records_taken;
   longint      last_entry_edge;
   logic [7:0]  enable_mask;
+  bit          idle_window;
+  longint      idle_offers;
 
   function automatic void drive_truth(longint cycle);
     longint word_index;
@@ -365,7 +384,7 @@ module milarite_fea_tb;
       truth_data   = stream.data[stream_index];
       truth_mask   = stream.mask[stream_index];
       truth_valid = 1'b1;
-      truth_start = (word_index == 0);
+      truth_start = (word_index == 0) && !start_dropped[truth_sf];
       if (word_index == SF_TRUTH_WORDS - 1) begin
         truth_sf = truth_sf + 1;
       end
@@ -491,6 +510,9 @@ module milarite_fea_tb;
     end
 
     // record channel
+    if (idle_window && rec_valid !== 1'b0) begin
+      idle_offers++;
+    end
     if (offer_held && (rec_valid !== 1'b1 || rec_data !== held_record)) begin
       fail("offered record withdrawn or changed before its transfer");
     end
@@ -606,11 +628,64 @@ module milarite_fea_tb;
     return mask;
   endfunction
 
+  // Runs of five inside every eight-bit block but one, whose bits 112 to
+  // 119 hold a run of seven, or a run of six and a single error
+  function automatic codeword_t block_runs(int m);
+    codeword_t mask;
+    mask = '0;
+    for (int block = 0; block < CODEWORD_BITS / 8; block++) begin
+      if (block != 14) begin
+        mask[8 * block + 1 + m % 2 +: 5] = 5'h1F;
+      end
+    end
+    mask[112 +: 8] = m % 2 == 0 ? 8'b0111_1111 : 8'b1011_1111;
+    return mask;
+  endfunction
+
+  // Exactly count of the twelve symbols of codeword m carry a flag, each
+  // set in the truth word that feeds it through the interleaver
+  function automatic void plant_flags(int lane, int superframe, int m, int count);
+    longint n;
+    longint source;
+    int     word;
+    int     share;
+    for (int t = 0; t < 12; t++) begin
+      n      = longint'(SF_SYMBOLS) * superframe + 12 * m + t;
+      source = n - BRANCH_STEP * (n % 4);
+      word   = int'(source / SHARE_SYMBOLS);
+      share  = int'(source % SHARE_SYMBOLS);
+      stream.mask[word][8 * share + lane] = t < count;
+    end
+  endfunction
+
+  function automatic void plant_special_flags();
+    if (test_name == "workload") begin
+      for (int m = 60; m <= 63; m++) begin
+        plant_flags(3, 3, m, 8);
+      end
+    end
+  endfunction
+
   function automatic void apply_special(fea_lane_frame frame);
     int lane;
     int superframe;
     lane       = frame.lane;
     superframe = frame.superframe;
+
+    // eight flags, the count with only bit 3 set
+    if (test_name == "workload" && superframe == 3 && lane == 3) begin
+      for (int m = 60; m <= 63; m++) begin
+        frame.outcome[m] = m % 2 == 0 ? OUTCOME_CLEAN : OUTCOME_CORRECTED;
+      end
+    end
+
+    // runs ending inside every eight-bit block of both slots
+    if (test_name == "lane_reset" && superframe == 5) begin
+      for (int m = 100; m <= 105; m++) begin
+        frame.error[m] = block_runs(m);
+      end
+    end
+
     if (test_name == "workload" && superframe == 4 && (lane == 2 || lane == 5)) begin
       frame.error[100]   = (128'h1 << 3) | (128'h1 << 40) | (128'h1 << 41) | (128'h1 << 99) | (128'h1 << 126);
       frame.outcome[100] = OUTCOME_UNCORRECTABLE;
@@ -662,6 +737,7 @@ module milarite_fea_tb;
         stream.add(data, mask);
       end
     end
+    plant_special_flags();
     frames = new[LANES * num_sf];
     for (int lane = 0; lane < LANES; lane++) begin
       for (int superframe = 0; superframe < num_sf; superframe++) begin
@@ -697,6 +773,14 @@ module milarite_fea_tb;
       for (int superframe = 0; superframe < num_sf; superframe++) begin
         kind_now = kind_of(lane, superframe);
         frame    = frames[slot_of(lane, superframe)];
+
+        // The first word of a superframe without truth_start is a 145th
+        // word, so alignment ends there and the open run is not counted.
+        if (start_dropped[superframe] && aligned) begin
+          expected[lane].stop();
+          aligned = 1'b0;
+        end
+
         if (kind_now == KIND_SKIP) begin
           if (aligned) begin
             fatal($sformatf("bench plan: lane %0d stops comparing at superframe %0d without a cut", lane, superframe));
@@ -755,6 +839,7 @@ module milarite_fea_tb;
         fatal($sformatf("bench: superframe %0d scheduled too late for lane %0d", superframe, lane));
       end
       lane_start[slot_of(lane, superframe)] = start;
+      sf_lead[slot_of(lane, superframe)]    = lead[lane];
     end
   endtask
 
@@ -841,36 +926,64 @@ module milarite_fea_tb;
   // Enables and their timing
   // ==========================================================================
 
+  // Valid truth words presented in cycles from first up to, not including, last
+  function automatic int valid_words(longint first, longint last);
+    int     count;
+    longint index;
+    count = 0;
+    for (int superframe = 0; superframe < num_sf; superframe++) begin
+      if (sf_pin[superframe] < 0) begin
+        continue;
+      end
+      for (longint cycle = sf_pin[superframe]; cycle < sf_pin[superframe] + span(superframe); cycle++) begin
+        index = cycle - sf_pin[superframe];
+        if (cycle < first || cycle >= last) begin
+          continue;
+        end
+        if (gap_word[superframe] >= 0 && index >= gap_word[superframe]
+            && index < gap_word[superframe] + gap_length[superframe]) begin
+          continue;
+        end
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // These checks fail the run when a scenario leaves the window in which the
-  // comparison rules fix the outcome exactly.
+  // comparison rules fix the outcome exactly. A start with fewer than 12 valid
+  // truth words between the enable and its truth_start is never taken, because
+  // the interleaver would still hold stale symbols.
   function automatic void check_enable_timing(int lane, longint take);
     longint take_fs;
     longint margin_fs;
     longint distance;
+    int     fresh;
     take_fs = core_time_fs(take);
     if (lane_rst_n[lane] !== 1'b1) begin
       note($sformatf("lane %0d enabled at cycle %0d while in reset", lane, take));
-      return;
-    end
-    if (lead[lane] <= 4 || lead[lane] >= 130) begin
       return;
     end
     for (int superframe = 0; superframe < num_sf; superframe++) begin
       if (sf_pin[superframe] < 0 || sf_pin[superframe] <= take) begin
         continue;
       end
+      if (sf_lead[slot_of(lane, superframe)] <= 4 || sf_lead[slot_of(lane, superframe)] >= 130) begin
+        continue;
+      end
       distance = sf_pin[superframe] - take;
+      fresh    = valid_words(take, sf_pin[superframe]);
       if (kind_compares(kind_of(lane, superframe))) begin
         margin_fs = lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) - take_fs;
-        note($sformatf("lane %0d enabled at cycle %0d, compared truth_start %0d cycles and its start word %0d lane cycles later",
-                       lane, take, distance, margin_fs / LANE_PERIOD_FS));
-        if (distance < 40 || margin_fs < 16 * LANE_PERIOD_FS) begin
+        note($sformatf("lane %0d enabled at cycle %0d, compared truth_start %0d cycles (%0d valid words) and its start word %0d lane cycles later",
+                       lane, take, distance, fresh, margin_fs / LANE_PERIOD_FS));
+        if (distance < 40 || fresh < 40 || margin_fs < 20 * LANE_PERIOD_FS) begin
           fatal($sformatf("bench timing: lane %0d enable at cycle %0d leaves superframe %0d outside the exact window",
                           lane, take, superframe));
         end
         return;
       end
-      if (distance >= 15 && lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) > take_fs) begin
+      if (fresh >= 12 && distance >= 15 && lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) > take_fs) begin
         fatal($sformatf("bench timing: lane %0d could take skipped superframe %0d", lane, superframe));
       end
     end
@@ -959,24 +1072,55 @@ module milarite_fea_tb;
     end
   endtask
 
-  // Every counter reads zero after a core reset, so low halves suffice
-  task automatic check_lane_zero(input int lane);
+  // Every counter reads zero after a core reset or a clear, so low halves suffice
+  task automatic check_counters_zero(input int lane, input string after);
     logic [31:0] data;
     counter_t    value;
-    read_register(4'(lane), LANE_STATUS, data);
-    if (data[2:0] !== 3'b100) begin
-      fail($sformatf("lane %0d STATUS %h after core reset, expected bits 2..0 = 100", lane, data));
-    end
-    expect_register(4'(lane), LANE_ALIGN_COUNT, 32'h0, $sformatf("lane %0d ALIGN_COUNT", lane));
+    expect_register(4'(lane), LANE_ALIGN_COUNT, 32'h0, $sformatf("lane %0d ALIGN_COUNT %s", lane, after));
     read_counter(4'(lane), counter_address(CW_COMPARED), value);
     if (value !== '0) begin
-      fail($sformatf("lane %0d CW_COMPARED reads %0d after core reset", lane, value));
+      fail($sformatf("lane %0d CW_COMPARED reads %0d %s", lane, value, after));
     end
     for (int slot = CW_COMPARED + 1; slot < COUNTERS; slot++) begin
       read_register(4'(lane), counter_address(slot), data);
       if (data !== '0) begin
-        fail($sformatf("lane %0d %s low half reads %0d after core reset", lane, counter_name(slot), data));
+        fail($sformatf("lane %0d %s low half reads %0d %s", lane, counter_name(slot), data, after));
       end
+    end
+  endtask
+
+  task automatic check_lane_zero(input int lane);
+    logic [31:0] data;
+    read_register(4'(lane), LANE_STATUS, data);
+    if (data[2:0] !== 3'b100) begin
+      fail($sformatf("lane %0d STATUS %h after core reset, expected bits 2..0 = 100", lane, data));
+    end
+    check_counters_zero(lane, "after core reset");
+  endtask
+
+  // The clear must open the gate of a disabled lane for itself
+  task automatic clear_closed_lane(input int lane);
+    logic [31:0] data;
+    read_register(4'(lane), LANE_STATUS, data);
+    if (data[2:0] !== 3'b100) begin
+      fail($sformatf("lane %0d STATUS %h before its clear, expected disabled with its gate closed", lane, data));
+    end
+    clear_lane(lane, core_edge);
+    check_counters_zero(lane, "after a clear with its gate closed");
+  endtask
+
+  // Gates close once disabled lanes are empty
+  task automatic wait_gates_closed(input string when);
+    logic [31:0] data;
+    int          poll;
+    poll = 0;
+    data = 32'hFFFF_FFFF;
+    while (poll < 40 && data[8:0] !== 9'h0) begin
+      read_register(TARGET_TOP, TOP_STATUS, data);
+      poll++;
+    end
+    if (data[8:0] !== 9'h0) begin
+      fail($sformatf("top STATUS %h long %s", data, when));
     end
   endtask
 
@@ -1249,6 +1393,7 @@ module milarite_fea_tb;
     longint      cycle;
     longint      assert_edge;
     longint      release_edge;
+    longint      stale_edge;
     logic [31:0] data;
     schedule_run(0, num_sf, FIRST_PIN);
     check_idle_top();
@@ -1273,6 +1418,21 @@ module milarite_fea_tb;
     lane_reset_release[7] = release_edge;
     if (lane_start[slot_of(7, 4)] < release_edge + 10) begin
       fatal("bench timing: lane 7 start word too near its reset release");
+    end
+
+    // Lane 5 goes off when its superframe 3 start word is the last word that
+    // its top port register takes, and back on in the one core cycle of the
+    // clocks' beat where the top's and the partition's copies of the enable
+    // change inside one lane cycle. A word left from before the gate closed
+    // must still never reach the delay line, so superframe 3 is not compared.
+    stale_edge = (lane_time_fs(5, lane_start[slot_of(5, 3)]) - CORE_FIRST_FS) / core_period_fs;
+    set_lane_enable(8'hDF, stale_edge + STALE_OFF);
+    if (cmd_take_edge != stale_edge + STALE_OFF) begin
+      fatal($sformatf("bench timing: lane 5 disable taken at cycle %0d, planned %0d", cmd_take_edge, stale_edge + STALE_OFF));
+    end
+    set_lane_enable(8'hFF, stale_edge + STALE_ON);
+    if (cmd_take_edge != stale_edge + STALE_ON) begin
+      fatal($sformatf("bench timing: lane 5 enable taken at cycle %0d, planned %0d", cmd_take_edge, stale_edge + STALE_ON));
     end
 
     // lane 3 reset in mid-superframe, status read while held
@@ -1308,8 +1468,6 @@ module milarite_fea_tb;
   endtask
 
   task automatic run_enable_cycle();
-    logic [31:0] data;
-    int          poll;
     schedule_run(0, 8, FIRST_PIN);
     check_idle_top();
     set_lane_enable(8'hFF, pin(1) - 130);
@@ -1318,7 +1476,7 @@ module milarite_fea_tb;
     set_lane_enable(8'hFC, pin(2) + 20);
     clear_lane(0, pin(3) - 20);
     set_lane_enable(8'hF0, pin(3) + 20);
-    set_lane_enable(8'hF3, pin(4) - 45);
+    set_lane_enable(8'hF3, pin(4) - 55);
     set_lane_enable(8'hC3, pin(4) + 20);
     set_lane_enable(8'hCF, pin(5) - 100);
     set_lane_enable(8'h0F, pin(5) + 20);
@@ -1326,15 +1484,7 @@ module milarite_fea_tb;
 
     // every lane off with a few entries still in flight
     set_lane_enable(8'h00, pin(7) + 20);
-    poll = 0;
-    data = 32'hFFFF_FFFF;
-    while (poll < 40 && data[8:0] !== 9'h0) begin
-      read_register(TARGET_TOP, TOP_STATUS, data);
-      poll++;
-    end
-    if (data[8:0] !== 9'h0) begin
-      fail($sformatf("top STATUS %h long after every lane was disabled", data));
-    end
+    wait_gates_closed("after every lane was disabled");
     for (int lane = 0; lane < LANES; lane++) begin
       if (board[lane].pending_entries_before(8) != 0) begin
         fail($sformatf("lane %0d: %0d entries undelivered once every lane was disabled, next %s",
@@ -1342,32 +1492,57 @@ module milarite_fea_tb;
       end
     end
 
-    // all lanes back after a gap
+    // every lane cleared behind its closed gate
+    for (int lane = 0; lane < LANES; lane++) begin
+      clear_closed_lane(lane);
+    end
+    wait_gates_closed("after clearing every disabled lane");
+
+    // all lanes back while truth is idle, so superframe 8 finds a stale
+    // interleaver and only superframe 9 is compared
     schedule_run(8, num_sf - 8, core_edge + 300);
-    set_lane_enable(8'hFF, pin(9) - 130);
+    set_lane_enable(8'hFF, pin(8) - 100);
 
     wait_truth_done();
     wait_drained();
     final_checks();
   endtask
 
-  task automatic run_lead();
+  task automatic check_lead_status(input int superframe);
     logic [31:0] data;
     bit          aligned;
-    schedule_run(0, num_sf, FIRST_PIN);
     for (int lane = 0; lane < LANES; lane++) begin
-      note($sformatf("lane %0d leads its truth_start by %0d words", lane, lead[lane]));
+      aligned = kind_of(lane, superframe) == KIND_COMPARE;
+      read_register(4'(lane), LANE_STATUS, data);
+      if (data[2:0] !== {2'b11, aligned}) begin
+        fail($sformatf("lane %0d with lead %0d: STATUS %h, expected aligned %b",
+                       lane, sf_lead[slot_of(lane, superframe)], data, aligned));
+      end
+    end
+  endtask
+
+  // The leads turn by LEAD_TURN lanes after a truth pause, so that every lane
+  // meets a lead beyond the delay line's reach. Superframe LEAD_NO_START
+  // comes without its truth_start.
+  task automatic run_lead();
+    int first_lead [LANES];
+    first_lead = lead;
+    schedule_run(0, LEAD_SECOND, FIRST_PIN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lead[lane] = first_lead[(lane + LEAD_TURN) % LANES];
+    end
+    schedule_run(LEAD_SECOND, num_sf - LEAD_SECOND, pin(LEAD_SECOND - 1) + span(LEAD_SECOND - 1) + LEAD_PAUSE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("lane %0d leads its truth_start by %0d words, then by %0d", lane, first_lead[lane], lead[lane]));
     end
     check_idle_top();
     set_lane_enable(8'hFF, pin(1) - 130);
     wait_edge(pin(3) + 30);
-    for (int lane = 0; lane < LANES; lane++) begin
-      aligned = kind_of(lane, 3) == KIND_COMPARE;
-      read_register(4'(lane), LANE_STATUS, data);
-      if (data[2:0] !== {2'b11, aligned}) begin
-        fail($sformatf("lane %0d with lead %0d: STATUS %h, expected aligned %b", lane, lead[lane], data, aligned));
-      end
-    end
+    check_lead_status(3);
+    wait_edge(pin(LEAD_NO_START - 1) + 30);
+    check_lead_status(LEAD_NO_START - 1);
+    wait_edge(pin(LEAD_NO_START) + 30);
+    check_lead_status(LEAD_NO_START);
     wait_truth_done();
     wait_drained();
     final_checks();
@@ -1445,8 +1620,67 @@ module milarite_fea_tb;
       fail($sformatf("RECORDS_SENT %0d ahead of the %0d records taken", value, records_taken));
     end
 
+    // a read of CONTROL with bit 0 set in its data clears nothing
+    read_register(4'd4, counter_address(CW_COMPARED), count_before);
+    command(new_packet(OPCODE_READ, 4'd4, LANE_CONTROL, 32'hFFFF_FFFF), data, take);
+    if (data !== 32'h0) begin
+      fail($sformatf("lane 4 CONTROL read returned %h", data));
+    end
+    read_register(4'd4, counter_address(CW_COMPARED), data);
+    if (data < count_before) begin
+      fail($sformatf("lane 4 CW_COMPARED %0d after a read of CONTROL, %0d before it", data, count_before));
+    end
+
+    // Late in the long gap every lane holds over 128 unread words
+    wait_edge(pin(6) + OVERRUN_GAP - 15);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(4'(lane), LANE_STATUS, data);
+      if (data[2:0] !== 3'b110) begin
+        fail($sformatf("lane %0d STATUS %h after its delay line overran, expected bits 2..0 = 110", lane, data));
+      end
+    end
+
     wait_truth_done();
     wait_drained();
+    final_checks();
+  endtask
+
+  // Every lane is held off by LANE_ENABLE while raw words, status and truth
+  // run at full rate. The window carries no packet, so no record may leave.
+  task automatic run_idle();
+    logic [31:0] data;
+    longint      take;
+    schedule_run(0, num_sf, FIRST_PIN);
+    write_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0, take);
+    check_idle_top();
+    if (core_edge >= IDLE_FROM || pin(num_sf - 1) + SF_TRUTH_WORDS < IDLE_FROM + IDLE_CYCLES) begin
+      fatal("bench: idle window not inside the traffic");
+    end
+
+    // measured window
+    wait_edge(IDLE_FROM);
+    idle_window = 1'b1;
+    $display("FIGURE idle_start_ns %0d", longint'(now_ns()));
+    wait_edge(IDLE_FROM + IDLE_CYCLES);
+    $display("FIGURE idle_end_ns %0d", longint'(now_ns()));
+    idle_window = 1'b0;
+    if (idle_offers != 0) begin
+      fail($sformatf("rec_valid high in %0d cycles of the idle window", idle_offers));
+    end
+
+    // every gate still closed and nothing aligned
+    read_register(TARGET_TOP, TOP_STATUS, data);
+    if (data[8:0] !== 9'h0) begin
+      fail($sformatf("top STATUS %h after the idle window", data));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(4'(lane), LANE_STATUS, data);
+      if (data[2:0] !== 3'b100) begin
+        fail($sformatf("lane %0d STATUS %h after the idle window, expected bits 2..0 = 100", lane, data));
+      end
+    end
+
+    wait_truth_done();
     final_checks();
   endtask
 
@@ -1468,29 +1702,34 @@ module milarite_fea_tb;
       "core_reset"   : num_sf = 10;
       "lane_reset"   : num_sf = 8;
       "enable_cycle" : num_sf = 10;
-      "lead"         : num_sf = 6;
-      "registers"    : num_sf = 6;
+      "lead"         : num_sf = 10;
+      "registers"    : num_sf = 8;
+      "idle"         : num_sf = 19;
       default        : begin
         $display("Unknown run +test=%s", test_name);
         failures++;
         end_run();
       end
     endcase
-    kind        = new[LANES * num_sf];
-    clear_after = new[LANES * num_sf];
-    sf_pin      = new[num_sf];
-    gap_word    = new[num_sf];
-    gap_length  = new[num_sf];
-    lane_start  = new[LANES * num_sf];
+    kind          = new[LANES * num_sf];
+    clear_after   = new[LANES * num_sf];
+    sf_pin        = new[num_sf];
+    gap_word      = new[num_sf];
+    gap_length    = new[num_sf];
+    start_dropped = new[num_sf];
+    lane_start    = new[LANES * num_sf];
+    sf_lead       = new[LANES * num_sf];
     for (int index = 0; index < LANES * num_sf; index++) begin
       kind[index]        = KIND_SKIP;
       clear_after[index] = 1'b0;
       lane_start[index]  = -1;
+      sf_lead[index]     = -1;
     end
     for (int superframe = 0; superframe < num_sf; superframe++) begin
-      sf_pin[superframe]     = -1;
-      gap_word[superframe]   = -1;
-      gap_length[superframe] = 0;
+      sf_pin[superframe]        = -1;
+      gap_word[superframe]      = -1;
+      gap_length[superframe]    = 0;
+      start_dropped[superframe] = 1'b0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lead[lane] = 40 + 6 * lane;
@@ -1531,6 +1770,8 @@ module milarite_fea_tb;
         set_kind(6, 2, 2, KIND_CUT);
         set_kind(6, 3, 3, KIND_SKIP);
         set_kind(7, 1, 3, KIND_SKIP);
+        set_kind(5, 2, 2, KIND_CUT);
+        set_kind(5, 3, 3, KIND_SKIP);
       end
       "enable_cycle" : begin
         lead = '{24, 26, 60, 64, 50, 60, 40, 44};
@@ -1546,6 +1787,9 @@ module milarite_fea_tb;
         set_kind(0, 4, 6, KIND_QUIET);
         set_kind(0, 9, 9, KIND_QUIET);
         clear_after[slot_of(0, 2)] = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          clear_after[slot_of(lane, 7)] = 1'b1;
+        end
         for (int lane = 2; lane <= 3; lane++) begin
           set_kind(lane, 3, 3, KIND_CUT);
           set_kind(lane, 4, 4, KIND_SKIP);
@@ -1561,9 +1805,15 @@ module milarite_fea_tb;
       end
       "lead" : begin
         lead = '{24, 100, 132, 2, 60, 130, 4, 0};
+        start_dropped[LEAD_NO_START] = 1'b1;
         for (int lane = 0; lane < LANES; lane++) begin
-          if (lane == 0 || lane == 1 || lane == 4) begin
-            set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+          if (lead_aligns(lead[lane])) begin
+            set_kind(lane, 1, LEAD_SECOND - 2, KIND_COMPARE);
+            set_kind(lane, LEAD_SECOND - 1, LEAD_SECOND - 1, KIND_CUT);
+          end
+          if (lead_aligns(lead[(lane + LEAD_TURN) % LANES])) begin
+            set_kind(lane, LEAD_SECOND, LEAD_NO_START - 1, KIND_COMPARE);
+            set_kind(lane, LEAD_NO_START + 1, num_sf - 1, KIND_COMPARE);
           end
         end
       end
@@ -1574,9 +1824,14 @@ module milarite_fea_tb;
         end
         set_kind(1, 3, 3, KIND_CLEAR);
 
-        // truth_valid drops inside compared superframes
-        gap_word   = '{-1, -1, 37, -1, 1, 143};
-        gap_length = '{0, 0, 9, 0, 17, 3};
+        // truth_valid drops inside compared superframes and after the last
+        // word of one, and the gap in superframe 6 is long enough for every
+        // lane's raw stream to overrun its delay line
+        gap_word   = '{-1, -1, 37, SF_TRUTH_WORDS, 1, 143, 1, -1};
+        gap_length = '{0, 0, 9, BOUNDARY_GAP, 17, 3, OVERRUN_GAP, 0};
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_kind(lane, 6, 6, KIND_CUT);
+        end
       end
       default : ;
     endcase
@@ -1620,6 +1875,8 @@ module milarite_fea_tb;
     records_taken        = 0;
     last_entry_edge      = 0;
     enable_mask          = 8'h00;
+    idle_window          = 1'b0;
+    idle_offers          = 0;
     monitor_on           = 1'b0;
     failures             = 0;
     for (int code = 0; code < 16; code++) begin
@@ -1679,6 +1936,7 @@ module milarite_fea_tb;
       "enable_cycle" : run_enable_cycle();
       "lead"         : run_lead();
       "registers"    : run_registers();
+      "idle"         : run_idle();
       default        : ;
     endcase
     end_run();
