@@ -37,6 +37,7 @@ EQUIV_VERSION = $(shell eqcheck --version 2>/dev/null)
 # picture, so pictures come from OpenROAD.
 PNR            = laypnr
 VIEWER         = openroad
+POWER_ANALYSIS = openroad
 LAYOUT_VERSION = $(shell laypnr -version 2>/dev/null)
 
 # ----------------------------------------------------------------------------
@@ -45,6 +46,12 @@ LAYOUT_VERSION = $(shell laypnr -version 2>/dev/null)
 
 SIMULATE         = poppy sim
 SIMULATE_VERSION = $(shell poppy --version 2>/dev/null)
+
+# The project's own benches: $(call simulate_rtl,TOPS,FILE_LIST), and the
+# same for netlists with the kit's cell models, whose specify blocks stay off
+SIMULATE_THREADS ?= 3
+simulate_rtl      = $(SIMULATE) --threads $(SIMULATE_THREADS) $(addprefix --top ,$(1)) -f $(2)
+simulate_gates    = $(SIMULATE) --threads $(SIMULATE_THREADS) -nospecify $(addprefix --top ,$(1)) -f $(2)
 
 # A placed netlist with the kit's cell models, paths and timing checks off:
 # $(call simulate_netlist,TOP,DEFINES,FILES)
