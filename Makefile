@@ -109,6 +109,7 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include checks/scan.mk
 include checks/flat.mk
+include checks/own.mk
 LANE_LAST_STAGE   := place-lane
 LANE_LAST_NETLIST := $(BUILD)/layout/fea_lane/2_place.v
 LANE_EARLY_INPUT  := $(BUILD)/layout/fea_lane/2_place.def
@@ -180,8 +181,8 @@ RUNS := $(BUILD)/signoff_runs
 BENCH_THREADS ?= 12
 
 ci-bench:
-	$(SIGNOFF) run signoff/fea_lane.toml --only lock,design,bench,mutants --out $(RUNS)/ci_fea_lane -j $(BENCH_THREADS)
-	$(SIGNOFF) run signoff/milarite_fea.toml --only lock,design,bench,mutants --out $(RUNS)/ci_milarite_fea -j $(BENCH_THREADS)
+	$(SIGNOFF) run signoff/fea_lane.toml --only lock,design,bench,coverage,mutants --out $(RUNS)/ci_fea_lane -j $(BENCH_THREADS)
+	$(SIGNOFF) run signoff/milarite_fea.toml --only lock,design,bench,coverage,mutants --out $(RUNS)/ci_milarite_fea -j $(BENCH_THREADS)
 
 ci: ci-bench
 	$(MAKE) place-lane
@@ -189,3 +190,27 @@ ci: ci-bench
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	@echo "ci: 7 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from the RTL to GDS, the whole sign-off of each, the partition
+# first because the top's run reads its verdict, then the project's own
+# checks across the levels.
+OWN_CHECKS := clock-report clock-report-test flat-timing \
+              scan-shift-lane scan-shift-top scan-shift-test \
+              scan-enable-lane scan-enable-top scan-enable-test \
+              spec-checks spec-checks-test
+
+.PHONY: signoff signoff-lane signoff-top own-checks
+signoff: signoff-top
+	$(MAKE) -k own-checks
+
+signoff-lane: layout-lane
+	$(SIGNOFF) run signoff/fea_lane.toml -j $(THREADS)
+
+signoff-top: signoff-lane layout-top
+	$(SIGNOFF) run signoff/milarite_fea.toml -j $(THREADS)
+
+own-checks: $(OWN_CHECKS)
