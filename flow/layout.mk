@@ -97,10 +97,16 @@ $(2)/5_route.stamp: $(2)/3_cts.stamp FORCE
 $(2)/5_route.odb: $(2)/5_route.stamp | $(2)/3_cts.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/route.tcl,5_route,CORNERS="$(REPAIR_CORNERS)")
 
-$(2)/6_final.stamp: $(2)/5_route.stamp FORCE
-	$$(call layout_stamp,$(2)/5_route.stamp flow/finish.tcl)
+$(2)/5_shift.stamp: $(2)/5_route.stamp FORCE
+	$$(call layout_stamp,$(2)/5_route.stamp flow/shift.tcl constraints/$(1)_shift.sdc)
 
-$(2)/6_final.def: $(2)/6_final.stamp | $(2)/5_route.odb
+$(2)/5_shift.odb: $(2)/5_shift.stamp | $(2)/5_route.odb
+	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/shift.tcl,5_shift,CORNERS="$(REPAIR_CORNERS)")
+
+$(2)/6_final.stamp: $(2)/5_shift.stamp FORCE
+	$$(call layout_stamp,$(2)/5_shift.stamp flow/finish.tcl)
+
+$(2)/6_final.def: $(2)/6_final.stamp | $(2)/5_shift.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/finish.tcl,6_final,CORNERS="$(REPAIR_CORNERS)")
 
 $(2)/6_gds.stamp: $(2)/6_final.stamp $(6) FORCE

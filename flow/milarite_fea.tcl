@@ -118,7 +118,10 @@ set cts_root_buffer       BUFx12f_ASAP7_75t_SL
 set cts_max_skew          25
 set cts_max_slew          45
 set cts_cluster_size      20
-set hold_margin           8
+# Hold is met at the fast corner with the router's crosstalk allowance,
+# which already covers what a margin would; each fast-corner buffer costs
+# three times its delay on the setup side of the same path.
+set hold_margin           0
 
 # ----------------------------------------------------------------------------
 # Placement
