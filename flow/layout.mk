@@ -30,8 +30,8 @@ LANE_VIEWS := $(LANE_DIR)/views/fea_lane.lef $(foreach corner,$(CORNERS),$(LANE_
 
 place-lane: $(LANE_DIR)/2_place.odb $(LANE_DIR)/2_place.png
 place-top:  $(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.png check-floorplan-top
-layout-lane: $(LANE_DIR)/6_final.gds $(LANE_VIEWS)
-layout-top:  $(TOP_DIR)/6_final.gds
+layout-lane: $(LANE_DIR)/6_final.gds $(LANE_VIEWS) $(LANE_DIR)/6_final.png
+layout-top:  $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -117,6 +117,11 @@ $(2)/6_final.gds: $(2)/6_gds.stamp | $(2)/6_final.def
 	@LYT=$(KIT)/KLayout/asap7.lyt DEF=$(2)/6_final.def GDS=$$@ \
 	  LEFS="$(KIT_LEF) $(7)" CELL_GDS="$(CELL_GDS) $(6)" EMPTY_CELLS="$(EMPTY_CELLS)" \
 	  $(KLAYOUT_PYTHON) flow/gds_merge.py > $(2)/logs/6_gds.log 2>&1 || { tail -20 $(2)/logs/6_gds.log; exit 1; }
+
+$(2)/6_final.png: $(2)/6_gds.stamp | $(2)/6_final.def
+	@DESIGN=$(1) LAYOUT_BUILD=$(LAYOUT_DIR) DEF=$(2)/6_final.def PNG=$$@ \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init flow/picture.tcl > $(2)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(2)/logs/picture_final.log; exit 1; }
 
 $(2)/picture.stamp: $(2)/2_place.stamp FORCE
 	$$(call layout_stamp,$(2)/2_place.stamp flow/picture.tcl flow/checks_$(1).tcl)
