@@ -5,7 +5,7 @@
 # The root Makefile includes this file after the tool settings in tools/.
 
 OWN_BUILD   ?= $(BUILD)/checks
-OWN_LAYOUT  ?= $(BUILD)/layout
+OWN_LAYOUT  ?= $(LAYOUT_DIR)
 OWN_SYNTH   ?= $(BUILD)/synth
 OWN_KIT     ?= $(FLOW_HOME)/platforms/asap7
 OWN_TIMEOUT ?= 1800

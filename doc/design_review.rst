@@ -42,7 +42,8 @@ The findings are listed in the table below.
      - Levels planned together: trunk about 120 ps at the partition pins,
        top sinks 240 to 300 ps, partition sinks 270 to 320 ps.
      - Flat per-region clock report at SS and FF on the routed levels.
-     - open: needs clock trees and routing
+     - run, fails: top insertion 500 to 549 ps at SS; skew across levels
+       72 ps passes (route_05)
    * - R2
      - With all lanes disabled, a read response would pass the gated record
        path, never reach ``rec_*``, and hold ``cmd_ready`` low, so no lane
@@ -61,7 +62,8 @@ The findings are listed in the table below.
        enable register on the ungated lane clock.
      - Bench: disable and re-enable each lane in mid-traffic. Crossing check
        at both levels.
-     - bench ``test=enable_cycle`` passes; crossing check not run
+     - bench ``test=enable_cycle`` passes; crossing check passes at both
+       levels (route_05)
    * - R4
      - A lane disabled across a core reset sees no clock edge, so stale bin
        counts and FIFO entries reappear after enabling; gated flops stay
@@ -71,7 +73,8 @@ The findings are listed in the table below.
        resets last at least 4 cycles.
      - Bench: reset with a lane disabled, enable, counters read zero.
        Four-state reset simulation.
-     - bench ``test=core_reset`` passes; four-state simulation not written
+     - bench ``test=core_reset`` passes; four-state simulation passes on
+       RTL, synthesized and routed netlists
    * - R5
      - Word B must report two outcomes and a start at codeword 2, which
        needs 19 codes in 4 bits.
