@@ -58,3 +58,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves a top clock tree for a partition's tree"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.rst_n_sync", "u_core_reset_sync.stage1"]
+reason = "asynchronous core reset, asserted at once and released through the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane_rst_n*"]
+to = ["g_lane[*].u_port.u_reset_sync.rst_n_sync", "g_lane[*].u_port.u_reset_sync.stage1"]
+reason = "asynchronous lane resets, each released through its lane port's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "lane_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+reason = "each partition releases the raw resets through its own reset synchronizers, which the partition's own crossing check verifies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_engine.lane_enable"]
+reason = "each lane enable enters its lane port's two-flop synchronizer on the lane clock"
