@@ -109,3 +109,33 @@ figures by region. The trunk's stages are BUFx12f cells at about 25 ps each;
 none of the tree builder's settings tried (cluster sizes of 20 to 40, slew
 aims of 45 and 55 ps, larger buffers, wide-wire rules) brought the
 partition's own insertion below 215 ps.
+
+4. Whole sign-off of route_05
+=============================
+
+Both levels of route_05 were built in ``build/layout_f`` and judged with
+``signoff run ... -D layout=build/layout_f --record``. The partition passed
+25 checks and failed one: setup at SS misses by 57.4 ps on the register-bus
+inputs (``reg_req_write`` into the register target), where the input
+carries four fast-corner hold buffers. IR drop is 0.40% against 0.5% with
+the core straps at 2.7 um; at 5.4 um it read 1.24%. Its mutant draw stays
+open at 25 of 30.
+
+At the top, DRC, LVS, crossings, electrical, power and the bench pass. Setup
+at SS misses by 120.9 ps on ``rec_ready`` (the layout's own report read
+-36.7 ps), shift-mode hold is met after the shift-mode stage, and the
+static VDD drop is 2.66% against 2.5% at partition 5. The excerpts are in
+``runs/signoff_fea_lane.txt`` and ``runs/signoff_milarite_fea.txt``.
+
+The flat checks on the same layouts give the following figures.
+
+.. code-block:: text
+
+    flat timing func SS  setup  -140.8 ps  rec_ready -> u_config_engine.state[2]
+    flat timing func SS  hold   met (worst +19.6 ps lane clocks, core +38.3 ps at FF)
+    flat timing shift    hold   -476.9 ps (SS), -295.1 ps (FF) on the partitions'
+                                lane-to-core crossings into scan flops' D pins
+    clock report SS      top registers 515.7 to 549.2 ps (limit 350), skew 33.5 ps
+                         partition registers 544.1 to 572.0 ps (limit 595)
+                         across levels 72.2 ps (limit 100), lane gates 16.1 ps (25)
+    clock report FF      every region within its limits
