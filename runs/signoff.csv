@@ -15,3 +15,19 @@ fea_lane,setup_slack_ns,-0.057375
 fea_lane,synth_cells,30368
 fea_lane,timed_endpoints,34484
 fea_lane,wire_length_um,206494
+milarite_fea,bench_idle_end_ns,2242
+milarite_fea,bench_idle_start_ns,162
+milarite_fea,bench_throughput_pct,100
+milarite_fea,cell_area_um2,9223.21
+milarite_fea,core_area_um2,124624
+milarite_fea,die_area_um2,206734
+milarite_fea,excepted_endpoints,3674
+milarite_fea,exceptions,26
+milarite_fea,hold_slack_ns,0.022882
+milarite_fea,max_delays_ns,5.2463
+milarite_fea,period_ns,0.8
+milarite_fea,power_mw,530.417
+milarite_fea,setup_slack_ns,-0.120859
+milarite_fea,synth_cells,17868
+milarite_fea,timed_endpoints,36914
+milarite_fea,wire_length_um,1.65024e+06
