@@ -76,11 +76,6 @@ set data_outputs [get_ports {rec_data[*] rec_valid cmd_ready}]
 set_output_delay {*}$scan_outside -max 2000.0 $data_outputs
 set_output_delay {*}$scan_outside -min    0.0 $data_outputs
 
-# The functional inputs reach only D pins of scan flops, which take their
-# scan inputs while scan_en is high, so nothing these ports carry is
-# captured during shift. Their hold is left out; setup keeps the scan budget.
-set_false_path -hold -from $data_inputs
-
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------

@@ -139,3 +139,11 @@ The flat checks on the same layouts give the following figures.
                          partition registers 544.1 to 572.0 ps (limit 595)
                          across levels 72.2 ps (limit 100), lane gates 16.1 ps (25)
     clock report FF      every region within its limits
+
+The top's run also failed the check that every clocked port keeps its hold
+check: route_05's shift-mode constraints cut hold on the 3,132 functional
+input ports. That cut is removed from the constraints after this run, so
+the next layout's shift stage repairs those ports; no layout has been built
+with the corrected constraints yet. Equivalence and RTL comparison at the
+top fail on the 16 partition scan inputs that the scan stitch rewires
+(``signoff/pending``).
