@@ -30,3 +30,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.024]
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"        # 3:4 outline at 54% starting utilization (90.1 x 119.3 um), within 3%
+min = 10430
+max = 11080

@@ -83,3 +83,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_throughput_pct"   # codewords compared over codewords offered, sustained workload
 min = 100
+
+[[goal]]
+figure = "die_area_um2"           # 4:1 outline of the partition row, channels and log banks (909.4 x 227.3 um), within 3%
+min = 200530
+max = 212940
