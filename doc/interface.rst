@@ -332,8 +332,9 @@ below.
 
 The register bus carries one request at a time. The configuration engine
 issues the next request only after the read return of the last one.
-``reg_rsp_valid`` follows its request by a fixed number of cycles that is not
-more than 8.
+``reg_rsp_valid`` follows its request by 6 cycles. The request is registered
+at the partition's pins, and the return waits until a ``CONTROL`` clear has
+passed a closed lane gate.
 
 The entry port moves both valid slots in one transfer. Slot 0 holds the
 lane's older entry. ``entry_data`` carries no lane number: the first merge
@@ -531,11 +532,13 @@ the table below; all other bits are 0.
 5.6 Output order
 ----------------
 
-Responses and entry records share ``rec_data``. When both are ready in one
-cycle, the response goes first. Responses are never dropped; the output stage
-is free-running, so a response leaves with every lane disabled and with the
-log banks empty. ``rec_valid`` stays high until the transfer, and
-``rec_data`` is held.
+Responses and entry records share ``rec_data``. The output stage holds up to
+two records, which leave in the order in which they entered it. A response
+enters the stage ahead of every entry record still in the log banks, so it
+leaves after at most two entry records that were already in the stage.
+Responses are never dropped; the output stage is free-running, so a response
+leaves with every lane disabled and with the log banks empty. ``rec_valid``
+stays high until the transfer, and ``rec_data`` is held.
 
 6. Configuration packets
 ========================
@@ -571,7 +574,8 @@ below.
 
 The engine takes one packet at a time. After a transfer on ``cmd_*``,
 ``cmd_ready`` stays low until the response record has been taken on
-``rec_*``, so responses come back in packet order. Reads and writes of
+``rec_*``, so responses come back in packet order. It rises again in the
+second cycle after that transfer. Reads and writes of
 unassigned addresses complete with status 0; a read returns 0 and a write
 changes nothing. Writes to read-only registers change nothing.
 
@@ -722,7 +726,8 @@ The outcomes where requests meet are given in the table below.
      - The run is counted after the clear, when it ends. Codewords still in
        the pipeline at the clear are counted after it.
    * - Response and entry record ready in one cycle
-     - The response goes first.
+     - The response goes first, behind at most two entry records already in
+       the output stage.
    * - Entries of two lanes at one merge node
      - Order is free; each lane's own order is kept.
    * - ``LANE_ENABLE`` write while the lane's reset is asserted

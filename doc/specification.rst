@@ -311,6 +311,14 @@ collects a 33-bit read return. The free-running output stage puts each
 response into the record stream ahead of the log-bank drain, so a response
 leaves even with every lane disabled.
 
+The output stage holds two records in two slots with a head and a tail
+pointer. A slot is loaded only when one was free at the start of the cycle,
+and ``rec_data`` is the head slot, so ``rec_ready`` moves only the head
+pointer, the two slot valid bits and two transfer flags. The configuration
+engine sees a response transfer through a register of the stage, a cycle
+later. With one record taken every cycle the stage holds one record and
+still sends one a cycle.
+
 4. Pipeline
 ===========
 

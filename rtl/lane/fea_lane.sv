@@ -43,6 +43,10 @@ module fea_lane #(
   // core domain
   logic         core_rst_n_sync;
   logic         core_reset;
+  logic         reg_req_valid_q;
+  logic         reg_req_write_q;
+  logic [7:0]   reg_req_addr_q;
+  logic         reg_req_clear_q;
   logic         lane_enable_q;
   logic         lane_running;
   logic         core_gate_enable;
@@ -170,6 +174,23 @@ module fea_lane #(
   always_ff @(posedge core_clk) begin
     core_gate_enable <= lane_enable_q || front_busy || report_busy || report_gate_request || core_reset;
     lane_active      <= lane_enable_q || front_busy || report_busy || report_gate_request || core_reset;
+  end
+
+  // register-bus request, registered at the pins
+  // The register target stands away from the south-edge pins, so the
+  // request crosses the partition in a cycle of its own.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reg_req_valid_q <= 1'b0;
+    end else begin
+      reg_req_valid_q <= reg_req_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    reg_req_write_q <= reg_req_write;
+    reg_req_addr_q  <= reg_req_addr;
+    reg_req_clear_q <= reg_req_wdata[0];
   end
 
   fea_clock_gate u_core_gate (
@@ -423,10 +444,10 @@ module fea_lane #(
     .status_gate_open    (core_gate_enable),
     .status_lane_running (lane_running),
     .align_event         (align_event),
-    .reg_req_valid       (reg_req_valid),
-    .reg_req_write       (reg_req_write),
-    .reg_req_addr        (reg_req_addr),
-    .reg_req_wdata       (reg_req_wdata),
+    .reg_req_valid       (reg_req_valid_q),
+    .reg_req_write       (reg_req_write_q),
+    .reg_req_addr        (reg_req_addr_q),
+    .reg_req_wdata       ({31'd0, reg_req_clear_q}),
     .reg_rsp_valid       (reg_rsp_valid),
     .reg_rsp_rdata       (reg_rsp_rdata),
     .entry_data          (entry_data),

@@ -23,7 +23,7 @@ module fea_config_engine (
   output logic [63:0]      response_packet,
   output logic [1:0]       response_status,
   output logic [31:0]      response_rdata,
-  input  logic             response_sent
+  input  logic             response_taken
 );
 
   localparam logic [3:0]  OP_WRITE   = 4'd1;
@@ -105,7 +105,7 @@ module fea_config_engine (
         end
       end
       RESPOND: begin
-        if (response_sent) begin
+        if (response_taken) begin
           state_next = IDLE;
         end
       end

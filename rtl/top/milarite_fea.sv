@@ -106,7 +106,7 @@ module milarite_fea (
   logic [63:0]       response_packet;
   logic [1:0]        response_status;
   logic [31:0]       response_rdata;
-  logic              response_sent;
+  logic              response_taken;
   logic              record_sent;
   logic              records_held;
 
@@ -238,7 +238,7 @@ module milarite_fea (
     .response_packet  (response_packet),
     .response_status  (response_status),
     .response_rdata   (response_rdata),
-    .response_sent    (response_sent),
+    .response_taken   (response_taken),
     .record_sent      (record_sent),
     .records_held     (records_held)
   );
@@ -264,7 +264,7 @@ module milarite_fea (
     .response_packet  (response_packet),
     .response_status  (response_status),
     .response_rdata   (response_rdata),
-    .response_sent    (response_sent)
+    .response_taken   (response_taken)
   );
 
   // ==========================================================================
