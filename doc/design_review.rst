@@ -178,3 +178,56 @@ The findings are listed in the table below.
        are marked.
      - Bench: identical errors on lanes 2 and 5 in one codeword.
      - landed: bench ``test=workload`` passes
+
+3. Review of the output stage
+=============================
+
+The two-slot output stage and the registered register-bus request
+(specification, section 3.11; interface, sections 3, 5.6 and 6.2) were
+reviewed against the requirements and the rest of the specification alone.
+The reviewer worked lane order, response position, ``rec_ready`` held low and
+toggling every cycle, full throughput, packet order, the write and read
+rules, a response with every lane disabled, and the register bus's one
+request at a time through it. The findings with a failing case are listed in
+the table below; each was settled in the interface text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 38 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - O1
+     - A core reset while an entry record is offered and a response waits
+       behind it: the reset must withdraw the offer, and the text did not
+       say whether the stage and the pending response are cleared.
+     - medium
+     - The ``core_rst_n`` row of section 8 clears the output stage and a
+       response not yet taken, and says that an offer is withdrawn without a
+       transfer.
+     - settled in text; bench ``test=core_reset`` covers the reset
+   * - O2
+     - "It rises again in the second cycle after that transfer" could be
+       read as the transfer on ``cmd_*``.
+     - low
+     - ``cmd_ready`` rises in the second cycle after the response record's
+       transfer on ``rec_*``.
+     - settled in text
+   * - O3
+     - The return was fixed at 6 cycles and also said to wait for a
+       ``CONTROL`` clear, with no bound for that wait.
+     - low
+     - Exactly 6 cycles for every request, a clear to a lane with its gate
+       closed included.
+     - settled in text
+   * - O4
+     - A record taken in the cycle of a ``RECORDS_SENT`` read packet could
+       be counted or not, since neither the count's lag nor the read's
+       sampling cycle was given.
+     - low
+     - ``RECORDS_SENT`` counts a transfer in the cycle after it, and a read
+       samples it two cycles after its packet is taken.
+     - settled in text

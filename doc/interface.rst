@@ -332,9 +332,9 @@ below.
 
 The register bus carries one request at a time. The configuration engine
 issues the next request only after the read return of the last one.
-``reg_rsp_valid`` follows its request by 6 cycles. The request is registered
-at the partition's pins, and the return waits until a ``CONTROL`` clear has
-passed a closed lane gate.
+``reg_rsp_valid`` follows every request by exactly 6 cycles, a ``CONTROL``
+clear to a lane with its gate closed included. The request is registered at
+the partition's pins.
 
 The entry port moves both valid slots in one transfer. Slot 0 holds the
 lane's older entry. ``entry_data`` carries no lane number: the first merge
@@ -574,8 +574,8 @@ below.
 
 The engine takes one packet at a time. After a transfer on ``cmd_*``,
 ``cmd_ready`` stays low until the response record has been taken on
-``rec_*``, so responses come back in packet order. It rises again in the
-second cycle after that transfer. Reads and writes of
+``rec_*``, so responses come back in packet order. ``cmd_ready`` rises in
+the second cycle after the response record's transfer on ``rec_*``. Reads and writes of
 unassigned addresses complete with status 0; a read returns 0 and a write
 changes nothing. Writes to read-only registers change nothing.
 
@@ -620,7 +620,9 @@ The top registers are listed in the table below.
      - ``RECORDS_SENT``
      - RO
      - 0
-     - Entry records taken on ``rec_*``, 48 bits
+     - Entry records taken on ``rec_*``, 48 bits. A transfer is counted in
+       the cycle after it, and a read samples the register two cycles after
+       its packet is taken, so a record taken with the packet is included
 
 7.2 Lane registers (targets 0 to 7)
 -----------------------------------
@@ -753,8 +755,10 @@ in the table below.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Clears ``LANE_ENABLE``, every counter, the entry FIFOs, the merge tree
-       and the log banks, and drops alignment on every lane. ``cmd_ready`` and
+     - Clears ``LANE_ENABLE``, every counter, the entry FIFOs, the merge tree,
+       the log banks, the output stage and a response not yet taken, and
+       drops alignment on every lane. A record offered on ``rec_*`` when the
+       reset is asserted is withdrawn without a transfer. ``cmd_ready`` and
        ``rec_valid`` are low during the reset and for up to 4 cycles after
        it ends. Truth words are ignored over the same time.
    * - ``lane_rst_n{k}``
