@@ -58,10 +58,15 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Layout loses time the estimate does not see: 5% more late derate here.
 set_timing_derate -late 1.10
 
-# Instantiated clock gates stay, also where an enable is constant.
+# Instantiated clock gates and clock muxes stay, also where an enable or a
+# select is constant.
 set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
+}
+set clock_muxes [get_cells -hierarchical -filter {ref_name == AO22x2_ASAP7_75t_SL}]
+if {[llength $clock_muxes]} {
+  set_dont_touch $clock_muxes
 }
 
 # ----------------------------------------------------------------------------
