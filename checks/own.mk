@@ -90,7 +90,7 @@ utilization-test:
 # ----------------------------------------------------------------------------
 
 OWN_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-OWN_MODELS := models/ICGx2_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v
+OWN_MODELS := models/ICGx2_ASAP7_75t_R.v models/AO22x2_ASAP7_75t_SL.v models/fakeram_256x128.v models/fakeregfile_128x64.v
 OWN_MACRO_MODELS := models/fakeram_256x128.v models/fakeregfile_128x64.v
 OWN_CELLS  := $(OWN_BUILD)/cells/asap7_cells.v
 

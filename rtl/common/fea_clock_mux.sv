@@ -9,7 +9,20 @@ module fea_clock_mux (
   output logic clk_out
 );
 
-  // test_mode is static in every mode, so the select never switches under a running clock
-  assign clk_out = test_mode ? scan_clk : functional_clk;
+  logic functional_select;
+
+  // test_mode is static in every mode, so the select never switches under a
+  // running clock. The AND-OR cell in SLVT is instantiated because synthesis
+  // maps the mux to a slow OA222 with a consensus term, and this cell sits
+  // on every trunk path.
+  assign functional_select = ~test_mode;
+
+  AO22x2_ASAP7_75t_SL u_mux (
+    .A1 (functional_clk),
+    .A2 (functional_select),
+    .B1 (scan_clk),
+    .B2 (test_mode),
+    .Y  (clk_out)
+  );
 
 endmodule
