@@ -386,11 +386,71 @@ this rule.
 --------------
 
 ``core_clk`` runs from its pin north to the strip's north side, then along a
-balanced binary trunk on M6 and M7 with three levels of equal branches to the
-eight partition ``core_clk`` pins. Top registers and log banks hang off the
-trunk's nodes through local trees. Each partition's lane gate sits at its
+balanced binary trunk with three levels of equal branches to the eight
+partition ``core_clk`` pins. Each partition's lane gate sits at its
 ``core_clk`` pin, so the trunk arrivals at the eight gates must agree within
-25 ps.
+25 ps. The stages are given in the table below, with their lengths on the
+floorplan of section 6.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - Cell
+     - Wire
+     - Derived delay at SS
+   * - Pin and port buffer
+     - ``BUFx12f`` SLVT
+     - at the pin
+     - 55 ps
+   * - Clock mux
+     - ``AO22x2`` SLVT
+     - at the pin
+     - 29 ps
+   * - Pin buffer, north to the root node
+     - ``BUFx12f`` SLVT
+     - 80 um, M7
+     - 30 ps
+   * - Root node to the first-level nodes
+     - ``BUFx12f`` SLVT, one repeater
+     - 2 x 100 um, M6
+     - 2 x 38 ps
+   * - First-level to pair nodes
+     - ``BUFx12f`` SLVT
+     - 100 um, M6
+     - 38 ps
+   * - Pair nodes to the leaf buffers and pins
+     - ``BUFx12f`` SLVT
+     - 54 um, M6 and M7
+     - 2 x 22 ps
+   * - Arrival at the partition pins
+     -
+     -
+     - about 270 ps
+
+The trunk wires run on M6 (east and west) and M7 (north) under a non-default
+rule of double width and double spacing. From the kit's layer values (M6
+11.9 and M7 12.5 ohm/um at single width, 0.176 and 0.147 fF/um), the rule
+halves the resistance and leaves the capacitance about as it was, because
+the wider plate is offset by the wider gap. A ``BUFx12f`` repeated line then
+costs 28 to 31 ps per 100 um at repeater spacings of 100 to 200 um, against
+38 ps on M7 at single width and 53 ps on M5, whose value the clock-wire
+estimate used before. The repeater spacing is held at 150 um or less, where
+the delay per length is within 5% of its least and the slew stays under
+45 ps. A ``BUFx16f`` or ``BUFx24`` gains nothing at these spacings. The
+clock mux is an ``AO22x2`` in SLVT, with its select and the inverted select
+taken from ``test_mode``; the slow-corner tables give it 29 ps into the pin
+buffer, where the ``OA222x2`` in RVT that synthesis chose gives 51 ps. The
+figures come from ``checks/clock/trunk_stages.py``, which interpolates the
+kit's slow-corner tables at each stage's slew and load and adds the Elmore
+delay of the wire.
+
+The stage delays are set by the cells more than by the wires, since the
+branches at each node load its buffer twice. The derived arrival of about
+270 ps at the pins is over twice the 120 ps first planned, because the
+plan left out the pin, port buffer and mux (about 85 ps) and counted one
+stage for each level.
 
 The gate's enable comes from a free-running register beside it, through at
 most three gates. That register's clock arrives up to about 200 ps after the

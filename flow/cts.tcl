@@ -17,6 +17,16 @@ source $::env(LAYOUT_HOOKS)/timing_aim.tcl
 # Trees
 # ----------------------------------------------------------------------------
 
+# Clock gates move to SLVT, since each nested gate adds its delay to every
+# register behind it.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(ICG\w+)_ASAP7_75t_R$} $master_name -> gate]} {
+    $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_SL]
+  }
+}
+
 # Level-specific structure (the top's trunk) comes before the stock trees
 if {[file exists flow/trunk_$design.tcl]} {
   source flow/trunk_$design.tcl

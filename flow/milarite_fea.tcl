@@ -104,12 +104,16 @@ set scan_enable_fanout    64
 # ----------------------------------------------------------------------------
 
 # The core trunk stands 6 um below the partition row, its leaf buffers 2 um
-# below their partition's pin, and the top's tap 4 um below the trunk.
-# Repeaters every 125 um keep the resistive wires' delay near its least.
+# below their partition's pin, and the top's tap 4 um below the trunk. Its
+# wires run on M6 and M7 at double width and spacing, with a repeater every
+# 150 um or less (specification, section 7.1).
 set trunk_buffer          BUFx12f_ASAP7_75t_SL
 set trunk_drop            6.0
 set trunk_leaf_drop       2.0
-set trunk_repeater_pitch  125.0
+set trunk_repeater_pitch  150.0
+set trunk_layers          M6-M7
+set trunk_rule_width      {M6:M7 *2}
+set trunk_rule_spacing    {M6:M7 *2}
 set top_tap_buffer        BUFx12f_ASAP7_75t_SL
 set top_tap_drop          4.0
 

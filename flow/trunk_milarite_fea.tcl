@@ -195,6 +195,16 @@ foreach net $trunk_nets {
 }
 puts "trunk: [llength $trunk_nets] nets kept as built"
 
+# Trunk wires on the layers and rule of the derivation
+create_ndr -name trunk_wide -width $trunk_rule_width -spacing $trunk_rule_spacing
+foreach net $trunk_nets {
+  if {$net eq $port_net} {
+    continue
+  }
+  assign_ndr -ndr trunk_wide -net [$net getName]
+  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Trees below the trunk
 # ----------------------------------------------------------------------------
