@@ -496,7 +496,9 @@ order, and in one record. A lane's extension entries can be separated from
 their head entry by other lanes' entries.
 
 No entry is lost while ``rec_ready`` is high, at raw bit error rates up to
-2e-3 on every lane. When the capture buffer holds ``rec_ready`` low, the log
+2e-3 on every lane. A lane alone also loses no entry while ``rec_ready`` is
+high and the other lanes produce none, whatever the placement of its errored
+codewords, as long as each gives one entry. When the capture buffer holds ``rec_ready`` low, the log
 banks fill, the merge tree stops and the lane entry FIFOs fill. Entries are
 dropped only at a lane's entry FIFO input, when it has no room for all the
 entries of a codeword. A codeword's entries are kept or dropped together, and

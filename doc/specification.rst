@@ -195,9 +195,10 @@ or when so many words are held that unread words would be overwritten.
 
 The lead of a lane is counted in non-idle lane words, from its start word at
 ``lane_raw`` to the lane cycle in which the matching ``truth_start`` is at the
-truth pins, modulo 136. A lane aligns for every lead from 24 to 100 words. It
-never aligns for a lead from 0 to 4, or from 130 to 135, and then counts
-nothing. A superframe start is only taken if it was written after the lane's
+truth pins, modulo 136. A lane aligns for every lead from 16 to 100 words. It
+never aligns for a lead from 0 to 12, or from 119 to 135, and then counts
+nothing. Leads of 13 to 15 and 101 to 118 depend on the phase of the lane
+clock against the core clock, and are left open. A superframe start is only taken if it was written after the lane's
 last reset ended and while the lane was enabled.
 
 The Gray write pointer moves only by single steps. It is cleared only while
