@@ -110,6 +110,7 @@ include flow/layout.mk
 include checks/scan.mk
 include checks/flat.mk
 include checks/own.mk
+include checks/s3.mk
 LANE_LAST_STAGE   := place-lane
 LANE_LAST_NETLIST := $(BUILD)/layout/fea_lane/2_place.v
 LANE_EARLY_INPUT  := $(BUILD)/layout/fea_lane/2_place.def
@@ -202,6 +203,7 @@ OWN_CHECKS := clock-report clock-report-test flat-timing \
               scan-shift-lane scan-shift-top scan-shift-test \
               scan-enable-lane scan-enable-top scan-enable-test \
               spec-checks spec-checks-test
+OWN_CHECKS += s3-carry s3-carry-test
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 signoff: signoff-top

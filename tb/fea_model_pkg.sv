@@ -588,17 +588,20 @@ package fea_model_pkg;
     longint         produced;
     longint         received_total;
     longint         dropped_in [int];
+    longint         planned_in [int];
+    int             flushed_through;
     string          problem;
 
     function new(int lane_number, bit drops_allowed);
-      lane           = lane_number;
-      allow_drops    = drops_allowed;
-      matched        = 0;
-      sent           = 0;
-      dropped        = 0;
-      produced       = 0;
-      received_total = 0;
-      problem        = "";
+      lane            = lane_number;
+      allow_drops     = drops_allowed;
+      matched         = 0;
+      sent            = 0;
+      dropped         = 0;
+      produced        = 0;
+      received_total  = 0;
+      flushed_through = -1;
+      problem         = "";
     endfunction
 
     function void add_frame(fea_lane_frame frame, int sf_number);
@@ -608,6 +611,10 @@ package fea_model_pkg;
         list.delete();
         frame.entries_of(m, sf_number, list);
         if (list.size() > 0) begin
+          if (!planned_in.exists(frame.superframe)) begin
+            planned_in[frame.superframe] = 0;
+          end
+          planned_in[frame.superframe] += list.size();
           group            = new();
           group.superframe = frame.superframe;
           group.index      = m;
@@ -654,8 +661,46 @@ package fea_model_pkg;
       while (pending.size() > 0 && pending[0].superframe <= superframe) begin
         void'(pending.pop_front());
       end
-      matched = 0;
+      matched         = 0;
+      flushed_through = superframe;
       clear_tallies();
+    endfunction
+
+    // Entries the model produces after the last core reset, up to a superframe
+    function longint produced_through(int superframe);
+      longint total;
+      total = 0;
+      foreach (planned_in[index]) begin
+        if (index > flushed_through && index <= superframe) begin
+          total += planned_in[index];
+        end
+      end
+      return total;
+    endfunction
+
+    // At a quiescent point every entry up to a superframe has either left or
+    // was dropped, and dropped ones go in whole codewords
+    function bit settle_through(int superframe, output string text);
+      text = "";
+      if (matched != 0 && pending[0].superframe <= superframe) begin
+        text = $sformatf("lane %0d: codeword split, %s never arrived", lane, expected_text());
+        return 1'b0;
+      end
+      while (pending.size() > 0 && pending[0].superframe <= superframe) begin
+        drop_group();
+      end
+      return 1'b1;
+    endfunction
+
+    function longint dropped_between(int first, int last);
+      longint total;
+      total = 0;
+      foreach (dropped_in[index]) begin
+        if (index >= first && index <= last) begin
+          total += dropped_in[index];
+        end
+      end
+      return total;
     endfunction
 
     function void clear_tallies();

@@ -105,6 +105,8 @@ module milarite_fea_tb;
   localparam int     STALE_ON       = 7;
   localparam int     IDLE_FROM      = FIRST_PIN;
   localparam int     IDLE_CYCLES    = 2600;
+  localparam int     PART_SECOND    = 8;
+  localparam int     RESPONSE_WAIT  = 60;
 
   string          test_name;
   longint         seed;
@@ -337,8 +339,10 @@ module milarite_fea_tb;
   int          truth_sf;
   longint      core_reset_assert;
   longint      core_reset_release;
-  longint      ready_low_from;
-  longint      ready_low_until;
+  longint      ready_low_from [$];
+  longint      ready_low_until [$];
+  longint      ready_toggle_from;
+  longint      ready_toggle_until;
   longint      ready_random_from;
   longint      ready_random_until;
   int          ready_random_ppm;
@@ -355,6 +359,8 @@ module milarite_fea_tb;
   longint      responses;
   record_t     last_response;
   longint      response_edge;
+  longint      records_at_take;
+  longint      ready_after_take;
 
   bit          offer_held;
   record_t     held_record;
@@ -397,8 +403,13 @@ module milarite_fea_tb;
   endfunction
 
   function automatic bit ready_policy(longint cycle);
-    if (cycle >= ready_low_from && cycle < ready_low_until) begin
-      return 1'b0;
+    foreach (ready_low_from[index]) begin
+      if (cycle >= ready_low_from[index] && cycle < ready_low_until[index]) begin
+        return 1'b0;
+      end
+    end
+    if (cycle >= ready_toggle_from && cycle < ready_toggle_until) begin
+      return cycle % 2 == 0;
     end
     if (cycle >= ready_random_from && cycle < ready_random_until) begin
       return ready_random.chance(ready_random_ppm);
@@ -460,10 +471,21 @@ module milarite_fea_tb;
     last_entry_edge = cycle;
   endfunction
 
+  // A response enters the output stage ahead of records still in the log
+  // banks, so once rec_ready returns it leaves behind at most two entry
+  // records. Only packets held back long enough to be answered are judged.
   function automatic void take_response(longint cycle, record_t record);
     if (!outstanding) begin
       fail($sformatf("response record without a packet: %h", record));
       return;
+    end
+    if (ready_after_take - cmd_take_edge >= RESPONSE_WAIT) begin
+      note($sformatf("response held %0d cycles by rec_ready, left behind %0d entry records",
+                     ready_after_take - cmd_take_edge, records_taken - records_at_take));
+      if (records_taken - records_at_take > 2) begin
+        fail($sformatf("response to packet %h left behind %0d entry records once rec_ready returned",
+                       outstanding_packet, records_taken - records_at_take));
+      end
     end
     if (record[254:128] != '0 || record[63:34] != '0 || record[127:64] !== outstanding_packet) begin
       fail($sformatf("response %h does not match packet %h", record, outstanding_packet));
@@ -494,6 +516,12 @@ module milarite_fea_tb;
       fail($sformatf("cmd_ready high before the response of packet %h was taken", outstanding_packet));
       ready_fault_reported = 1'b1;
     end
+    if (!outstanding && responses > 0 && cycle == response_edge + 1 && cmd_ready !== 1'b0) begin
+      fail("cmd_ready high in the first cycle after a response transfer");
+    end
+    if (!outstanding && responses > 0 && cycle == response_edge + 2 && cmd_ready !== 1'b1) begin
+      fail("cmd_ready still low in the second cycle after a response transfer");
+    end
     if (cmd_valid && cmd_ready === 1'b1 && !outstanding) begin
       outstanding          = 1'b1;
       outstanding_packet   = cmd_data;
@@ -501,6 +529,8 @@ module milarite_fea_tb;
       cmd_take_edge        = cycle;
       cmd_taken            = cmd_taken + 1;
       cmd_drop             = 1'b1;
+      records_at_take      = records_taken;
+      ready_after_take     = -1;
     end
     if (cmd_valid && !cmd_drop && cycle - cmd_offer_edge > 3000) begin
       fatal($sformatf("packet %h offered for 3000 cycles and never taken", cmd_data));
@@ -517,6 +547,9 @@ module milarite_fea_tb;
       fail("offered record withdrawn or changed before its transfer");
     end
     offer_held = 1'b0;
+    if (outstanding && rec_ready && ready_after_take < 0) begin
+      ready_after_take = cycle;
+    end
     if (rec_valid === 1'b1) begin
       if ($isunknown(rec_data)) begin
         fail("rec_data unknown while rec_valid is high");
@@ -690,7 +723,7 @@ module milarite_fea_tb;
       frame.error[100]   = (128'h1 << 3) | (128'h1 << 40) | (128'h1 << 41) | (128'h1 << 99) | (128'h1 << 126);
       frame.outcome[100] = OUTCOME_UNCORRECTABLE;
     end
-    if (test_name == "backpressure" && lane == 4 && (superframe == 3 || superframe == 4)) begin
+    if (test_name == "backpressure" && lane == 4 && (superframe == 4 || superframe == 5)) begin
       add_noise(frame);
     end
     if (test_name == "enable_cycle" && superframe == 1 && lane <= 1) begin
@@ -1293,43 +1326,105 @@ module milarite_fea_tb;
     end
   endtask
 
+  // Every entry of a lane up to a superframe has left or was dropped, and
+  // the lane's counters agree with the model and with what left on rec_*
+  task automatic check_quiescent(input int superframe);
+    string    text;
+    counter_t sent;
+    counter_t dropped;
+    longint   produced;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!board[lane].settle_through(superframe, text)) begin
+        fail(text);
+      end
+      read_counter(4'(lane), counter_address(ENTRIES_SENT), sent);
+      read_counter(4'(lane), counter_address(ENTRY_DROPS), dropped);
+      produced = board[lane].produced_through(superframe);
+      note($sformatf("lane %0d through superframe %0d: %0d entries produced, ENTRIES_SENT %0d, ENTRY_DROPS %0d",
+                     lane, superframe, produced, sent, dropped));
+      if (sent !== 48'(board[lane].sent)) begin
+        fail($sformatf("lane %0d ENTRIES_SENT reads %0d, %0d entries left on rec_*", lane, sent, board[lane].sent));
+      end
+      if (dropped !== 48'(board[lane].dropped)) begin
+        fail($sformatf("lane %0d ENTRY_DROPS reads %0d, %0d entries are missing from rec_*",
+                       lane, dropped, board[lane].dropped));
+      end
+      if (sent + dropped !== 48'(produced)) begin
+        fail($sformatf("lane %0d ENTRIES_SENT + ENTRY_DROPS is %0d, the model produced %0d entries",
+                       lane, sent + dropped, produced));
+      end
+    end
+  endtask
+
+  function automatic longint drops_between(int first, int last);
+    longint total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total += board[lane].dropped_between(first, last);
+    end
+    return total;
+  endfunction
+
+  // Two long holds of rec_ready fill the log banks and the entry FIFOs, with
+  // a quiescent point between them. Superframe 1 leaves while rec_ready is
+  // high, and rec_ready toggles every cycle ahead of the second hold.
   task automatic run_backpressure();
-    longint take;
-    longint dropped;
-    counter_t value;
-    schedule_run(0, num_sf, FIRST_PIN);
-    ready_low_from     = pin(1) + 10;
-    ready_low_until    = pin(5) + 100;
-    ready_random_from  = pin(5) + 160;
-    ready_random_until = pin(8);
+    logic [31:0] data;
+    counter_t    value;
+    schedule_run(0, PART_SECOND, FIRST_PIN);
+    ready_low_from.push_back(pin(2) + 10);
+    ready_low_until.push_back(pin(6) + 100);
+    ready_random_from  = pin(6) + 160;
+    ready_random_until = pin(7) + 100;
     ready_random_ppm   = 500000;
     check_idle_top();
     set_lane_enable(8'hFF, pin(1) - 130);
 
     // lane 4 disabled with its FIFO held full, response delayed
-    set_lane_enable(8'hEF, pin(5) + 30);
-    if (response_edge < ready_low_until) begin
+    set_lane_enable(8'hEF, pin(6) + 30);
+    if (response_edge < pin(6) + 100) begin
       fail($sformatf("response taken at cycle %0d while rec_ready was held low", response_edge));
     end
-    set_lane_enable(8'hFF, pin(7) - 100);
+    set_lane_enable(8'hFF, pin(7) + 20);
 
-    // a counter read while the record stream is throttled
-    wait_edge(pin(7) + 60);
+    // first quiescent point
+    wait (truth_sf >= PART_SECOND);
+    wait_drained();
+    check_quiescent(PART_SECOND - 1);
+
+    // toggling, then the second hold with a lane read waiting behind it
+    schedule_run(PART_SECOND, num_sf - PART_SECOND, core_edge + 300);
+    ready_toggle_from  = pin(PART_SECOND) - 40;
+    ready_toggle_until = pin(PART_SECOND + 2) + 40;
+    ready_low_from.push_back(ready_toggle_until);
+    ready_low_until.push_back(pin(num_sf - 1) + 100);
+    wait_edge(pin(PART_SECOND + 1));
     read_counter(4'd0, counter_address(ENTRY_DROPS), value);
-    note($sformatf("lane 0 ENTRY_DROPS %0d in mid-run", value));
+    note($sformatf("lane 0 ENTRY_DROPS %0d while rec_ready toggles", value));
+    wait_edge(ready_toggle_until + 20);
+    read_register(4'd2, LANE_STATUS, data);
+    if (data[2:0] !== 3'b111) begin
+      fail($sformatf("lane 2 STATUS %h read across the second hold", data));
+    end
 
     wait_truth_done();
     wait_drained();
+    check_quiescent(num_sf - 1);
     final_checks();
-    dropped = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      dropped += board[lane].dropped;
       note($sformatf("lane %0d: %0d entries received, %0d dropped", lane, board[lane].sent, board[lane].dropped));
     end
-    if (dropped == 0) begin
-      fail("bench: back-pressure produced no drops");
+
+    // the holds must have reached the FIFO inputs
+    if (drops_between(0, 1) != 0) begin
+      fail($sformatf("%0d entries of superframe 1 dropped, all produced while rec_ready was high",
+                     drops_between(0, 1)));
     end
-    if (!board[4].dropped_in.exists(4)) begin
+    if (drops_between(2, 6) == 0 || drops_between(PART_SECOND + 2, num_sf - 1) == 0) begin
+      fail($sformatf("bench: the holds dropped %0d and %0d entries, both must drop some",
+                     drops_between(2, 6), drops_between(PART_SECOND + 2, num_sf - 1)));
+    end
+    if (!board[4].dropped_in.exists(5)) begin
       fail("bench: lane 4 entry FIFO was not full before its disable");
     end
   endtask
@@ -1698,7 +1793,7 @@ module milarite_fea_tb;
     watchdog_ns      = 40000.0;
     case (test_name)
       "workload"     : num_sf = 10;
-      "backpressure" : num_sf = 10;
+      "backpressure" : num_sf = 13;
       "core_reset"   : num_sf = 10;
       "lane_reset"   : num_sf = 8;
       "enable_cycle" : num_sf = 10;
@@ -1747,8 +1842,8 @@ module milarite_fea_tb;
         for (int lane = 0; lane < LANES; lane++) begin
           set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
         end
-        set_kind(4, 5, 5, KIND_CUT);
-        set_kind(4, 6, 6, KIND_SKIP);
+        set_kind(4, 6, 6, KIND_CUT);
+        set_kind(4, 7, 7, KIND_SKIP);
       end
       "core_reset" : begin
         reset_superframe = 4;
@@ -1853,8 +1948,10 @@ module milarite_fea_tb;
     truth_sf             = 0;
     core_reset_assert    = -1;
     core_reset_release   = 12;
-    ready_low_from       = -1;
-    ready_low_until      = -1;
+    ready_low_from.delete();
+    ready_low_until.delete();
+    ready_toggle_from    = -1;
+    ready_toggle_until   = -1;
     ready_random_from    = -1;
     ready_random_until   = -1;
     ready_random_ppm     = 1000000;
@@ -1870,6 +1967,8 @@ module milarite_fea_tb;
     responses            = 0;
     last_response        = '0;
     response_edge        = 0;
+    records_at_take      = 0;
+    ready_after_take     = -1;
     offer_held           = 1'b0;
     held_record          = '0;
     records_taken        = 0;
