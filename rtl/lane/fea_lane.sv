@@ -43,6 +43,7 @@ module fea_lane #(
   // core domain
   logic         core_rst_n_sync;
   logic         core_reset;
+  logic         word_gate_open;
   logic         reg_req_valid_q;
   logic         reg_req_write_q;
   logic [7:0]   reg_req_addr_q;
@@ -169,10 +170,12 @@ module fea_lane #(
 
   assign front_busy = pipeline_busy || cmp_valid[0];
 
-  // A copy of the enable register drives lane_active, because the register
-  // beside the gate should drive the gate alone.
+  // Copies of the enable register drive lane_active and the interleaver's
+  // word gate, because the register beside the gate should drive the gate
+  // alone.
   always_ff @(posedge core_clk) begin
     core_gate_enable <= lane_enable_q || front_busy || report_busy || report_gate_request || core_reset;
+    word_gate_open   <= lane_enable_q || front_busy || report_busy || report_gate_request || core_reset;
     lane_active      <= lane_enable_q || front_busy || report_busy || report_gate_request || core_reset;
   end
 
@@ -284,6 +287,8 @@ module fea_lane #(
 
   fea_lane_interleaver u_interleaver (
     .clk          (core_clk_gated),
+    .free_clk     (core_clk),
+    .gate_open    (word_gate_open),
     .reset        (core_reset),
     .test_enable  (scan_en),
     .truth_data   (truth_data),

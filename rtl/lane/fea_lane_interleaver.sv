@@ -4,6 +4,8 @@
 
 module fea_lane_interleaver (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         gate_open,
   input  logic         reset,
   input  logic         test_enable,
 
@@ -52,10 +54,13 @@ module fea_lane_interleaver (
   // ==========================================================================
 
   // The history and the packed word move only on valid words. A gate costs
-  // far less than a load multiplexer on each of these 2,552 flops.
+  // far less than a load multiplexer on each of these 2,552 flops. The gate
+  // takes the partition's free clock with the core gate's enable folded in,
+  // rather than sitting behind the core gate, so that its registers do not
+  // carry two gates' delay.
   fea_clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (word_valid || reset),
+    .clk         (free_clk),
+    .enable      (gate_open && (word_valid || reset)),
     .test_enable (test_enable),
     .gated_clk   (word_clk)
   );
