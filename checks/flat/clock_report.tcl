@@ -79,7 +79,59 @@ region "top registers"               $top_registers 350 80
 region "top macros (log banks)"      $top_macros 350 ""
 region "top registers and macros"    [concat $top_registers $top_macros] 350 80
 region "partition core registers"    $partition_registers 595 ""
-region "core, across levels"         [concat $top_registers $top_macros $partition_registers] "" 100
+region "core, spread over both levels" [concat $top_registers $top_macros $partition_registers] "" ""
+
+# Skew across levels, path by path: the capturing register's clock arrival
+# less the launching register's, on every path between a top register and a
+# partition register, in both directions.
+proc clock_pin {pin} {
+  foreach candidate [get_pins -of_objects [get_property $pin instance]] {
+    if {[get_property $candidate is_register_clock]} {
+      return $candidate
+    }
+  }
+  error "clock report: no clock pin beside [get_full_name $pin]"
+}
+
+proc crossing_skew {name launch capture limit} {
+  global failures
+  set paths 0
+  set worst 0.0
+  set worst_path ""
+  set low ""
+  set high ""
+  foreach path_end [find_timing_paths -path_delay max -from $launch -to $capture \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    set from [clock_pin [get_property $path_end startpoint]]
+    set to   [clock_pin [get_property $path_end endpoint]]
+    set skew [expr {[get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]}]
+    incr paths
+    if {$low eq "" || $skew < $low} {
+      set low $skew
+    }
+    if {$high eq "" || $skew > $high} {
+      set high $skew
+    }
+    if {abs($skew) >= abs($worst)} {
+      set worst $skew
+      set worst_path "[get_full_name $from] -> [get_full_name $to]"
+    }
+  }
+  if {!$paths} {
+    error "clock report: no path for $name"
+  }
+  set state [expr {abs($worst) > $limit ? "FAIL" : "PASS"}]
+  if {$state eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%-4s %-34s %6d paths  skew %6.1f to %6.1f ps (limit %s)" $state $name $paths $low $high $limit]
+  puts "       worst    $worst_path"
+}
+
+set top_cells       [lmap pin [concat $top_registers $top_macros] {get_property $pin instance}]
+set partition_cells [lmap pin $partition_registers {get_property $pin instance}]
+crossing_skew "core, top to partition paths"  $top_cells $partition_cells 100
+crossing_skew "core, partition to top paths"  $partition_cells $top_cells 100
 
 foreach lane {0 1 2 3 4 5 6 7} {
   set sinks [all_registers -clock lane_clk$lane -clock_pins -edge_triggered]
