@@ -111,6 +111,8 @@ include checks/scan.mk
 include checks/flat.mk
 include checks/own.mk
 include checks/s3.mk
+include checks/report/report.mk
+include flow/handoff.mk
 LANE_LAST_STAGE   := place-lane
 LANE_LAST_NETLIST := $(BUILD)/layout/fea_lane/2_place.v
 LANE_EARLY_INPUT  := $(BUILD)/layout/fea_lane/2_place.def
