@@ -99,6 +99,7 @@ module milarite_fea_tb;
   localparam int     LEAD_TURN      = 2;
   localparam int     LEAD_PAUSE     = 150;
   localparam int     LEAD_NO_START  = 8;
+  localparam int     LONE_LANE      = 7;
   localparam int     OVERRUN_GAP    = 140;
   localparam int     BOUNDARY_GAP   = 20;
   localparam int     STALE_OFF      = -5;
@@ -163,9 +164,13 @@ module milarite_fea_tb;
     end
   endfunction
 
-  // Leads of 24 to 100 words always align, and the lead run uses no other aligning ones
+  // Leads of 13 to 15 and 101 to 118 words depend on the clocks' phase, and no run uses them
   function automatic bit lead_aligns(int words);
-    return words >= 24 && words <= 100;
+    return words >= 16 && words <= 100;
+  endfunction
+
+  function automatic bit lead_never_aligns(int words);
+    return words <= 12 || words >= 119;
   endfunction
 
   function automatic longint pin(int superframe);
@@ -736,6 +741,14 @@ module milarite_fea_tb;
       frame.error[200] = 128'h1 << 17;
       frame.error[202] = 128'h1 << 64;
     end
+
+    // one to three errors in every codeword, so each gives one head entry
+    if (test_name == "lead" && lane == LONE_LANE && superframe > LEAD_NO_START) begin
+      for (int m = 0; m < SF_CODEWORDS; m++) begin
+        frame.error[m]   = random_mask(1 + traffic_random.below(3));
+        frame.outcome[m] = traffic_random.below(3);
+      end
+    end
   endfunction
 
   task automatic generate_traffic();
@@ -1001,7 +1014,7 @@ module milarite_fea_tb;
       if (sf_pin[superframe] < 0 || sf_pin[superframe] <= take) begin
         continue;
       end
-      if (sf_lead[slot_of(lane, superframe)] <= 4 || sf_lead[slot_of(lane, superframe)] >= 130) begin
+      if (lead_never_aligns(sf_lead[slot_of(lane, superframe)])) begin
         continue;
       end
       distance = sf_pin[superframe] - take;
@@ -1618,10 +1631,21 @@ module milarite_fea_tb;
 
   // The leads turn by LEAD_TURN lanes after a truth pause, so that every lane
   // meets a lead beyond the delay line's reach. Superframe LEAD_NO_START
-  // comes without its truth_start.
+  // comes without its truth_start. After it only LONE_LANE produces entries,
+  // one from every codeword, and none may be dropped.
   task automatic run_lead();
-    int first_lead [LANES];
+    int       first_lead [LANES];
+    longint   alone;
+    counter_t value;
     first_lead = lead;
+    foreach (first_lead[lane]) begin
+      if (!lead_aligns(first_lead[lane]) && !lead_never_aligns(first_lead[lane])) begin
+        fatal($sformatf("bench plan: lead %0d of lane %0d is one that the clocks' phase decides", first_lead[lane], lane));
+      end
+    end
+    if (kind_of(LONE_LANE, num_sf - 1) != KIND_COMPARE) begin
+      fatal($sformatf("bench plan: lane %0d does not compare in the last superframe", LONE_LANE));
+    end
     schedule_run(0, LEAD_SECOND, FIRST_PIN);
     for (int lane = 0; lane < LANES; lane++) begin
       lead[lane] = first_lead[(lane + LEAD_TURN) % LANES];
@@ -1640,6 +1664,18 @@ module milarite_fea_tb;
     check_lead_status(LEAD_NO_START);
     wait_truth_done();
     wait_drained();
+
+    // lone lane stretch
+    alone = board[LONE_LANE].produced_through(num_sf - 1) - board[LONE_LANE].produced_through(LEAD_NO_START);
+    read_counter(4'(LONE_LANE), counter_address(ENTRY_DROPS), value);
+    note($sformatf("lane %0d alone: %0d entries produced after superframe %0d, ENTRY_DROPS %0d",
+                   LONE_LANE, alone, LEAD_NO_START, value));
+    if (alone != longint'(SF_CODEWORDS) * (num_sf - 1 - LEAD_NO_START)) begin
+      fail($sformatf("bench: lane %0d produced %0d entries alone, not one for every codeword", LONE_LANE, alone));
+    end
+    if (value !== '0) begin
+      fail($sformatf("lane %0d dropped %0d entries while alone with rec_ready high", LONE_LANE, value));
+    end
     final_checks();
   endtask
 
@@ -1797,7 +1833,7 @@ module milarite_fea_tb;
       "core_reset"   : num_sf = 10;
       "lane_reset"   : num_sf = 8;
       "enable_cycle" : num_sf = 10;
-      "lead"         : num_sf = 10;
+      "lead"         : num_sf = 11;
       "registers"    : num_sf = 8;
       "idle"         : num_sf = 19;
       default        : begin
@@ -1899,7 +1935,7 @@ module milarite_fea_tb;
         end
       end
       "lead" : begin
-        lead = '{24, 100, 132, 2, 60, 130, 4, 0};
+        lead = '{16, 100, 119, 12, 60, 132, 2, 0};
         start_dropped[LEAD_NO_START] = 1'b1;
         for (int lane = 0; lane < LANES; lane++) begin
           if (lead_aligns(lead[lane])) begin
@@ -1908,7 +1944,7 @@ module milarite_fea_tb;
           end
           if (lead_aligns(lead[(lane + LEAD_TURN) % LANES])) begin
             set_kind(lane, LEAD_SECOND, LEAD_NO_START - 1, KIND_COMPARE);
-            set_kind(lane, LEAD_NO_START + 1, num_sf - 1, KIND_COMPARE);
+            set_kind(lane, LEAD_NO_START + 1, num_sf - 1, lane == LONE_LANE ? KIND_COMPARE : KIND_QUIET);
           end
         end
       end
