@@ -401,10 +401,10 @@ floorplan of section 6.2.
      - Cell
      - Wire
      - Derived delay at SS
-   * - Pin and port buffer
-     - ``BUFx12f`` SLVT
+   * - Pin, at the board's input transition
+     -
      - at the pin
-     - 55 ps
+     - 30 ps
    * - Clock mux
      - ``AO22x2`` SLVT
      - at the pin
@@ -428,7 +428,7 @@ floorplan of section 6.2.
    * - Arrival at the partition pins
      -
      -
-     - about 270 ps
+     - about 245 ps
 
 The trunk wires run on M6 (east and west) and M7 (north) under a non-default
 rule of double width and double spacing. From the kit's layer values (M6
@@ -447,11 +447,12 @@ figures come from ``checks/clock/trunk_stages.py``, which interpolates the
 kit's slow-corner tables at each stage's slew and load and adds the Elmore
 delay of the wire.
 
-The stage delays are set by the cells more than by the wires, since the
-branches at each node load its buffer twice. The derived arrival of about
-270 ps at the pins is over twice the 120 ps first planned, because the
-plan left out the pin, port buffer and mux (about 85 ps) and counted one
-stage for each level.
+The clock port drives the mux alone, with no port buffer, since the mux's
+input is a smaller load than a buffer's. The stage delays are set by the
+cells more than by the wires, since the branches at each node load its
+buffer twice. The derived arrival of about 245 ps at the pins is twice the
+120 ps first planned, because the plan left out the pin and the mux (about
+60 ps) and counted one stage for each level.
 
 The gate's enable comes from a free-running register beside it, through at
 most three gates. That register's clock arrives up to about 200 ps after the

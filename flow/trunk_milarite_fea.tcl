@@ -110,20 +110,10 @@ foreach {west east} $pair_x {
 }
 set root_x [expr {([lindex $quad_x 0] + [lindex $quad_x 1]) / 2}]
 
-# The port drives a buffer of its own beside the mux, as every port does
+# The port drives the mux's input alone, with no buffer between them: the
+# mux's 0.5 fF input is a smaller load than a buffer's, and a buffer there
+# cost the trunk 26 ps at SS in route_05.
 set mux_box [$mux getBBox]
-set port_buffer [odb::dbInst_create $block $trunk_master clk_trunk_port]
-place_near $port_buffer [expr {[$mux_box xMin] - [$trunk_master getWidth]}] [$mux_box yMin]
-set port_side_net [odb::dbNet_create $block clk_trunk_port_out]
-$port_side_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  if {[$iterm getInst] eq $mux} {
-    $iterm disconnect
-    $iterm connect $port_side_net
-  }
-}
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $port_side_net
 
 # The mux stays at the pin and drives only a buffer beside it; that buffer
 # drives the wire north to the root node, where the trunk and the top's
