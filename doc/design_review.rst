@@ -231,3 +231,78 @@ the table below; each was settled in the interface text.
      - ``RECORDS_SENT`` counts a transfer in the cycle after it, and a read
        samples it two cycles after its packet is taken.
      - settled in text
+
+4. Review of the trunk derivation
+=================================
+
+The core trunk's derivation and the insertion budget (specification,
+sections 7.1 and 7.2) were reviewed against the requirements, the rest of
+the specification and the derivation's own script, which the review ran.
+The findings with a failing case are listed in the table below, with the
+change that settled each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 38 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - T1
+     - The budget table kept the first plan's 120 ps at the partition pins,
+       where the stages add to about 245 ps.
+     - high
+     - The table gives the trunk's derived arrival and what it leaves for
+       each region.
+     - settled in text
+   * - T2
+     - With the derived trunk, partition registers at 270 to 320 ps and top
+       registers at 240 to 300 ps cannot hold; a top register at 350 ps or
+       less and a partition register within 100 ps of it need the
+       partition's own insertion P at 179 ps or less and the top registers
+       on partition paths at 171 + P ps or later.
+     - high
+     - Section 7.2 states that budget; the measured figures stand in the
+       clock report, where the top's limit is missed.
+     - settled in text; limit open
+   * - T3
+     - The pin-buffer stage ran 80 um north, where the trunk lies 104 um up
+       and the root node 54 um west of the pin.
+     - low
+     - 104 um of M7 and 54 um of M6 in that stage.
+     - settled in text
+   * - T4
+     - "150 um or less, within 5% of the least" failed at the 100 um legs,
+       and the quoted range missed M6.
+     - low
+     - Least at 125 to 150 um, 28 to 33 ps per 100 um, the 100 um legs set
+       by the partition pitch at 7% over the least.
+     - settled in text
+   * - T5
+     - The script printed no stage of the table, and its pair-node model
+       gave 32 ps where the table said 22.
+     - low
+     - The script prints the stage table with branch loads and series wire;
+       the table takes its figures.
+     - settled in script and text
+   * - T6
+     - The driving cell of ``core_clk`` was not given, while the mux's delay
+       moves by 10 ps over the plausible input slews.
+     - medium
+     - The pin stage is the constraints' ``BUFx2`` driving cell.
+     - settled in text
+   * - T7
+     - The partition's own insertion had no budget, and it was not said
+       whether the limits include the OCV derate.
+     - medium
+     - P is budgeted at 179 ps; figures are nominal arrivals without the
+       derate.
+     - settled in text
+   * - T8
+     - "Lane gates" named both the eight gates on ``core_clk`` and the
+       sixteen on the lane clocks.
+     - low
+     - Core lane gates and lane-clock gates.
+     - settled in text

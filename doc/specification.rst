@@ -388,10 +388,11 @@ this rule.
 
 ``core_clk`` runs from its pin north to the strip's north side, then along a
 balanced binary trunk with three levels of equal branches to the eight
-partition ``core_clk`` pins. Each partition's lane gate sits at its
-``core_clk`` pin, so the trunk arrivals at the eight gates must agree within
-25 ps. The stages are given in the table below, with their lengths on the
-floorplan of section 6.2.
+partition ``core_clk`` pins. Each partition's core lane gate sits at its
+``core_clk`` pin, so the trunk arrivals at the eight core lane gates must
+agree within 25 ps. The stages are given in the table below, with their
+lengths on the floorplan of section 6.2. The pin stage is the constraints'
+driving cell for every input (``BUFx2`` in RVT) into the mux.
 
 .. list-table::
    :header-rows: 1
@@ -401,92 +402,111 @@ floorplan of section 6.2.
      - Cell
      - Wire
      - Derived delay at SS
-   * - Pin, at the board's input transition
-     -
+   * - Pin, from the driving cell
+     - ``BUFx2`` RVT (outside)
      - at the pin
-     - 30 ps
+     - 32 ps
    * - Clock mux
      - ``AO22x2`` SLVT
      - at the pin
-     - 29 ps
-   * - Pin buffer, north to the root node
+     - 28 ps
+   * - Pin buffer to the root node
      - ``BUFx12f`` SLVT
-     - 80 um, M7
-     - 30 ps
-   * - Root node to the first-level nodes
-     - ``BUFx12f`` SLVT, one repeater
+     - 104 um M7, then 54 um M6
+     - 42 ps
+   * - Root node, two branches
+     - ``BUFx12f`` SLVT
      - 2 x 100 um, M6
-     - 2 x 38 ps
-   * - First-level to pair nodes
+     - 42 ps
+   * - Repeater
      - ``BUFx12f`` SLVT
      - 100 um, M6
-     - 38 ps
-   * - Pair nodes to the leaf buffers and pins
+     - 36 ps
+   * - First-level node, two branches
      - ``BUFx12f`` SLVT
-     - 54 um, M6 and M7
-     - 2 x 22 ps
+     - 2 x 100 um, M6
+     - 39 ps
+   * - Pair node, two branches
+     - ``BUFx12f`` SLVT
+     - 2 x 54 um, M6 and M7
+     - 33 ps
+   * - Leaf buffer to the partition pin
+     - ``BUFx12f`` SLVT
+     - 2 um
+     - 19 ps
    * - Arrival at the partition pins
      -
      -
-     - about 245 ps
+     - 271 ps
 
 The trunk wires run on M6 (east and west) and M7 (north) under a non-default
 rule of double width and double spacing. From the kit's layer values (M6
 11.9 and M7 12.5 ohm/um at single width, 0.176 and 0.147 fF/um), the rule
-halves the resistance and leaves the capacitance about as it was, because
+halves the resistance; the capacitance is taken at the layer's value, since
 the wider plate is offset by the wider gap. A ``BUFx12f`` repeated line then
-costs 28 to 31 ps per 100 um at repeater spacings of 100 to 200 um, against
+costs 28 to 33 ps per 100 um at repeater spacings of 100 to 200 um, against
 38 ps on M7 at single width and 53 ps on M5, whose value the clock-wire
-estimate used before. The repeater spacing is held at 150 um or less, where
-the delay per length is within 5% of its least and the slew stays under
-45 ps. A ``BUFx16f`` or ``BUFx24`` gains nothing at these spacings. The
-clock mux is an ``AO22x2`` in SLVT, with its select and the inverted select
-taken from ``test_mode``; the slow-corner tables give it 29 ps into the pin
-buffer, where the ``OA222x2`` in RVT that synthesis chose gives 51 ps. The
-figures come from ``checks/clock/trunk_stages.py``, which interpolates the
-kit's slow-corner tables at each stage's slew and load and adds the Elmore
-delay of the wire.
+estimate used before. The least delay per length falls at spacings of 125 to
+150 um; the repeater spacing is held at 150 um or less, and the 100 um legs
+are set by the partition pitch, at 7% over the least. A ``BUFx16f`` or
+``BUFx24`` gains nothing at these spacings. The clock mux is an ``AO22x2`` in
+SLVT, with its select and the inverted select taken from ``test_mode``; the
+tables give it 28 ps, where the ``OA222x2`` in RVT that synthesis chose gives
+51 ps. The clock port drives the mux alone, with no port buffer, since the
+mux's input is a smaller load than a buffer's. The figures come from
+``checks/clock/trunk_stages.py``, which interpolates the kit's slow-corner
+tables at each stage's slew and load and adds the Elmore delay of the wire;
+no OCV derate is applied.
 
-The clock port drives the mux alone, with no port buffer, since the mux's
-input is a smaller load than a buffer's. The stage delays are set by the
-cells more than by the wires, since the branches at each node load its
-buffer twice. The derived arrival of about 245 ps at the pins is twice the
-120 ps first planned, because the plan left out the pin and the mux (about
-60 ps) and counted one stage for each level.
+The stage delays are set by the cells more than by the wires, since the
+branches at each node load its buffer twice. The derived arrival of 271 ps
+at the pins is over twice the 120 ps first planned, because the plan left
+out the pin and the mux (about 60 ps) and counted one stage for each level.
 
-The gate's enable comes from a free-running register beside it, through at
-most three gates. That register's clock arrives up to about 200 ps after the
-gate's, so the enable path keeps 800 - 200 - 24 (uncertainty) - 40 (OCV) -
-155 (ICG setup at SS) = 381 ps, of which clock-to-output and three gates use
-under 150 ps.
+The core lane gate's enable comes from a free-running register beside it,
+through at most three gates. That register's clock arrives up to about
+200 ps after the gate's, so the enable path keeps 800 - 200 - 24
+(uncertainty) - 40 (OCV) - 155 (ICG setup at SS) = 381 ps, of which
+clock-to-output and three gates use under 150 ps.
 
 7.2 Insertion delay
 -------------------
 
-Insertion at the slow corner, counted from the pin with its driver, is
-planned as given in the table below. The two levels are set together, because
-registers on both sides of every top-to-partition path must also meet the
-100 ps skew across levels.
+Insertion is counted at the slow corner from the pin with its driving cell,
+as nominal arrivals without the OCV derate. The limits are given in the
+table below, with the figures that the trunk of section 7.1 leaves for each
+region. Skew across levels is taken path by path: on every timing path
+between a top register and a partition register, in either direction, the
+capturing register's clock arrival less the launching register's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 40 30 30
 
    * - Sinks
-     - Planned insertion
      - Limit
-   * - Trunk at the eight partition pins
-     - about 120 ps, within 25 ps
-     -
+     - Budget from the trunk
+   * - Trunk at the eight core lane gates
+     - within 25 ps
+     - 271 ps at the pins
    * - Top registers and log-bank macros
-     - 240 to 300 ps
      - 350 ps, skew 80 ps
+     - at most 350 ps
    * - Partition registers and delay-line read ports
-     - 270 to 320 ps
      - 595 ps, skew 100 ps across levels
+     - 271 ps plus the partition's own insertion P
    * - Lane port registers, partition lane registers, write ports
-     - 250 to 350 ps
      - 595 ps, skew 100 ps
+     - none from the core trunk
+
+The limits hold together only if P is at most 350 + 100 - 271 = 179 ps and
+every top register on a partition path arrives at 171 + P ps or later. The
+partition's own insertion from its pin, core lane gate included, is
+therefore budgeted at 179 ps. The top's tree builder balances the top's
+registers against the partitions' insertion that their timing views give,
+so that the skew across levels holds; the top limit of 350 ps then holds
+only where the trunk and the partition together stay under about 330 ps.
+The measured figures are in the clock report.
 
 7.3 Lane clocks
 ---------------
@@ -496,7 +516,8 @@ registers and to its partition's ``lane_clk`` pin, where a second gate sits.
 The raw port registers are kept at 350 ps or less, because their hold against
 the pin-referenced tap budget falls as their insertion grows. Each of the
 sixteen lane gates has a two-flop synchronizer and an enable register on the
-ungated lane clock beside it.
+ungated lane clock beside it. These are the lane-clock gates; the core lane
+gates of section 7.1 are the eight gates on ``core_clk``.
 
 8. Power and test
 =================

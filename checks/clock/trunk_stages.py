@@ -139,6 +139,52 @@ def main():
         delay, out = cell.stage(20.0, load)
         print("%-22s %-3s %8.1f ps  slew %6.1f ps  input %5.2f fF" % (name, pin, delay, out, cell.cap))
 
+    print()
+    trunk(Cell("asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz", "AO22x2_ASAP7_75t_SL", "A1"),
+          Cell("asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz", "BUFx2_ASAP7_75t_R", "A"),
+          repeaters[0])
+
+
+def series(segments, load):
+    """Elmore delay of wire segments in series into a load, and their cap."""
+    delay = 0.0
+    cap = 0.0
+    downstream = load
+    for layer, factor, length in reversed(segments):
+        r, c = LAYERS[layer]
+        r /= factor
+        delay += r * length * (c * length / 2.0 + downstream)
+        downstream += c * length
+        cap += c * length
+    return delay, cap
+
+
+def trunk(mux, pin_driver, buffer):
+    """Stage table of the trunk on the floorplan of section 6.2."""
+    # (name, cell, branches, each a list of (layer, width factor, um) in
+    # series, load pin's cell)
+    stages = [("pin, SDC driving cell", pin_driver, [[("M7", 1, 5)]], mux),
+              ("clock mux", mux, [[("M7", 2, 5)]], buffer),
+              ("pin buffer to the root node", buffer, [[("M7", 2, 104), ("M6", 2, 54)]], buffer),
+              ("root node, two branches", buffer, [[("M6", 2, 100)]] * 2, buffer),
+              ("repeater", buffer, [[("M6", 2, 100)]], buffer),
+              ("first-level node, two branches", buffer, [[("M6", 2, 100)]] * 2, buffer),
+              ("pair node, two branches", buffer, [[("M6", 2, 50), ("M7", 2, 4)]] * 2, buffer),
+              ("leaf buffer to the partition pin", buffer, [[("M7", 2, 2)]], buffer)]
+    slew = 20.0
+    total = 0.0
+    print("Trunk stages at SS, each into the next stage's input pin")
+    print("%-34s %-24s %8s %8s %8s" % ("stage", "cell", "load fF", "delay", "arrival"))
+    for name, cell, branches, load_cell in stages:
+        wires = [series(path, load_cell.cap) for path in branches]
+        load = sum(cap for _, cap in wires) + len(branches) * load_cell.cap
+        delay, out = cell.stage(slew, load)
+        elmore = max(delay_wire for delay_wire, _ in wires)
+        total += delay + elmore
+        slew = (out ** 2 + (2.2 * elmore) ** 2) ** 0.5
+        print("%-34s %-24s %8.1f %8.1f %8.1f" % (name, cell.name, load, delay + elmore, total))
+    return total
+
 
 if __name__ == "__main__":
     main()
