@@ -4,7 +4,7 @@
    ============================================================================
 
 ================================================
-Runs cts_01 to cts_03: the core clock to its plan
+Runs cts_01 to cts_04: the core clock to its plan
 ================================================
 
 1. Starting point
@@ -68,6 +68,28 @@ cts_03, local trees built by hand
   levels took 80 to 110 ps each, and the gate copies hung behind a tap's
   own three levels: 937 ps at the log banks.
 
+cts_04, a shallower partition and no port buffer, routed
+  The interleaver's word gate (2,552 registers) became a sibling of the
+  core lane gate on the partition's free clock, with the core gate's enable
+  folded into its own, and the clock port drove the mux directly. Both
+  levels were routed with the tree structure of route_05. The flat clock
+  report (``make clock-report``) read, at SS and FF:
+
+  .. code-block:: text
+
+      SS FAIL top registers and macros  5872 sinks  insertion 441.8 to 483.9 ps (limit 350)  skew 42.1
+      SS PASS partition core registers 61744 sinks  insertion 448.8 to 468.5 ps (limit 595)
+      SS PASS core, top to partition paths 3192 paths  skew -30.6 to 14.6 ps (limit 100)
+      SS PASS core, partition to top paths  832 paths  skew  -3.3 to 26.5 ps (limit 100)
+      SS PASS core trunk at the lane gates     8 sinks  insertion 288.6 to 292.5 ps  skew 3.9 (limit 25)
+      FF PASS top registers and macros  5872 sinks  insertion 292.1 to 314.8 ps  skew 22.7
+      FF PASS partition core registers 61744 sinks  insertion 291.7 to 306.5 ps
+
+  Against route_05 the top's registers came 58 to 65 ps earlier, the
+  partitions' 95 to 104 ps earlier and the trunk 65 to 77 ps earlier. The
+  partition now adds 160 to 180 ps behind its pin, within the 179 ps budget
+  of specification section 7.2 at its early end only.
+
 3. What limits it
 =================
 
@@ -83,5 +105,8 @@ about 150.
 
 The layout therefore keeps route_05's structure (one tap at the root node,
 the top's tree balanced against the partitions), with the faster mux, the
-SLVT gates and the trunk's wiring rule of cts_01. The top's insertion limit
-stays open, with its figure in the clock report.
+SLVT gates and the trunk's wiring rule of cts_01 and the changes of cts_04.
+With the trunk at 289 to 293 ps at the lane gates and 160 to 180 ps inside
+the partition, the top's registers, balanced to within 100 ps of the
+partitions' on every crossing path, come 92 to 134 ps over 350 ps at SS.
+The top's insertion limit stays open, with its figure in the clock report.
