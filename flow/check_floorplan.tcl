@@ -301,7 +301,8 @@ if {$design eq "milarite_fea"} {
   set previous ""
   foreach inst $row {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "R0" || [$box yMax] != round($row_top * $dbu)} {
+    if {[$inst getOrient] ne "R0"
+        || abs([$box yMax] - round($row_top * $dbu)) > round($check_row_tolerance * $dbu)} {
       lappend wrong "[$inst getName] [$inst getOrient] top [um [$box yMax]]"
     }
     if {$previous ne ""} {

@@ -23,4 +23,7 @@ set check_aspect_ratio          4.0
 set check_aspect_tolerance      0.2
 set check_max_utilization       60.0
 set check_max_channel           12.0
+# Macros snapped onto their pins' routing tracks may stand up to one M4
+# track below the row's top edge.
+set check_row_tolerance         0.048
 set check_gate_distance         5.0
