@@ -208,13 +208,20 @@ OWN_CHECKS := clock-report clock-report-test flat-timing \
 OWN_CHECKS += s3-carry s3-carry-test
 
 .PHONY: signoff signoff-lane signoff-top own-checks
-signoff: signoff-top
-	$(MAKE) -k own-checks
+# A level that is not signed off must not stop the rest: each part runs,
+# and the target fails after all of them if any failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 signoff-lane: layout-lane
 	$(SIGNOFF) run signoff/fea_lane.toml -j $(THREADS)
 
-signoff-top: signoff-lane layout-top
+# The top's run reads the partition's verdict from the partition's own run
+signoff-top: layout-top
 	$(SIGNOFF) run signoff/milarite_fea.toml -j $(THREADS)
 
 own-checks: $(OWN_CHECKS)
