@@ -111,6 +111,7 @@ include checks/scan.mk
 include checks/flat.mk
 include checks/own.mk
 include checks/s3.mk
+include checks/mutants.mk
 include checks/report/report.mk
 include flow/handoff.mk
 LANE_LAST_STAGE   := place-lane
@@ -205,7 +206,7 @@ OWN_CHECKS := clock-report clock-report-test flat-timing \
               scan-shift-lane scan-shift-top scan-shift-test \
               scan-enable-lane scan-enable-top scan-enable-test \
               spec-checks spec-checks-test
-OWN_CHECKS += s3-carry s3-carry-test
+OWN_CHECKS += s3-carry s3-carry-test mutant-proofs mutant-proofs-test
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 # A level that is not signed off must not stop the rest: each part runs,
