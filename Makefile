@@ -210,12 +210,18 @@ OWN_CHECKS += s3-carry s3-carry-test mutant-proofs mutant-proofs-test
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 # A level that is not signed off must not stop the rest: each part runs,
-# and the target fails after all of them if any failed.
+# and the target fails after all of them if any failed. The own checks run
+# beside the top's sign-off once both layouts stand, on four threads.
+OWN_THREADS ?= 4
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory layout-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks THREADS=$(OWN_THREADS) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 signoff-lane: layout-lane
