@@ -9,8 +9,9 @@ SCAN_LANE_FILES  := $(SCAN_BENCH) $(SCAN_CELLS) models/fakeregfile_128x64.v
 SCAN_TOP_FILES   := $(SCAN_LANE_FILES) models/fakeram_256x128.v
 BAD_SCAN_LINK    := tests/cases/scan_si_tied.sed
 BAD_SCAN_ENABLE  := tests/cases/scan_enable_flat.tcl
+BAD_SCAN_SE      := tests/cases/scan_se_low.sed
 
-.PHONY: scan-shift-lane scan-shift-top scan-shift-test \
+.PHONY: scan-shift-lane scan-shift-top scan-shift-test scan-shift-link-test scan-shift-enable-test \
         scan-enable-lane scan-enable-top scan-enable-test
 
 # ----------------------------------------------------------------------------
@@ -26,13 +27,14 @@ $(SCAN_CELLS): checks/scan/cell_models.py
 # ----------------------------------------------------------------------------
 
 # scan_shift LOG CHAINS DEFINES FILES
-# A run passes only on its own closing line with no failed chain.
+# A run passes only on its own closing line with no failed chain, and
+# without an error from the scan enable assertion.
 define scan_shift
 	@mkdir -p $(dir $(1))
 	@echo "scan shift: $(2) -> $(1)"
 	@$(call simulate_netlist,scan_shift_tb,$(3),$(4)) +chains=$(2) > $(1) 2>&1 \
 	  && status=0 || status=$$?; \
-	  grep -E '^chain |^scan shift: [0-9]+ passed' $(1) || true; \
+	  grep -E '^chain |^scan enable: [0-9]+ scan flops|^scan shift: [0-9]+ passed' $(1) || true; \
 	  if [ $$status -ne 0 ] || ! grep -qE '^scan shift: [0-9]+ passed, 0 failed$$' $(1); then \
 	    tail -5 $(1); exit 1; \
 	  fi
@@ -47,8 +49,10 @@ scan-shift-top: $(TOP_DIR)/6_final.def $(LANE_DIR)/6_final.def $(SCAN_CELLS)
 	$(call scan_shift,$(TOP_DIR)/scan/shift.log,$(TOP_DIR)/scan_chains.txt,SCAN_TOP, \
 	  $(SCAN_TOP_FILES) $(LANE_DIR)/6_final.v $(TOP_DIR)/6_final.v)
 
+scan-shift-test: scan-shift-link-test scan-shift-enable-test
+
 # The shift must fail on a netlist with one link cut, and on that link alone
-scan-shift-test: $(LANE_DIR)/2_place.odb $(SCAN_CELLS)
+scan-shift-link-test: $(LANE_DIR)/2_place.odb $(SCAN_CELLS)
 	@mkdir -p $(LANE_DIR)/scan
 	sed -f $(BAD_SCAN_LINK) $(LANE_DIR)/2_place.v > $(LANE_DIR)/scan/broken.v
 	@if cmp -s $(LANE_DIR)/2_place.v $(LANE_DIR)/scan/broken.v; then \
@@ -61,6 +65,23 @@ scan-shift-test: $(LANE_DIR)/2_place.odb $(SCAN_CELLS)
 	    echo "scan shift: bad input $(BAD_SCAN_LINK) detected"; \
 	  else \
 	    echo "scan shift: bad input $(BAD_SCAN_LINK) NOT detected"; exit 1; \
+	  fi
+
+# The enable assertion must fail on a netlist where one scan flop has SE low
+scan-shift-enable-test: $(LANE_DIR)/2_place.odb $(SCAN_CELLS)
+	@mkdir -p $(LANE_DIR)/scan
+	sed -f $(BAD_SCAN_SE) $(LANE_DIR)/2_place.v > $(LANE_DIR)/scan/se_low.v
+	@if cmp -s $(LANE_DIR)/2_place.v $(LANE_DIR)/scan/se_low.v; then \
+	  echo "scan shift: $(BAD_SCAN_SE) changed nothing"; exit 1; fi
+	@$(call simulate_netlist,scan_shift_tb,,$(SCAN_LANE_FILES) $(LANE_DIR)/scan/se_low.v) \
+	  +chains=$(LANE_DIR)/scan_chains.txt > $(LANE_DIR)/scan/se_low.log 2>&1 \
+	  && status=0 || status=$$?; \
+	  grep -E '^scan enable: ' $(LANE_DIR)/scan/se_low.log || true; \
+	  if [ $$status -ne 0 ] && grep -qE '^scan enable: .* sees SE = 0' $(LANE_DIR)/scan/se_low.log \
+	     && grep -q 'SE is not high at every scan flop' $(LANE_DIR)/scan/se_low.log; then \
+	    echo "scan enable: bad input $(BAD_SCAN_SE) detected"; \
+	  else \
+	    echo "scan enable: bad input $(BAD_SCAN_SE) NOT detected"; exit 1; \
 	  fi
 
 # ----------------------------------------------------------------------------

@@ -96,3 +96,22 @@ set_false_path -hold -from [get_ports lane_rst_n]
 set synchronizer_stages [get_cells -hierarchical {*stage1*}]
 set_max_delay 800.0 -ignore_clock_latency -to $synchronizer_stages
 set_false_path -hold -to $synchronizer_stages
+
+# ----------------------------------------------------------------------------
+# Held crossing data
+# ----------------------------------------------------------------------------
+
+# The held start address, its valid bit and the status read register take
+# lane data on the core clock. Behind the top's clock muxes the two trees
+# start hundreds of picoseconds apart, so in shift mode these D pins would
+# miss hold against the lane registers. The scan flop's D setup and hold
+# arcs apply only with SE low, and the scan shift testbench asserts SE high
+# at every scan flop on every shift clock, so no value at these pins is
+# captured during shift. Hold is left out at exactly these D pins, and their
+# setup and the functional mode keep every check.
+set held_crossing_data [get_pins {
+  u_crossing.start_pointer*/D
+  u_crossing.start_valid*/D
+  u_delay_line.read_status*/D
+}]
+set_false_path -hold -to $held_crossing_data

@@ -208,6 +208,97 @@ proc serpentine {flops row_height {target_x ""}} {
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# ----------------------------------------------------------------------------
+# Partition chains
+# ----------------------------------------------------------------------------
+
+# Length, inversions and clock port of each partition chain, from its report
+set partition_chains [dict create]
+if {[info exists partition_report]} {
+  set file [open $partition_report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^chain\s+(\d+)} $line -> chain]} {
+      set current $chain
+    } elseif {[regexp {^\s+(length|inversions|clock)\s+(\S+)} $line -> key value]} {
+      dict set partition_chains $current $key $value
+    }
+  }
+  close $file
+}
+
+# A partition pin scan_in[i] leads to its chain i, which leaves at
+# scan_out[i]. Each scan_out net leads, through buffers or inverters that
+# placement may have added, to another partition's scan_in pin or a port.
+# Returns the partition chains passed, the last partition pin and the port.
+proc through_partitions {block net} {
+  set through {}
+  set exit_pin ""
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        lappend next [list pin $iterm]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend next [list cell $inst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend next [list port $bterm]
+      }
+    }
+    if {[llength $next] != 1} {
+      error "scan net [$net getName] leads to [llength $next] places"
+    }
+    lassign [lindex $next 0] kind object
+    switch $kind {
+      pin {
+        regexp {\[(\d+)\]} [[$object getMTerm] getName] -> index
+        set inst [$object getInst]
+        lappend through "[$inst getName]:$index"
+        set exit_pin [$inst findITerm "scan_out\[$index\]"]
+        set net [$exit_pin getNet]
+      }
+      cell {
+        set net [[$object findITerm Y] getNet]
+      }
+      port {
+        return [list $through $exit_pin [$object getName]]
+      }
+    }
+  }
+}
+
+# At the top each chain runs as in the RTL from its scan_in port through
+# the partition chains to the last partition's scan_out pin. The top's
+# segment is stitched behind that pin, so that only the top's scan ports
+# differ from the RTL.
+set chain_exits [dict create]
+dict for {chain chain_root} $scan_chains {
+  if {![dict exists $scan_ends $chain]} {
+    continue
+  }
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  lassign [through_partitions $block $port_net] through exit_pin port
+  if {$exit_pin eq ""} {
+    error "scan_in\[$chain\] reaches $port without passing a partition"
+  }
+  lassign [split [lindex $through 0] :] instance index
+  if {"$instance/scan_in\[$index\]" ne [dict get $scan_ends $chain]} {
+    error "scan_in\[$chain\] enters $instance/scan_in\[$index\], not [dict get $scan_ends $chain]"
+  }
+  dict set chain_exits $chain [list $exit_pin [$exit_pin getNet] [lindex $through end]]
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
 set chain_flops [dict create]
 foreach root $tree_roots {
   set chains {}
@@ -221,13 +312,15 @@ foreach root $tree_roots {
     if {[llength $band] == 0} {
       error "scan chain $chain on $root is empty"
     }
-    set target_x ""
-    if {[dict exists $scan_ends $chain]} {
-      lassign [split [dict get $scan_ends $chain] /] instance pin
-      set pin_box [[[$block findInst $instance] findITerm $pin] getBBox]
+    if {[dict exists $chain_exits $chain]} {
+      # The serpentine's last stripe runs towards the partition pin, so in
+      # reverse the segment starts beside it.
+      set pin_box [[lindex [dict get $chain_exits $chain] 0] getBBox]
       set target_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      dict set chain_flops $chain [lreverse [serpentine $band $row_height $target_x]]
+    } else {
+      dict set chain_flops $chain [serpentine $band $row_height]
     }
-    dict set chain_flops $chain [serpentine $band $row_height $target_x]
   }
 }
 
@@ -235,10 +328,10 @@ foreach root $tree_roots {
 # New cells
 # ----------------------------------------------------------------------------
 
-# A new cell goes on the nearest row beside its driver, on the site grid;
+# A new cell goes on the nearest row beside its neighbour, on the site grid;
 # detailed placement settles overlaps.
-proc place_beside {block inst driver} {
-  set box [$driver getBBox]
+proc place_beside {block inst neighbour} {
+  set box [$neighbour getBBox]
   set best ""
   foreach row [$block getRows] {
     set distance [expr {abs([lindex [$row getOrigin] 1] - [$box yMin])}]
@@ -260,32 +353,6 @@ proc place_beside {block inst driver} {
   $inst setPlacementStatus PLACED
 }
 
-# Buffers and inverters that fed a moved pin and now drive nothing
-proc prune_dangling {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    odb::dbNet_destroy $net
-    return
-  }
-  set inst [$driver getInst]
-  if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-    return
-  }
-  set input [[$inst findITerm A] getNet]
-  puts "scan stitch: [$inst getName] left without loads is removed"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  prune_dangling $input
-}
-
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
@@ -294,35 +361,53 @@ set lockups    [dict create]
 set end_cells  [dict create]
 set tie_nets   {}
 set lockup_master [$db findMaster $lockup_cell]
+set buffer_master [$db findMaster $scan_out_buffer]
 
 dict for {chain flops} $chain_flops {
-  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set previous $source
+  set first [lindex $flops 0]
+  set last  [lindex $flops end]
+
+  if {[dict exists $chain_exits $chain]} {
+    # The partition's last bit is held by a lockup latch on the partition's
+    # clock through the high phase, so the top's first flop can be clocked
+    # up to half a period later without a hold race.
+    lassign [dict get $chain_exits $chain] exit_pin exit_net step
+    lassign [split $step :] instance index
+    set partition [$exit_pin getInst]
+    set clock_pin [$partition findITerm [dict get $partition_chains $index clock]]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      error "$instance has no clock net for its chain $index"
+    }
+    set name scan_lockup_$chain
+    set lockup [odb::dbInst_create $block $lockup_master $name]
+    place_beside $block $lockup $first
+    $exit_pin disconnect
+    set lockup_input [odb::dbNet_create $block ${name}_d]
+    $exit_pin connect $lockup_input
+    set previous [odb::dbNet_create $block ${name}_q]
+    [$lockup findITerm D]   connect $lockup_input
+    [$lockup findITerm CLK] connect [$clock_pin getNet]
+    [$lockup findITerm Q]   connect $previous
+    dict set lockups $chain $name
+  } else {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
+
   foreach inst $flops {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set last [lindex $flops end]
 
-  if {[dict exists $scan_ends $chain]} {
-    # Segment into a partition, closed by a lockup latch that holds the last
-    # flop's bit through the high phase of its clock
-    lassign [split [dict get $scan_ends $chain] /] instance pin
-    set target [[$block findInst $instance] findITerm $pin]
-    set old_net [$target getNet]
-    $target disconnect
-    prune_dangling $old_net
-    set name scan_lockup_$chain
-    set lockup [odb::dbInst_create $block $lockup_master $name]
-    place_beside $block $lockup $last
-    set lockup_net [odb::dbNet_create $block ${name}_q]
-    [$lockup findITerm D]   connect $previous
-    [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
-    [$lockup findITerm Q]   connect $lockup_net
-    $target connect $lockup_net
-    dict set lockups $chain $name
+  if {[dict exists $chain_exits $chain]} {
+    # The net towards the port, freed from the partition pin, takes a
+    # buffer from the last flop
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    place_beside $block $buffer $last
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $exit_net
+    dict set end_cells $chain [$buffer getName]
     continue
   }
 
@@ -340,7 +425,7 @@ dict for {chain flops} $chain_flops {
       error "the tie on scan_out\[$chain\] drives other pins too"
     }
     odb::dbInst_destroy $driver_inst
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$chain]
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
     place_beside $block $buffer $last
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
@@ -377,15 +462,19 @@ foreach net [lsort -unique $tie_nets] {
 # Chain walk
 # ----------------------------------------------------------------------------
 
-# Each chain is walked again from its scan_in port through the SI pins, so
-# that the report gives what is connected, not what was meant.
+# Each chain is walked again from its scan_in port through the SI pins and
+# partition chains, so that the report gives what is connected, not what
+# was meant. Returns the top's flops, the way in order (cells, partition
+# chains and where the flops come), the top's inversions, the pin that
+# starts the top's segment and the port at the end.
 proc walk_chain {block start chain_cells} {
   set flops {}
-  set cells {}
+  set route {}
   set inversions 0
+  set segment_start [$start getName]
   set net $start
   while {1} {
-    set next ""
+    set next {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -408,114 +497,76 @@ proc walk_chain {block start chain_cells} {
         lappend next [list port $bterm]
       }
     }
+
+    # Placement may have buffered a port or partition net on the way
+    if {[llength $next] == 0} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend next [list cell $inst]
+        }
+      }
+    }
     if {[llength $next] != 1} {
       error "scan chain from [$start getName] forks or stops at net [$net getName]: $next"
     }
     lassign [lindex $next 0] kind object
     switch $kind {
       flop {
+        if {[llength $flops] == 0} {
+          lappend route flops
+        }
         lappend flops $object
         incr inversions
         set net [[$object findITerm QN] getNet]
       }
       lockup {
-        lappend cells [$object getName]
+        lappend route [$object getName]
         set net [[$object findITerm Q] getNet]
       }
       cell {
-        lappend cells [$object getName]
+        lappend route [$object getName]
         if {[string match INV* [[$object getMaster] getName]]} {
           incr inversions
         }
         set net [[$object findITerm Y] getNet]
       }
       block {
-        return [list $flops $cells $inversions "[[$object getInst] getName]/[[$object getMTerm] getName]"]
+        set inst [$object getInst]
+        regexp {\[(\d+)\]} [[$object getMTerm] getName] -> index
+        lappend route "[$inst getName]:$index"
+        set segment_start "[$inst getName]/scan_out\[$index\]"
+        set net [[$inst findITerm "scan_out\[$index\]"] getNet]
       }
       port {
-        return [list $flops $cells $inversions [$object getName]]
+        return [list $flops $route $inversions $segment_start [$object getName]]
       }
     }
   }
 }
 
-# ----------------------------------------------------------------------------
-# Partition chains behind the top's segments
-# ----------------------------------------------------------------------------
-
-# A partition pin scan_in[i] leads to its chain i, which leaves at
-# scan_out[i]. That net leads, through buffers or inverters that placement
-# may have added, to another partition pin or a port.
-proc partition_path {block pin} {
-  set path {}
-  set inversions 0
-  while {1} {
-    lassign [split $pin /] instance mterm
-    if {$instance eq $pin} {
-      return [list $path $pin $inversions]
-    }
-    regexp {\[(\d+)\]} $mterm -> index
-    lappend path "$instance:$index"
-    set net [[[$block findInst $instance] findITerm "scan_out\[$index\]"] getNet]
-    set pin ""
-    while {$pin eq ""} {
-      set next {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-          lappend next [list pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-          lappend next [list cell $inst]
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        lappend next [list pin [$bterm getName]]
-      }
-      if {[llength $next] != 1} {
-        error "net [$net getName] behind $instance/scan_out\[$index\] leads to [llength $next] places"
-      }
-      lassign [lindex $next 0] kind object
-      if {$kind eq "cell"} {
-        if {[string match INV* [[$object getMaster] getName]]} {
-          incr inversions
-        }
-        set net [[$object findITerm Y] getNet]
-      } else {
-        set pin $object
-      }
-    }
+proc pin_centre {block pin} {
+  lassign [split $pin /] instance mterm
+  if {$instance eq $pin} {
+    set box [[$block findBTerm $pin] getBBox]
+  } else {
+    set box [[[$block findInst $instance] findITerm $mterm] getBBox]
   }
-}
-
-# Lengths and inversions of the partition's own chains, from its report
-set partition_chains [dict create]
-if {[info exists partition_report]} {
-  set file [open $partition_report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^chain\s+(\d+)} $line -> chain]} {
-      set current $chain
-    } elseif {[regexp {^\s+(length|inversions)\s+(\d+)} $line -> key value]} {
-      dict set partition_chains $current $key $value
-    }
-  }
-  close $file
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
+set microns [expr {double([$block getDbUnitsPerMicron])}]
 set report [open $out/scan_chains.txt w]
 puts $report "design $design"
 set stitched 0
 set summary {}
 dict for {chain chain_root} $scan_chains {
   set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  lassign [walk_chain $block $start [dict values $end_cells]] flops cells inversions end
+  lassign [walk_chain $block $start [dict values $end_cells]] flops route inversions segment_start port
   if {[llength $flops] != [llength [dict get $chain_flops $chain]]} {
     error "scan chain $chain walks [llength $flops] flops, [llength [dict get $chain_flops $chain]] stitched"
   }
@@ -531,39 +582,36 @@ dict for {chain chain_root} $scan_chains {
     }
     set previous $inst
   }
-  set wire_um [expr {$wire / double([$block getDbUnitsPerMicron])}]
 
-  # Wire from the scan_in pin to the first flop and from the last flop to
-  # the segment's end
+  # Wire from the segment's start to the first flop and from the last flop
+  # to the port
   set pin_wire {}
-  foreach pin [list "scan_in\[$chain\]" $end] inst [list [lindex $flops 0] [lindex $flops end]] {
-    lassign [split $pin /] instance mterm
-    if {$instance eq $pin} {
-      set box [[$block findBTerm $pin] getBBox]
-    } else {
-      set box [[[$block findInst $instance] findITerm $mterm] getBBox]
-    }
+  foreach pin [list $segment_start $port] inst [list [lindex $flops 0] [lindex $flops end]] {
+    lassign [pin_centre $block $pin] pin_x pin_y
     lassign [centre $inst] x y
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    lappend pin_wire [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    lappend pin_wire [format %.1f [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / $microns}]]
   }
 
   set length [llength $flops]
   set total_length $length
   set total_inversions $inversions
+  set cells {}
   set through {}
-  set port $end
-  if {[string first / $end] >= 0} {
-    lassign [partition_path $block $end] through port path_inversions
-    incr total_inversions $path_inversions
-    foreach step $through {
-      lassign [split $step :] instance index
-      if {![dict exists $partition_chains $index]} {
-        error "no length for partition chain $index: partition report missing or short"
-      }
-      incr total_length     [dict get $partition_chains $index length]
-      incr total_inversions [dict get $partition_chains $index inversions]
+  foreach step $route {
+    if {$step eq "flops"} {
+      continue
     }
+    if {[string first : $step] < 0} {
+      lappend cells $step
+      continue
+    }
+    lappend through $step
+    set index [lindex [split $step :] 1]
+    if {![dict exists $partition_chains $index length]} {
+      error "no length for partition chain $index: partition report missing or short"
+    }
+    incr total_length     [dict get $partition_chains $index length]
+    incr total_inversions [dict get $partition_chains $index inversions]
   }
 
   puts $report "chain $chain"
@@ -573,18 +621,21 @@ dict for {chain chain_root} $scan_chains {
   puts $report "  length           $length"
   puts $report "  inversions       $inversions"
   puts $report "  cells            $cells"
-  puts $report "  segment_end      $end"
+  puts $report "  segment_start    $segment_start"
   puts $report "  through          $through"
   puts $report "  total_length     $total_length"
   puts $report "  total_inversions $total_inversions"
-  puts $report "  flop_wire_um     [format %.1f $wire_um]"
+  puts $report "  flop_wire_um     [format %.1f [expr {$wire / $microns}]]"
   puts $report "  pin_wire_um      $pin_wire"
   foreach inst $flops {
     puts $report "  flop [$inst getName]"
   }
-  lappend summary [format "  %5s  %-10s %6d %6d %10.1f %7.1f %7.1f  %s" $chain $chain_root $length $total_length $wire_um \
-    {*}$pin_wire \
-    [join [concat $cells $through [list $port]] " > "]]
+
+  set path [concat [list "scan_in\[$chain\]"] [lmap step $route {
+    expr {$step eq "flops" ? "$length flops" : $step}
+  }] [list $port]]
+  lappend summary [format "  %5s  %-10s %6d %6d %10.1f %7.1f %7.1f  %s" $chain $chain_root $length $total_length \
+    [expr {$wire / $microns}] {*}$pin_wire [join $path " > "]]
 }
 close $report
 
@@ -594,7 +645,7 @@ if {$stitched != [llength $scan_flops]} {
 
 puts "scan stitch: [llength $scan_flops] scan flops in [dict size $scan_chains] chains,\
  [dict size $lockups] lockup latches -> $out/scan_chains.txt"
-puts "  chain  clock      length  total   wire (um)  in (um) out (um)  after the last flop"
+puts "  chain  clock      length  total   wire (um)  in (um) out (um)  path"
 foreach line $summary {
   puts $line
 }

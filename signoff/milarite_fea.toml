@@ -48,7 +48,7 @@ lib = { slow = "$layout/fea_lane/views/fea_lane_SS.lib", typical = "$layout/fea_
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 

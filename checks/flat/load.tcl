@@ -29,6 +29,18 @@ if {[llength [get_clocks -quiet core_clk]]} {
   }
 }
 
+# In shift mode the held crossing data of each partition keep the hold
+# exception of the partition's shift constraints. The top's constraints see
+# the partition as a block and cannot name them.
+if {[llength [get_clocks -quiet scan_clk]]} {
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set_false_path -hold -to [get_pins [list \
+      u_lane$lane/u_crossing.start_pointer*/D \
+      u_lane$lane/u_crossing.start_valid*/D \
+      u_lane$lane/u_delay_line.read_status*/D]]
+  }
+}
+
 read_spef $::env(TOP_SPEF)
 foreach lane {0 1 2 3 4 5 6 7} {
   if {![llength [get_cells u_lane$lane/*]]} {

@@ -4,6 +4,63 @@
 
 `timescale 1ns/10ps
 
+// ============================================================================
+// Scan enable at every scan flop
+// ============================================================================
+
+// Bound into every scan flop. On each active clock edge of the shift, SE
+// must be 1, so that the flop takes SI and its D pin is not captured.
+module scan_enable_monitor #(parameter bit FALLING = 1'b0) (
+  input logic CLK,
+  input logic SE
+);
+  initial scan_shift_tb.enable_monitors++;
+
+  always @(CLK) begin
+    if (scan_shift_tb.shifting && CLK === !FALLING) begin
+      scan_shift_tb.enable_samples++;
+      if (SE !== 1'b1) begin
+        scan_shift_tb.enable_faults++;
+        if (scan_shift_tb.enable_faults <= scan_shift_tb.SHOWN) begin
+          $display("scan enable: %m sees SE = %b at clock %0d", SE, scan_shift_tb.edge_index);
+        end
+      end
+    end
+  end
+endmodule
+
+`define SCAN_ENABLE_BIND(cell, falling) \
+  bind cell scan_enable_monitor #(.FALLING(falling)) u_scan_enable_monitor (.CLK(CLK), .SE(SE));
+
+`SCAN_ENABLE_BIND(SDFHx1_ASAP7_75t_R, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx2_ASAP7_75t_R, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx3_ASAP7_75t_R, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx4_ASAP7_75t_R, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx1_ASAP7_75t_L, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx2_ASAP7_75t_L, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx3_ASAP7_75t_L, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx4_ASAP7_75t_L, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx1_ASAP7_75t_SL, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx2_ASAP7_75t_SL, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx3_ASAP7_75t_SL, 1'b0)
+`SCAN_ENABLE_BIND(SDFHx4_ASAP7_75t_SL, 1'b0)
+`SCAN_ENABLE_BIND(SDFLx1_ASAP7_75t_R, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx2_ASAP7_75t_R, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx3_ASAP7_75t_R, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx4_ASAP7_75t_R, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx1_ASAP7_75t_L, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx2_ASAP7_75t_L, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx3_ASAP7_75t_L, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx4_ASAP7_75t_L, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx1_ASAP7_75t_SL, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx2_ASAP7_75t_SL, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx3_ASAP7_75t_SL, 1'b1)
+`SCAN_ENABLE_BIND(SDFLx4_ASAP7_75t_SL, 1'b1)
+
+// ============================================================================
+// Bench
+// ============================================================================
+
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
@@ -17,6 +74,11 @@ module scan_shift_tb;
   localparam int  SHOWN       = 5;
 
   logic              clk = 1'b0;
+  bit                shifting = 1'b0;
+  int                edge_index = 0;
+  int                enable_monitors = 0;
+  int                enable_samples = 0;
+  int                enable_faults = 0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -157,6 +219,19 @@ module scan_shift_tb;
   // Shift
   // ==========================================================================
 
+  // Each clock of the shift must have reached every scan flop
+  int missed_clocks = 0;
+
+  task automatic count_enable_samples(input int clock);
+    if (enable_samples != enable_monitors) begin
+      missed_clocks++;
+      if (missed_clocks <= SHOWN) begin
+        $display("scan enable: clock %0d reached %0d of %0d scan flops", clock, enable_samples, enable_monitors);
+      end
+    end
+    enable_samples = 0;
+  endtask
+
   // Each chain takes a pattern of its own, EXTRA_BITS longer than the
   // longest chain, and every bit of it must come out at scan_out after
   // exactly its chain's length in clocks, inverted when the chain inverts an
@@ -169,6 +244,7 @@ module scan_shift_tb;
     int    edges;
     int    offset;
     int    failed_chains;
+    int    flops;
     bit    pattern [CHAINS][];
     int    mismatches [CHAINS];
     int    unknowns [CHAINS];
@@ -201,11 +277,28 @@ module scan_shift_tb;
     $display("scan shift: %0d chains, longest %0d, %0d pattern bits, %0d clocks",
              CHAINS, longest, pattern_bits, edges);
 
-    for (int edge_index = 0; edge_index < edges; edge_index++) begin
+    // Every scan flop in the netlist must be on a chain of the report. The
+    // monitors count themselves at time 0, so they are read a step later.
+    #1;
+    flops = 0;
+    foreach (length[chain]) begin
+      flops += length[chain];
+    end
+    if (enable_monitors != flops) begin
+      $fatal(1, "scan enable: %0d scan flops in the netlist, %0d on the chains of %s",
+             enable_monitors, flops, path);
+    end
+
+    shifting = 1'b1;
+    for (edge_index = 0; edge_index < edges; edge_index++) begin
       foreach (pattern[chain]) begin
         scan_in[chain] = pattern[chain][edge_index];
       end
-      #(HALF_PERIOD) clk = 1'b1;
+      #(HALF_PERIOD);
+      if (edge_index > 0) begin
+        count_enable_samples(edge_index - 1);
+      end
+      clk = 1'b1;
       #(SAMPLE);
       foreach (pattern[chain]) begin
         offset = edge_index - (length[chain] - 1);
@@ -228,6 +321,9 @@ module scan_shift_tb;
       end
       #(HALF_PERIOD - SAMPLE) clk = 1'b0;
     end
+    #(HALF_PERIOD);
+    count_enable_samples(edges - 1);
+    shifting = 1'b0;
 
     failed_chains = 0;
     foreach (pattern[chain]) begin
@@ -238,6 +334,11 @@ module scan_shift_tb;
         failed_chains++;
         $error("chain %0d does not shift", chain);
       end
+    end
+    $display("scan enable: %0d scan flops over %0d clocks, %0d samples with SE low, %0d clocks that missed a flop",
+             enable_monitors, edges, enable_faults, missed_clocks);
+    if (enable_faults > 0 || missed_clocks > 0) begin
+      $error("scan enable: SE is not high at every scan flop on every shift clock");
     end
     $display("scan shift: %0d passed, %0d failed", CHAINS - failed_chains, failed_chains);
     $finish;
