@@ -64,11 +64,15 @@ set west_span             {20.0 80.0}
 # ----------------------------------------------------------------------------
 
 set rail_width            0.018
-set m5_strap              {width 0.12  spacing 0.072 pitch 10.8 offset 0.3}
-set m6_strap              {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set m7_strap              {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap              {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
-set m9_strap              {width 1.6   spacing 1.6   pitch 35.0 offset 6.0}
+set m5_strap              {width 0.12  spacing 0.072 pitch 5.4    offset 0.3}
+set m6_strap              {width 0.288 spacing 0.096 pitch 10.8   offset 0.513}
+set m7_strap              {width 0.544 spacing 0.256 pitch 11.136}
+set m8_strap              {width 1.8   spacing 1.0   pitch 5.6    offset 1.0}
+set m9_bundle             {width 1.8   spacing 2.2   count 4}
+set bump_pitch            {33.408 32.4}
+set bump_size             16.0
+set bank_m5_strap         {width 0.12  spacing 0.072 pitch 1.35   offset 0.405}
+set bank_m6_strap         {width 0.288 spacing 0.096 pitch 2.7    offset 0.513}
 set supply_pin_layer      M9
 
 # ----------------------------------------------------------------------------
