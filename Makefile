@@ -112,6 +112,7 @@ include checks/flat.mk
 include checks/own.mk
 include checks/s3.mk
 include checks/mutants.mk
+include tools/mutant_eq.mk
 include checks/report/report.mk
 include flow/handoff.mk
 LANE_LAST_STAGE   := place-lane
