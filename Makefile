@@ -54,10 +54,12 @@ KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef \
 
 # A stamp is rewritten only when the hash of its settings and input files
 # changes, so a stage reruns on new content and never on a new date.
+# The scratch file is named by the shell's process, since the own checks
+# and the top's sign-off may stamp the same inputs at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; { echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $$next; \
+	  if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; fi
 endef
 
 .PHONY: FORCE
@@ -225,11 +227,15 @@ signoff:
 	cat $(BUILD)/own_checks.log; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a run's figures
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
+
 signoff-lane: layout-lane
-	$(SIGNOFF) run signoff/fea_lane.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/fea_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The top's run reads the partition's verdict from the partition's own run
 signoff-top: layout-top
-	$(SIGNOFF) run signoff/milarite_fea.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/milarite_fea.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)

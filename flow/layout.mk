@@ -43,8 +43,8 @@ layout-top:  $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 # is already in build/, and a new machine rebuilds everything.
 define layout_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # layout_stage DESIGN DIR NETLIST SDC SCRIPT LOG [ENV]
