@@ -4,4 +4,4 @@
 
 # A bad input for the clock report: the trunk's leaf to partition 3 is
 # given 60 ps of cell delay so that its lane gate falls outside the 25 ps window.
-set_annotated_delay -cell -from [get_pins clk_trunk_leaf_3/A] -to [get_pins clk_trunk_leaf_3/Y] 60
+set_assigned_delay -cell -from [get_pins clk_trunk_leaf_3/A] -to [get_pins clk_trunk_leaf_3/Y] 60
