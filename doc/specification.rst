@@ -533,6 +533,21 @@ as 0.5% in the partition, which is fed over all its M6 straps, and 2.5% at the
 top, where the current of the whole block flows. IR analysis takes 3.5 mW for
 each ``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``.
 
+The bumps are 16 um pads at 33.408 by 32.4 um for each rail, VDD and VSS
+offset by half a pitch both ways, over the whole die (27 columns by 7 rows
+a rail), and they stand in the layout as M9 supply pins. The partition
+pitch of 100.224 um is three bump pitches and nine M7 pitches, so every
+partition sees the same grid: a VDD column 8.35 um west of its centre line
+and a VSS column 8.35 um east of it. Each bump column carries four M9
+straps of 1.8 um with 2.2 um gaps, M8 has 1.8 um straps in pairs every
+5.6 um, and M7 pairs of 0.544 um every 11.136 um straddle each partition's
+centre line. In the strip M5 runs at 5.4 um, because its via stacks, not
+the bumps, set the drop under the south-edge input buffers. About 10 pads
+share a partition's 71.5 mA, 7.2 mA each, and the path from the bumps to a
+partition's M6 pins costs about 5 mV. The bumps also cover the strip of top
+logic, since a strip column fed only from the partition row would add about
+12 mV.
+
 8.2 Scan
 --------
 
