@@ -42,8 +42,9 @@ The findings are listed in the table below.
      - Levels planned together: trunk about 120 ps at the partition pins,
        top sinks 240 to 300 ps, partition sinks 270 to 320 ps.
      - Flat per-region clock report at SS and FF on the routed levels.
-     - run, fails: top insertion 500 to 549 ps at SS; skew across levels
-       72 ps passes (route_05)
+     - run, fails: top insertion 415 to 451 ps at SS against 350; skew
+       across levels on crossing paths -48 to +56 ps passes (release run;
+       four attempts in runs/cts_01_core_clock_plan.rst)
    * - R2
      - With all lanes disabled, a read response would pass the gated record
        path, never reach ``rec_*``, and hold ``cmd_ready`` low, so no lane
@@ -62,8 +63,8 @@ The findings are listed in the table below.
        enable register on the ungated lane clock.
      - Bench: disable and re-enable each lane in mid-traffic. Crossing check
        at both levels.
-     - bench ``test=enable_cycle`` passes; crossing check passes at both
-       levels (route_05)
+     - bench ``test=enable_cycle`` passes; crossing check passes in the
+       partition (release run) and passed at the top in route_05
    * - R4
      - A lane disabled across a core reset sees no clock edge, so stale bin
        counts and FIFO entries reappear after enabling; gated flops stay
@@ -102,7 +103,8 @@ The findings are listed in the table below.
        only while disabled; a lane reset holds it.
      - Bench: lane reset alone in mid-traffic, no false error afterwards.
        Crossing check.
-     - bench ``test=lane_reset`` passes; crossing check not run
+     - bench ``test=lane_reset`` passes; the partition's crossing check,
+       which judges the pointer's synchronizers, passes (release run)
    * - R8
      - After a gate opens, the pipeline and interleaver still hold old
        truth, giving hundreds of false bit errors.
@@ -128,7 +130,8 @@ The findings are listed in the table below.
      - Shares set to 0.5% in the partition and 2.5% at the top; bumps at
        35 um or less over partitions and log banks.
      - Sign-off IR at both levels.
-     - open: needs routing and the bump sources
+     - landed: bumps as M9 pins at 33.4 by 32.4 um; partition 0.37%
+       (release run), top 0.94% and 1.00% on the grid's trial layout
    * - S1
      - A start written before a lane reset or disable survives in the line;
        after the reset truth_start aligns to it while 12 words were lost, so
@@ -157,7 +160,9 @@ The findings are listed in the table below.
      - A low-half read copies the upper 16 bits into a snapshot that the
        high-half read returns.
      - Bench: snapshot read with counting and a clear between the halves.
-     - bench ``test=registers`` passes; no short run reaches a carry into bit 32
+     - bench ``test=registers`` passes; the carry into bit 32 is covered
+       by the own check ``s3-carry`` (172 checks), which presets a counter
+       and a histogram bin just below 2^32
    * - S4
      - No rule released a partly filled record or log bank, so the last
        entries of a measurement could stay inside and keep the clocks
