@@ -83,6 +83,13 @@ to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
 reason = "each partition releases the raw resets through its own reset synchronizers, which the partition's own crossing check verifies"
 
 [[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the top's scan inputs go straight to the partitions' chain heads, whose scan mux takes them only with scan_en high; in the functional mode scan_en is 0, so their value is never captured"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_engine.lane_enable"]
 reason = "each lane enable enters its lane port's two-flop synchronizer on the lane clock"
