@@ -45,6 +45,7 @@ COPY = re.compile(r"^REGION (u_lane\d) core registers\s+(\d+) sinks  insertion\s
 CROSSING = re.compile(r"^CROSSING (into|out|through)\s+(\d+) paths(?:  skew\s+(-?[\d.]+) to\s+(-?[\d.]+) ps "
                       r"\(limit (\S+)\))?$")
 READ = re.compile(r"^read (\S+)")
+PATHS = re.compile(r"^(PASS|FAIL) .+?\s+\d+ paths  skew\s+-?[\d.]+ to\s+-?[\d.]+ ps \(limit \S+\)$")
 
 
 def read_log(path, corner_line, last_line):
@@ -94,6 +95,10 @@ for path in args.clock_log:
     for index, line in enumerate(lines):
         if not line.startswith(("PASS ", "FAIL ")):
             continue
+        # path-by-path skew lines; the copies session gives those figures
+        if PATHS.match(line):
+            following(lines, index, "worst")
+            continue
         match = REGION.match(line)
         if not match:
             fail(f"unread line in {path}: {line[:80]}")
@@ -130,7 +135,7 @@ for path in args.copies_log:
 
 TOP = ("top registers", "top macros (log banks)", "top registers and macros")
 PARTITIONS = "partition core registers"
-ACROSS = "core, across levels"
+ACROSS = "core, spread over both levels"
 LANE_CLOCKS = [f"lane_clk{lane} sinks and write ports" for lane in LANES]
 TRUNK = "core trunk at the lane gates"
 for corner in CORNERS:
@@ -240,9 +245,9 @@ lines = [
     "Clock report",
     "============",
     "",
-    "``core_clk`` runs from its pin through a buffer beside the clock mux, north",
+    "``core_clk`` runs from its pin through the clock mux and a buffer beside it, north",
     "to the trunk's root, and along three levels of equal branches to the eight",
-    "partitions' ``core_clk`` pins, where each partition's lane gate sits. The",
+    "partitions' ``core_clk`` pins, where each partition's core lane gate sits. The",
     "top's registers and log banks hang off the root through the top tap. Each",
     "``lane_clk{k}`` runs from its pin to a gate for its port registers and to",
     "its partition's ``lane_clk`` pin, where a second gate sits. The figures",
@@ -316,8 +321,8 @@ lines += [
     "4. Skew across levels",
     "=====================",
     "",
-    "The clock report takes the spread over every core-clock sink of both",
-    "levels, which bounds the skew of any path between them. The paths that",
+    "The clock report gives the spread over every core-clock sink of both",
+    "levels for reference, which bounds the skew of any path between them. The paths that",
     "cross a partition boundary were also timed one by one, the worst path to",
     "each endpoint, and each path's skew is its capture clock's arrival less its",
     "launch clock's. Paths from and to ports are not counted. Both are given in",
