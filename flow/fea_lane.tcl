@@ -106,6 +106,8 @@ set cts_extra_args        {}
 # Placement
 # ----------------------------------------------------------------------------
 
+# Port nets kept with their buffers after placement (place.tcl)
+set keep_port_nets        1
 set place_density         0.62
 set route_target          1.0
 set place_seed            1

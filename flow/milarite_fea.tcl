@@ -139,6 +139,8 @@ set hold_margin           0
 # its mostly empty south part. Left denser, they gather under the partition
 # pins, where the buses between the lanes run east and west, and overflow
 # that band.
+# Port nets kept with their buffers after placement (place.tcl)
+set keep_port_nets        0
 set place_density         0.25
 set route_target          0.8
 set place_seed            1

@@ -33,32 +33,37 @@ source flow/scan_stitch.tcl
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
-# Every switching port gets a buffer of its own. The port nets are then
-# kept, because a later repair took the reset port's buffer out and left
-# the port on two flops (sign-off port_buffers, release run of fea_lane).
+# Every switching port gets a buffer of its own. In the partition the port
+# nets are then kept, because a later repair took the reset port's buffer
+# out and left the port on two flops (sign-off port_buffers, first release
+# trial of fea_lane). At the top, kept port nets left 33 buffer inputs over
+# the slew limit in the release run, since the repairs could no longer
+# move their buffers to the pins.
 buffer_ports -inputs -outputs
-set clock_ports [get_ports -quiet [lmap clock [all_clocks] {get_property $clock sources}]]
-set kept_port_nets 0
-foreach port [concat [all_inputs] [all_outputs]] {
-  if {[lsearch -exact $clock_ports $port] >= 0} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq ""} {
-    continue
-  }
-  set buffered 1
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {![string match BUF* [get_property [get_property $pin instance] ref_name]]} {
-      set buffered 0
+if {$keep_port_nets} {
+  set clock_ports [get_ports -quiet [lmap clock [all_clocks] {get_property $clock sources}]]
+  set kept_port_nets 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[lsearch -exact $clock_ports $port] >= 0} {
+      continue
     }
-  }
-  if {$buffered} {
-    set_dont_touch $net
-    incr kept_port_nets
-  }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set buffered 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {![string match BUF* [get_property [get_property $pin instance] ref_name]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      set_dont_touch $net
+      incr kept_port_nets
+    }
 }
 puts "place: $kept_port_nets port nets kept with their buffers"
+}
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
