@@ -357,15 +357,24 @@ puts "shift hold: [dict size $hold_ends] ends to repair, [llength $kept] kept fo
 # Repair
 # ----------------------------------------------------------------------------
 
-# The cells and nets of functional paths that miss setup at the slow corner
-# stay as they are through the repair, whose moves for limits and for the
-# functional mode's own hold could otherwise take from them as well.
-set guarded {}
+# The cells and nets of functional paths that miss setup at the slow corner,
+# and of those into the kept ends, stay as they are through the repair,
+# whose moves for limits and for the functional mode's own hold could
+# otherwise take from them as well.
+set guarded_paths {}
 foreach path_end [find_timing_paths -path_delay max -scenes $setup_corner -group_path_count 1000000 \
                     -endpoint_path_count 1 -slack_max 0] {
-  if {[get_property $path_end slack] >= 0} {
-    continue
+  if {[get_property $path_end slack] < 0} {
+    lappend guarded_paths $path_end
   }
+}
+foreach name $kept {
+  set port [get_ports -quiet $name]
+  lappend guarded_paths {*}[find_timing_paths -path_delay max -scenes $setup_corner \
+    -to [expr {[llength $port] ? $port : [get_pins $name]}]]
+}
+set guarded {}
+foreach path_end $guarded_paths {
   foreach point [get_property $path_end points] {
     if {[catch {get_property $point pin} pin] || [get_property $pin is_port]} {
       continue
@@ -383,7 +392,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes $setup_corner -group
     }
   }
 }
-puts "shift repair: [llength $guarded] cells and nets of failing functional paths kept as they are"
+puts "shift repair: [llength $guarded] cells and nets of failing or kept functional paths left as they are"
 
 set signal_bottom [lindex [split $signal_layers -] 0]
 set signal_top    [lindex [split $signal_layers -] 1]
