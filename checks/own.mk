@@ -145,10 +145,15 @@ four-state-reset-layout: $(OWN_CELLS)
 	$(call file_list,reset_layout,$(POWER_TOP).v $(POWER_LANE).v $(OWN_CELLS) $(OWN_MACRO_MODELS) $(RESET_BENCH))
 	$(call simulation,reset_layout,reset_tb,gates,+view=$(notdir $(POWER_TOP)))
 
+# The case must follow the output stage's ports, or it fails to build and is
+# not rejected. The bench must also name rec_valid among the unknown outputs.
 four-state-reset-test:
 	$(call file_list,reset_test,$(call rtl_with,$(RESET_FILE),$(RESET_CASE)) $(OWN_MODELS) $(RESET_BENCH))
 	@timeout $(OWN_TIMEOUT) $(call simulate_rtl,reset_tb,$(OWN_BUILD)/reset_test.f) +view=rtl \
 	  > $(OWN_BUILD)/reset_test.log 2>&1 && status=0 || status=$$?; \
+	  if ! grep -Eq '^unknown at cycle [0-9]+ after release: (.*, )?rec_valid=[xz]' $(OWN_BUILD)/reset_test.log; then \
+	    grep -E '^(PASS|FAIL)|error' $(OWN_BUILD)/reset_test.log | head -5; \
+	    echo "FAIL four-state-reset-test: bad input not rejected, rec_valid not reported unknown after release"; exit 1; fi; \
 	  $(call expect_failure,four-state-reset,$(OWN_BUILD)/reset_test.log,$$status,with X or Z)
 
 # ----------------------------------------------------------------------------
