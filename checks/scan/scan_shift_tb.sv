@@ -5,59 +5,6 @@
 `timescale 1ns/10ps
 
 // ============================================================================
-// Scan enable at every scan flop
-// ============================================================================
-
-// Bound into every scan flop. On each active clock edge of the shift, SE
-// must be 1, so that the flop takes SI and its D pin is not captured.
-module scan_enable_monitor #(parameter bit FALLING = 1'b0) (
-  input logic CLK,
-  input logic SE
-);
-  initial scan_shift_tb.enable_monitors++;
-
-  always @(CLK) begin
-    if (scan_shift_tb.shifting && CLK === !FALLING) begin
-      scan_shift_tb.enable_samples++;
-      if (SE !== 1'b1) begin
-        scan_shift_tb.enable_faults++;
-        if (scan_shift_tb.enable_faults <= scan_shift_tb.SHOWN) begin
-          $display("scan enable: %m sees SE = %b at clock %0d", SE, scan_shift_tb.edge_index);
-        end
-      end
-    end
-  end
-endmodule
-
-`define SCAN_ENABLE_BIND(cell, falling) \
-  bind cell scan_enable_monitor #(.FALLING(falling)) u_scan_enable_monitor (.CLK(CLK), .SE(SE));
-
-`SCAN_ENABLE_BIND(SDFHx1_ASAP7_75t_R, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx2_ASAP7_75t_R, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx3_ASAP7_75t_R, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx4_ASAP7_75t_R, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx1_ASAP7_75t_L, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx2_ASAP7_75t_L, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx3_ASAP7_75t_L, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx4_ASAP7_75t_L, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx1_ASAP7_75t_SL, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx2_ASAP7_75t_SL, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx3_ASAP7_75t_SL, 1'b0)
-`SCAN_ENABLE_BIND(SDFHx4_ASAP7_75t_SL, 1'b0)
-`SCAN_ENABLE_BIND(SDFLx1_ASAP7_75t_R, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx2_ASAP7_75t_R, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx3_ASAP7_75t_R, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx4_ASAP7_75t_R, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx1_ASAP7_75t_L, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx2_ASAP7_75t_L, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx3_ASAP7_75t_L, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx4_ASAP7_75t_L, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx1_ASAP7_75t_SL, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx2_ASAP7_75t_SL, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx3_ASAP7_75t_SL, 1'b1)
-`SCAN_ENABLE_BIND(SDFLx4_ASAP7_75t_SL, 1'b1)
-
-// ============================================================================
 // Bench
 // ============================================================================
 
@@ -76,8 +23,6 @@ module scan_shift_tb;
   logic              clk = 1'b0;
   bit                shifting = 1'b0;
   int                edge_index = 0;
-  int                enable_monitors = 0;
-  int                enable_samples = 0;
   int                enable_faults = 0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
@@ -170,6 +115,73 @@ module scan_shift_tb;
 `endif
 
   // ==========================================================================
+  // Scan enable at every scan flop
+  // ==========================================================================
+
+  // The CLK and SE pins of every scan flop are read here through a generated
+  // list, not by a monitor bound into the flop cells. Any process inside the
+  // cells, even an initial block, takes the netlist off the simulator's fast
+  // path, and the lane then shifts in minutes instead of seconds.
+  localparam int FLOPS = scan_flops_pkg::COUNT;
+
+  wire [FLOPS-1:0] flop_clk;
+  wire [FLOPS-1:0] flop_se;
+
+  scan_flop_pins u_flop_pins (
+    .clk (flop_clk),
+    .se  (flop_se)
+  );
+
+  bit [FLOPS-1:0] flop_active;
+  bit [FLOPS-1:0] clocked;
+  bit [FLOPS-1:0] clocked_again;
+  bit [FLOPS-1:0] enable_low;
+
+  // A flop is clocked when its CLK reaches the active level from any other
+  // value. On that clock SE must be 1, so that the flop takes SI, not D.
+  always @(flop_clk) begin
+    bit [FLOPS-1:0] active;
+    bit [FLOPS-1:0] enable_high;
+    bit [FLOPS-1:0] arrived;
+    active      = flop_clk ^ scan_flops_pkg::FALLING;
+    enable_high = flop_se;
+    arrived     = active & ~flop_active;
+    flop_active = active;
+    if (shifting) begin
+      clocked_again |= arrived & clocked;
+      clocked       |= arrived;
+      enable_low    |= arrived & ~enable_high;
+    end
+  end
+
+  // Each clock of the shift must have reached every scan flop exactly once
+  int missed_clocks = 0;
+
+  task automatic count_enable_samples(input int clock);
+    int shown;
+    if (clocked != '1 || clocked_again != '0) begin
+      missed_clocks++;
+      if (missed_clocks <= SHOWN) begin
+        $display("scan enable: clock %0d reached %0d of %0d scan flops, %0d more than once",
+                 clock, $countones(clocked), FLOPS, $countones(clocked_again));
+      end
+    end
+    if (enable_low != '0) begin
+      shown = 0;
+      for (int index = 0; index < FLOPS && enable_faults + shown < SHOWN; index++) begin
+        if (enable_low[index]) begin
+          $display("scan enable: %s sees SE = %b at clock %0d", u_flop_pins.path[index], flop_se[index], clock);
+          shown++;
+        end
+      end
+      enable_faults += $countones(enable_low);
+    end
+    clocked       = '0;
+    clocked_again = '0;
+    enable_low    = '0;
+  endtask
+
+  // ==========================================================================
   // Chain report
   // ==========================================================================
 
@@ -219,19 +231,6 @@ module scan_shift_tb;
   // Shift
   // ==========================================================================
 
-  // Each clock of the shift must have reached every scan flop
-  int missed_clocks = 0;
-
-  task automatic count_enable_samples(input int clock);
-    if (enable_samples != enable_monitors) begin
-      missed_clocks++;
-      if (missed_clocks <= SHOWN) begin
-        $display("scan enable: clock %0d reached %0d of %0d scan flops", clock, enable_samples, enable_monitors);
-      end
-    end
-    enable_samples = 0;
-  endtask
-
   // Each chain takes a pattern of its own, EXTRA_BITS longer than the
   // longest chain, and every bit of it must come out at scan_out after
   // exactly its chain's length in clocks, inverted when the chain inverts an
@@ -277,18 +276,18 @@ module scan_shift_tb;
     $display("scan shift: %0d chains, longest %0d, %0d pattern bits, %0d clocks",
              CHAINS, longest, pattern_bits, edges);
 
-    // Every scan flop in the netlist must be on a chain of the report. The
-    // monitors count themselves at time 0, so they are read a step later.
-    #1;
+    // Every scan flop in the netlist must be on a chain of the report
     flops = 0;
     foreach (length[chain]) begin
       flops += length[chain];
     end
-    if (enable_monitors != flops) begin
+    if (FLOPS != flops) begin
       $fatal(1, "scan enable: %0d scan flops in the netlist, %0d on the chains of %s",
-             enable_monitors, flops, path);
+             FLOPS, flops, path);
     end
 
+    // The flop clocks leave X at time 0, which must not count as a clock
+    #1;
     shifting = 1'b1;
     for (edge_index = 0; edge_index < edges; edge_index++) begin
       foreach (pattern[chain]) begin
@@ -336,7 +335,7 @@ module scan_shift_tb;
       end
     end
     $display("scan enable: %0d scan flops over %0d clocks, %0d samples with SE low, %0d clocks that missed a flop",
-             enable_monitors, edges, enable_faults, missed_clocks);
+             FLOPS, edges, enable_faults, missed_clocks);
     if (enable_faults > 0 || missed_clocks > 0) begin
       $error("scan enable: SE is not high at every scan flop on every shift clock");
     end
