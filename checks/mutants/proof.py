@@ -411,6 +411,8 @@ def prove(entry):
     where = f" at {failed[0][0]}, step {failed[0][1]}" if failed else ""
     detail = f"a difference was found{where}" if verdict == "FAIL" else f"no proof ({verdict})"
     print(f"FAIL mutant {number}: {detail} ({summary}); see {folder / 'sby.log'}")
+    if entry.get("open"):
+        print(f"  open: {entry['open']}")
     return False
 
 

@@ -19,6 +19,8 @@ parser = argparse.ArgumentParser(description="Write a mutant of fea_lane whose m
 parser.add_argument("--survivors", type=pathlib.Path, default=HERE / "survivors.toml")
 parser.add_argument("--number", type=int, required=True, help="mutant to write")
 parser.add_argument("--out", type=pathlib.Path, required=True, help="folder of the copy and of files.f")
+parser.add_argument("--bench", type=pathlib.Path, default=HERE / "differ_tb.sv",
+                    help="bench that holds both copies (default checks/mutants/differ_tb.sv)")
 args = parser.parse_args()
 
 entry = [item for item in tomllib.loads(args.survivors.read_text())["mutant"] if item["number"] == args.number]
@@ -44,6 +46,6 @@ for name, text in texts.items():
     copies.append(str(target))
 
 listed = ([str(ROOT / name) for name in sources + MODELS] + copies
-          + [str(ROOT / "tb/fea_model_pkg.sv"), str(HERE / "differ_tb.sv")])
+          + [str(ROOT / "tb/fea_model_pkg.sv"), str(args.bench.resolve())])
 (args.out / "files.f").write_text("\n".join(listed) + "\n")
 print(f"twin.py: mutant {args.number} written to {args.out / 'mutant'}, list {args.out / 'files.f'}")
