@@ -388,11 +388,14 @@ this rule.
 
 ``core_clk`` runs from its pin north to the strip's north side, then along a
 balanced binary trunk with three levels of equal branches to the eight
-partition ``core_clk`` pins. Each partition's core lane gate sits at its
+partition ``core_clk`` pins. Every node holds one buffer for each branch, so
+that no buffer drives two branch wires, and the pair nodes' buffers drive the
+partition pins directly. Each partition's core lane gate sits at its
 ``core_clk`` pin, so the trunk arrivals at the eight core lane gates must
 agree within 25 ps. The stages are given in the table below, with their
 lengths on the floorplan of section 6.2. The pin stage is the constraints'
-driving cell for every input (``BUFx2`` in RVT) into the mux.
+driving cell for every input (``BUFx2`` in RVT) into the mux, which stands at
+the pin.
 
 .. list-table::
    :header-rows: 1
@@ -405,39 +408,35 @@ driving cell for every input (``BUFx2`` in RVT) into the mux.
    * - Pin, from the driving cell
      - ``BUFx2`` RVT (outside)
      - at the pin
-     - 32 ps
+     - 31 ps
    * - Clock mux
      - ``AO22x2`` SLVT
      - at the pin
-     - 28 ps
-   * - Pin buffer to the root node
+     - 26 ps
+   * - Pin buffer to the root node and the top trunk
      - ``BUFx12f`` SLVT
-     - 104 um M7, then 54 um M6
-     - 42 ps
-   * - Root node, two branches
+     - 99 um M7, then 54 um M6
+     - 51 ps
+   * - Root node, one buffer a branch
      - ``BUFx12f`` SLVT
-     - 2 x 100 um, M6
-     - 42 ps
+     - 100 um, M6
+     - 38 ps
    * - Repeater
      - ``BUFx12f`` SLVT
      - 100 um, M6
-     - 36 ps
-   * - First-level node, two branches
+     - 35 ps
+   * - First-level node, one buffer a branch
      - ``BUFx12f`` SLVT
-     - 2 x 100 um, M6
-     - 39 ps
-   * - Pair node, two branches
+     - 100 um, M6
+     - 35 ps
+   * - Pair node, one buffer a partition
      - ``BUFx12f`` SLVT
-     - 2 x 54 um, M6 and M7
-     - 33 ps
-   * - Leaf buffer to the partition pin
-     - ``BUFx12f`` SLVT
-     - 2 um
-     - 19 ps
+     - 50 um M6, then 6 um M7
+     - 26 ps
    * - Arrival at the partition pins
      -
      -
-     - 271 ps
+     - 242 ps
 
 The trunk wires run on M6 (east and west) and M7 (north) under a non-default
 rule of double width and double spacing. From the kit's layer values (M6
@@ -445,23 +444,23 @@ rule of double width and double spacing. From the kit's layer values (M6
 halves the resistance; the capacitance is taken at the layer's value, since
 the wider plate is offset by the wider gap. A ``BUFx12f`` repeated line then
 costs 28 to 33 ps per 100 um at repeater spacings of 100 to 200 um, against
-38 ps on M7 at single width and 53 ps on M5, whose value the clock-wire
-estimate used before. The least delay per length falls at spacings of 125 to
-150 um; the repeater spacing is held at 150 um or less, and the 100 um legs
-are set by the partition pitch, at 7% over the least. A ``BUFx16f`` or
-``BUFx24`` gains nothing at these spacings. The clock mux is an ``AO22x2`` in
-SLVT, with its select and the inverted select taken from ``test_mode``; the
-tables give it 28 ps, where the ``OA222x2`` in RVT that synthesis chose gives
-51 ps. The clock port drives the mux alone, with no port buffer, since the
+38 ps on M7 at single width and 53 ps on M5. The least delay per length falls
+at spacings of 125 to 150 um, and the repeater spacing is held at 160 um or
+less, so that the 153 um from the pin buffer to the root node takes no
+repeater. A ``BUFx16f`` or ``BUFx24`` gains nothing at these spacings. The
+clock mux is an ``AO22x2`` in SLVT, with its select and the inverted select
+taken from ``test_mode``. The clock port drives the mux alone, since the
 mux's input is a smaller load than a buffer's. The figures come from
 ``checks/clock/trunk_stages.py``, which interpolates the kit's slow-corner
 tables at each stage's slew and load and adds the Elmore delay of the wire;
 no OCV derate is applied.
 
-The stage delays are set by the cells more than by the wires, since the
-branches at each node load its buffer twice. The derived arrival of 271 ps
-at the pins is over twice the 120 ps first planned, because the plan left
-out the pin and the mux (about 60 ps) and counted one stage for each level.
+A node buffer that drives two branch wires carries twice the load, and a
+leaf buffer at each pin adds a stage. With both, the trunk was derived at
+271 ps and measured at 270 ps at the partition pins on the placement
+estimate. With one buffer a branch and no leaf buffer it was measured at
+232 ps, and routed at 234 to 249 ps at the core lane gates (runs record
+cts_05).
 
 The core lane gate's enable comes from a free-running register beside it,
 through at most three gates. That register's clock arrives up to about
@@ -473,11 +472,12 @@ clock-to-output and three gates use under 150 ps.
 -------------------
 
 Insertion is counted at the slow corner from the pin with its driving cell,
-as nominal arrivals without the OCV derate. The limits are given in the
-table below, with the figures that the trunk of section 7.1 leaves for each
-region. Skew across levels is taken path by path: on every timing path
-between a top register and a partition register, in either direction, the
-capturing register's clock arrival less the launching register's.
+as late arrivals under the constraints' 5% OCV derate, since the targets are
+given with OCV. Skew across levels is taken path
+by path: on every timing path between a top register and a partition
+register, in either direction, the capturing register's clock arrival less
+the launching register's. The limits are given in the table below, with the
+budget that the trunk of section 7.1 leaves for each region.
 
 .. list-table::
    :header-rows: 1
@@ -485,28 +485,55 @@ capturing register's clock arrival less the launching register's.
 
    * - Sinks
      - Limit
-     - Budget from the trunk
+     - Budget
    * - Trunk at the eight core lane gates
      - within 25 ps
-     - 271 ps at the pins
-   * - Top registers and log-bank macros
-     - 350 ps, skew 80 ps
-     - at most 350 ps
+     - 242 ps at the pins
    * - Partition registers and delay-line read ports
      - 595 ps, skew 100 ps across levels
-     - 271 ps plus the partition's own insertion P
+     - 242 ps plus the partition's own insertion P
+   * - Top registers and log-bank macros
+     - 350 ps, skew 80 ps
+     - from 242 + P - 100 to 350 ps
    * - Lane port registers, partition lane registers, write ports
      - 595 ps, skew 100 ps
      - none from the core trunk
 
-The limits hold together only if P is at most 350 + 100 - 271 = 179 ps and
-every top register on a partition path arrives at 171 + P ps or later. The
-partition's own insertion from its pin, core lane gate included, is
-therefore budgeted at 179 ps. The top's tree builder balances the top's
-registers against the partitions' insertion that their timing views give,
-so that the skew across levels holds; the top limit of 350 ps then holds
-only where the trunk and the partition together stay under about 330 ps.
-The measured figures are in the clock report.
+The partition's own insertion P, from its pin to its registers with the core
+lane gate, is 150 to 170 ps nominal from the tree builder. Every top
+register on a crossing path must stand within 100 ps of the partition
+registers, and every top register at 350 ps or earlier. The top's sinks
+therefore take a trunk and trees of their own, which are not balanced
+against the partitions.
+
+The top trunk leaves the pin buffer's wire 4 um below the core trunk and
+reaches, over a tap node and two half nodes of one buffer a branch, four
+region points along the strip, spaced evenly between the 2nd and 98th
+percentiles of the sinks' x positions. Each region point holds a copy of
+each region gate with registers in that region (``ICGx8DC`` in SLVT, with
+the original gate's enable and test enable), and a ``BUFx12f`` head for the
+region's free registers. The log banks take a gate copy of their own.
+Below each gate copy or head, a planned tree of equal levels reaches the
+sinks: leaves of 26 register loads (a log bank counting as 26), a mid level
+of up to eight leaves, and a top level only where a head would drive more
+than six mid buffers. Every net above the leaves, and the leaves of the log
+banks, whose clock pins stand 84 um from the nearest row, takes the wide
+rule on M5 and M6.
+
+A tree with few sinks comes up to 70 ps ahead of the largest ones. Each
+tree whose earliest sink comes more than 40 ps ahead of the latest sink
+first built is delayed by ``BUFx4f`` stages ahead of its head, one at a
+time on the placement estimate, as long as its latest sink stays 5 ps short
+of that.
+
+With the derate, the partition registers come at about 410 to 440 ps, so a
+top register on a crossing path needs 310 to 340 ps, and no top register may
+pass 350 ps. That window is narrower than the 20 to 35 ps spread inside the
+top's larger trees, so the two limits cannot both hold with the tree
+builder's P. The plan keeps the top limit and leaves the skew across levels
+over its limit by about 20 ps; the figures of each attempt are in runs
+record cts_05. Across routes of the same plan, the trunk's arrivals at the
+gates moved by up to 15 ps.
 
 7.3 Lane clocks
 ---------------

@@ -27,9 +27,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Level-specific structure (the top's trunk) comes before the stock trees
+# Level-specific structure (the top's trunk, planned trees) comes before
+# the stock trees
 if {[file exists flow/trunk_$design.tcl]} {
   source flow/trunk_$design.tcl
+}
+if {[info exists planned_tree] && $planned_tree} {
+  source flow/tree_$design.tcl
 }
 
 clock_tree_synthesis \

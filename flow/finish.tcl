@@ -5,7 +5,7 @@
 source flow/$::env(DESIGN).tcl
 
 set out $::env(OUT)
-read_db -hier $out/5_shift.odb
+read_db -hier $out/5_recover.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

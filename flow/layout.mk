@@ -86,7 +86,7 @@ $(2)/2_place.odb: $(2)/2_place.stamp | $(2)/1_scan.odb
 $(2)/scan_chains.txt: $(2)/2_place.odb ;
 
 $(2)/3_cts.stamp: $(2)/2_place.stamp FORCE
-	$$(call layout_stamp,$(2)/2_place.stamp flow/cts.tcl $(wildcard flow/trunk_$(1).tcl) $(LAYOUT_HOOKS)/timing_aim.tcl)
+	$$(call layout_stamp,$(2)/2_place.stamp flow/cts.tcl flow/planned_tree.tcl $(wildcard flow/trunk_$(1).tcl) $(wildcard flow/tree_$(1).tcl) $(LAYOUT_HOOKS)/timing_aim.tcl)
 
 $(2)/3_cts.odb: $(2)/3_cts.stamp | $(2)/2_place.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/cts.tcl,3_cts,CORNERS="$(REPAIR_CORNERS)")
@@ -103,10 +103,16 @@ $(2)/5_shift.stamp: $(2)/5_route.stamp FORCE
 $(2)/5_shift.odb: $(2)/5_shift.stamp | $(2)/5_route.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/shift.tcl,5_shift,CORNERS="$(REPAIR_CORNERS)")
 
-$(2)/6_final.stamp: $(2)/5_shift.stamp FORCE
-	$$(call layout_stamp,$(2)/5_shift.stamp flow/finish.tcl)
+$(2)/5_recover.stamp: $(2)/5_shift.stamp FORCE
+	$$(call layout_stamp,$(2)/5_shift.stamp flow/recover_vt.tcl)
 
-$(2)/6_final.def: $(2)/6_final.stamp | $(2)/5_shift.odb
+$(2)/5_recover.odb: $(2)/5_recover.stamp | $(2)/5_shift.odb
+	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/recover_vt.tcl,5_recover,CORNERS="$(REPAIR_CORNERS)")
+
+$(2)/6_final.stamp: $(2)/5_recover.stamp FORCE
+	$$(call layout_stamp,$(2)/5_recover.stamp flow/finish.tcl)
+
+$(2)/6_final.def: $(2)/6_final.stamp | $(2)/5_recover.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/finish.tcl,6_final,CORNERS="$(REPAIR_CORNERS)")
 
 $(2)/6_gds.stamp: $(2)/6_final.stamp $(6) FORCE

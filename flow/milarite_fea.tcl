@@ -107,19 +107,41 @@ set scan_enable_fanout    64
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The core trunk stands 6 um below the partition row, its leaf buffers 2 um
-# below their partition's pin, and the top's tap 4 um below the trunk. Its
-# wires run on M6 and M7 at double width and spacing, with a repeater every
-# 150 um or less (specification, section 7.1).
+# The core trunk stands 6 um below the partition row and the top's own
+# trunk 4 um below it. Their wires run on M6 and M7 at double width and
+# spacing, with a repeater every 160 um or less (specification, section
+# 7.1). The top's sinks are split into four regions along the strip, and
+# trees that come more than 40 ps ahead of the latest are delayed by
+# buffers to within 5 ps short of it (section 7.2).
 set trunk_buffer          BUFx12f_ASAP7_75t_SL
 set trunk_drop            6.0
-set trunk_leaf_drop       2.0
-set trunk_repeater_pitch  150.0
+set trunk_repeater_pitch  160.0
 set trunk_layers          M6-M7
 set trunk_rule_width      {M6:M7 *2}
 set trunk_rule_spacing    {M6:M7 *2}
 set top_tap_buffer        BUFx12f_ASAP7_75t_SL
 set top_tap_drop          4.0
+set top_regions           4
+set top_gate_cell         ICGx8DC_ASAP7_75t_SL
+set top_balance_buffer    BUFx4f_ASAP7_75t_SL
+set top_balance_window    40.0
+set top_balance_raise     -5.0
+
+# Planned trees below the top's gates (planned_tree.tcl): top, mid and leaf
+# levels, a leaf for 26 register loads, a log bank counting as 26
+set tree_free_head        BUFx12f_ASAP7_75t_SL
+set tree_top_buffer       BUFx24_ASAP7_75t_SL
+set tree_mid_buffer       BUFx16f_ASAP7_75t_SL
+set tree_leaf_buffer      BUFx12f_ASAP7_75t_SL
+set tree_leaf_size        26
+set tree_macro_load       26
+set tree_leaf_fanout      8
+set tree_mid_fanout       3
+set tree_top_reach        0.3
+set tree_head_fanout      6
+set tree_layers           M5-M6
+set tree_rule_width       {M5:M6 *2}
+set tree_rule_spacing     {M5:M6 *2}
 
 set cts_buffers           {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer       BUFx12f_ASAP7_75t_SL
@@ -149,3 +171,12 @@ set cap_margin            10
 set setup_margin          0
 set layer_adjustment      0.25
 
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+
+# SLVT swaps stop at 30% of the cells, below the 32% limit, which bounds the
+# run time; ends that missed already may lose 2 ps (recover_vt.tcl).
+set vt_recovery           1
+set vt_target_share       30.0
+set vt_failing_loss       2.0

@@ -53,7 +53,6 @@ if {[llength $lane_pins] != 8} {
 # the span, so every partition pin sees the same wire and the same cells.
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_y      [expr {[lindex $lane_pins 0 1] - round($trunk_drop * $dbu)}]
-set leaf_y       [expr {[lindex $lane_pins 0 1] - round($trunk_leaf_drop * $dbu)}]
 
 proc driver_location {net} {
   foreach iterm [$net getITerms] {
@@ -110,63 +109,314 @@ foreach {west east} $pair_x {
 }
 set root_x [expr {([lindex $quad_x 0] + [lindex $quad_x 1]) / 2}]
 
+# Repeaters from the driver of input_net towards (x, y), leaving the last
+# stretch to the caller; returns the net that arrives there.
+proc trunk_wire {block master name x y input_net} {
+  global dbu trunk_repeater_pitch
+  lassign [driver_location $input_net] from_x from_y
+  set rise [expr {$y - $from_y}]
+  set run  [expr {$x - $from_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set stages [expr {int(ceil($length / ($trunk_repeater_pitch * $dbu)))}]
+  set net $input_net
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set along [expr {$length * $stage / double($stages)}]
+    if {$along <= abs($rise)} {
+      set stage_x $from_x
+      set stage_y [expr {$from_y + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set stage_x [expr {$from_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set stage_y $y
+    }
+    lassign [new_stage $block $master ${name}_r$stage $stage_x $stage_y $net] repeater net
+  }
+  return $net
+}
+
 # The port drives the mux's input alone, with no buffer between them: the
 # mux's 0.5 fF input is a smaller load than a buffer's, and a buffer there
-# cost the trunk 26 ps at SS in route_05.
+# cost the trunk 26 ps at SS in route_05. The mux stands at the pin, so
+# that the port's driver sees no wire.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set core_box [$block getCoreArea]
+place_near $mux [expr {$port_x - [[$mux getMaster] getWidth] - round(0.54 * $dbu)}] [$core_box yMin]
 set mux_box [$mux getBBox]
 
-# The mux stays at the pin and drives only a buffer beside it; that buffer
-# drives the wire north to the root node, where the trunk and the top's
-# tap start.
-place_near $mux [$mux_box xMin] [$mux_box yMin]
+# The mux drives only a buffer beside it, which drives the wire north to
+# the root node.
 lassign [trunk_buffer $block $trunk_master clk_trunk_pin [$mux_box xMax] [$mux_box yMin] $root_net] pin_inst north_net
-lassign [trunk_buffer $block $trunk_master clk_trunk_root $root_x $trunk_y $north_net] root_inst root_out
-set quad_nets {}
-foreach x $quad_x index {0 1} {
-  lassign [trunk_buffer $block $trunk_master clk_trunk_l1_$index $x $trunk_y $root_out] inst net
-  lappend quad_nets $net
-}
-set pair_nets {}
-foreach x $pair_x index {0 1 2 3} {
-  lassign [trunk_buffer $block $trunk_master clk_trunk_l2_$index $x $trunk_y \
-    [lindex $quad_nets [expr {$index / 2}]]] inst net
-  lappend pair_nets $net
+
+# Every node holds one buffer for each branch, so that no buffer drives two
+# branch wires; a node's buffers share the wire that arrives there.
+proc node_buffers {block master name x y arriving count} {
+  global dbu
+  set nets {}
+  for {set branch 0} {$branch < $count} {incr branch} {
+    set offset [expr {($branch - ($count - 1) / 2.0) * round(1.08 * $dbu)}]
+    lassign [new_stage $block $master ${name}_$branch [expr {$x + $offset}] $y $arriving] inst net
+    lappend nets $net
+  }
+  return $nets
 }
 
-# Leaf buffers stand at the partition pins and drive them alone
+set root_arrival [trunk_wire $block $trunk_master clk_trunk_root $root_x $trunk_y $north_net]
+set root_nets [node_buffers $block $trunk_master clk_trunk_root $root_x $trunk_y $root_arrival 2]
+set quad_nets {}
+foreach x $quad_x index {0 1} {
+  set arrival [trunk_wire $block $trunk_master clk_trunk_l1_$index $x $trunk_y [lindex $root_nets $index]]
+  lappend quad_nets {*}[node_buffers $block $trunk_master clk_trunk_l1_$index $x $trunk_y $arrival 2]
+}
+
+# The pair nodes' buffers drive the partition pins directly, with no leaf
+# buffer at the pin.
 set leaf_nets {}
-foreach pin $lane_pins index {0 1 2 3 4 5 6 7} {
-  set parent [lindex $pair_nets [expr {$index / 2}]]
-  lassign $pin x y iterm
-  lassign [trunk_buffer $block $trunk_master clk_trunk_leaf_$index $x $leaf_y $parent] inst net
+foreach x $pair_x index {0 1 2 3} {
+  set arrival [trunk_wire $block $trunk_master clk_trunk_l2_$index $x $trunk_y [lindex $quad_nets $index]]
+  lappend leaf_nets {*}[node_buffers $block $trunk_master clk_trunk_l2_$index $x $trunk_y $arrival 2]
+}
+foreach pin $lane_pins net $leaf_nets {
+  set iterm [lindex $pin 2]
   $iterm disconnect
   $iterm connect $net
-  lappend leaf_nets $net
 }
 
 # ----------------------------------------------------------------------------
 # Top registers
 # ----------------------------------------------------------------------------
 
-# The top's own sinks hang off the root node through a tap buffer, on a
-# local tree that the tree builder makes.
-lassign [trunk_buffer $block [[ord::get_db] findMaster $top_tap_buffer] clk_top_tap $root_x \
-  [expr {$trunk_y - round($top_tap_drop * $dbu)}] $north_net] tap_inst top_tap_net
+# The top's own sinks are split by x into regions, whose centres the top
+# tap reaches over a balanced trunk of its own 4 um below the core trunk,
+# fed from the pin buffer's wire. Each region holds a copy of each region
+# gate with registers there, and a head buffer for its free registers,
+# which stands in for a gate's delay; the log banks take a gate copy of
+# their own. Below each, a planned tree of equal levels reaches the sinks.
+source flow/planned_tree.tcl
+
+set top_gates {}
+set top_free  {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if {$inst eq $mux || $inst eq $pin_inst} {
+  if {$inst eq $mux || $inst eq $pin_inst || [$iterm isOutputSignal]} {
     continue
   }
-  $iterm disconnect
-  $iterm connect $top_tap_net
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend top_gates $inst
+  } else {
+    lappend top_free $iterm
+  }
 }
-puts "trunk: root at [expr {$root_x / double($dbu)}] [expr {$trunk_y / double($dbu)}],\
- [llength [$top_tap_net getITerms]] top sinks on the tap"
+
+proc sink_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return $x
+}
+
+# Regions of equal width between the 2nd and 98th percentiles of the sinks
+set sink_xs {}
+foreach gate $top_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sink_xs [sink_x $iterm]
+    }
+  }
+}
+foreach iterm $top_free {
+  lappend sink_xs [sink_x $iterm]
+}
+set sink_xs [lsort -real $sink_xs]
+set low_x  [lindex $sink_xs [expr {int(0.02 * [llength $sink_xs])}]]
+set high_x [lindex $sink_xs [expr {int(0.98 * [llength $sink_xs])}]]
+set region_width [expr {($high_x - $low_x) / double($top_regions)}]
+proc region_of {x} {
+  global low_x region_width top_regions
+  return [expr {max(0, min($top_regions - 1, int(floor(($x - $low_x) / $region_width))))}]
+}
+set region_x {}
+for {set region 0} {$region < $top_regions} {incr region} {
+  lappend region_x [expr {$low_x + ($region + 0.5) * $region_width}]
+}
+
+# Top trunk: tap, two halves, four region points
+set tap_master [[ord::get_db] findMaster $top_tap_buffer]
+set top_y  [expr {$trunk_y - round($top_tap_drop * $dbu)}]
+set half_x [list [expr {([lindex $region_x 0] + [lindex $region_x 1]) / 2}] \
+                 [expr {([lindex $region_x 2] + [lindex $region_x 3]) / 2}]]
+set tap_x  [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
+set tap_arrival [trunk_wire $block $tap_master clk_top_tap $tap_x $top_y $north_net]
+set half_nets [node_buffers $block $tap_master clk_top_tap $tap_x $top_y $tap_arrival 2]
+set region_nets {}
+foreach x $half_x half_net $half_nets index {0 1} {
+  set arrival [trunk_wire $block $tap_master clk_top_half_$index $x $top_y $half_net]
+  lappend region_nets {*}[node_buffers $block $tap_master clk_top_half_$index $x $top_y $arrival 2]
+}
+
+# Gate copies and head buffers at the region points
+set tree_insts {}
+set tree_nets  {}
+set gate_master [[ord::get_db] findMaster $top_gate_cell]
+set region_y [expr {$top_y - round(2.0 * $dbu)}]
+set heads {}
+foreach gate $top_gates {
+  set gate_name [lindex [split [$gate getName] .] 0]
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$gclk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend groups banks $iterm
+    } else {
+      dict lappend groups [region_of [sink_x $iterm]] $iterm
+    }
+  }
+  set first 1
+  foreach key [lsort [dict keys $groups]] {
+    set region [expr {$key eq "banks" ? $top_regions - 1 : $key}]
+    set name ${gate_name}_$key
+    if {$first} {
+      set copy $gate
+      set first 0
+    } else {
+      set copy [odb::dbInst_create $block $gate_master clk_gate_$name]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+    }
+    $copy swapMaster $gate_master
+    tree_place $copy [expr {[lindex $region_x $region] + [llength $heads] % 3 * round(1.5 * $dbu)}] $region_y
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect [lindex $region_nets $region]
+    set net [odb::dbNet_create $block clk_gate_${name}_out]
+    $net setSigType CLOCK
+    if {$copy ne $gate} {
+      [$copy findITerm GCLK] connect $net
+    }
+    foreach iterm [dict get $groups $key] {
+      $iterm disconnect
+      $iterm connect [expr {$copy eq $gate ? $gclk_net : $net}]
+    }
+    lappend heads [list $name $copy [expr {$copy eq $gate ? $gclk_net : $net}]]
+  }
+}
+
+set free_groups [dict create]
+foreach iterm $top_free {
+  dict lappend free_groups [region_of [sink_x $iterm]] $iterm
+}
+set head_master [[ord::get_db] findMaster $tree_free_head]
+foreach region [lsort [dict keys $free_groups]] {
+  lassign [tree_stage $head_master clk_top_free_$region \
+    [expr {[lindex $region_x $region] - round(3.0 * $dbu)}] $region_y [lindex $region_nets $region]] head net
+  foreach iterm [dict get $free_groups $region] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend heads [list free_$region $head $net]
+}
+
+foreach head $heads {
+  planned_tree {*}$head tree_insts tree_nets
+}
+puts "trunk: top tap at [expr {$tap_x / double($dbu)}], regions at\
+ [lmap x $region_x {format %.1f [expr {$x / double($dbu)}]}], [llength $heads] tree heads"
+
+# Trees with few sinks come early, and a top register that comes early
+# against the partitions' registers breaks the skew across levels on its
+# crossing paths. Each head whose earliest sink is more than
+# top_balance_window ahead of the latest sink as first built gets buffers
+# ahead of it, one at a time, on the placement estimate, as long as its
+# latest sink stays within that, raised by top_balance_raise.
+proc sink_span {net} {
+  set span {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clk_tree_* [$inst getName]]} {
+      set times [sink_span [output_net $inst]]
+    } else {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set time [get_property $pin arrival_max_rise]
+      set times [list $time $time]
+    }
+    if {![llength $span]} {
+      set span $times
+    } else {
+      set span [list [expr {min([lindex $span 0], [lindex $times 0])}] \
+                     [expr {max([lindex $span 1], [lindex $times 1])}]]
+    }
+  }
+  return $span
+}
+
+set_propagated_clock [all_clocks]
+set delay_master [[ord::get_db] findMaster $top_balance_buffer]
+set delays 0
+set last_delay [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set earliest {}
+  set latest {}
+  foreach head $heads {
+    lassign $head name inst net
+    lassign [sink_span $net] early late
+    lappend earliest $early
+    lappend latest $late
+  }
+  if {!$round} {
+    set ceiling [expr {[tcl::mathfunc::max {*}$latest] + $top_balance_raise}]
+    set target  [expr {$ceiling - $top_balance_window}]
+  }
+
+  # A buffer that took its tree past the latest tree as first built is
+  # taken out again, and that head gets no more.
+  set added 0
+  foreach head $heads time $latest early $earliest {
+    lassign $head name inst net
+    if {[dict exists $last_delay $name] && $time > $ceiling} {
+      lassign [dict get $last_delay $name] delay_inst iterm feed
+      set delay_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $feed
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $delay_net
+      dict set last_delay $name done
+      incr delays -1
+      continue
+    }
+    if {$early >= $target || [string match *banks $name] || [dict exists $last_delay $name] && \
+        [dict get $last_delay $name] eq "done"} {
+      continue
+    }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    set feed [$iterm getNet]
+    lassign [$inst getLocation] x y
+    lassign [new_stage $block $delay_master clk_top_delay_${name}_$round \
+      [expr {$x - round(2.0 * $dbu)}] $y $feed] delay_inst delay_net
+    $iterm disconnect
+    $iterm connect $delay_net
+    dict set last_delay $name [list $delay_inst $iterm $feed]
+    incr added
+  }
+  puts [format "trunk: balance round %d, sinks %.1f to %.1f ps, %d delay buffers" $round \
+    [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest] $added]
+  incr delays $added
+  if {!$added} {
+    break
+  }
+}
 
 # The trunk is placed by hand and kept as built
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|top_tap)} [$inst getName]] || $inst eq $mux} {
+  if {[regexp {^clk_(trunk|top_)} [$inst getName]] || $inst eq $mux} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
   }
@@ -176,7 +426,7 @@ foreach inst [$block getInsts] {
 # tree builder buffers them again
 set trunk_nets [list $port_net $root_net]
 foreach net [$block getNets] {
-  if {[regexp {^clk_(trunk|top_tap_r)} [$net getName]]} {
+  if {[regexp {^clk_(trunk|top_)} [$net getName]]} {
     lappend trunk_nets $net
   }
 }
@@ -195,12 +445,34 @@ foreach net $trunk_nets {
   set_net_routing -layers $trunk_layers [get_nets [$net getName]]
 }
 
+# The planned trees stay as built. Every net above the leaves takes a wide
+# rule on the middle clock layers, and so do the leaves of the log banks,
+# whose clock pins stand 84 um from the nearest row.
+foreach inst $tree_insts {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $tree_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+create_ndr -name tree_wide -width $tree_rule_width -spacing $tree_rule_spacing
+foreach net $tree_nets {
+  set wide [expr {![regexp {_l\d+_out$} [$net getName]]}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set wide 1
+    }
+  }
+  if {$wide} {
+    assign_ndr -ndr tree_wide -net [$net getName]
+    set_net_routing -layers $tree_layers [get_nets [$net getName]]
+  }
+}
+puts "trunk: [llength $tree_insts] tree cells and [llength $tree_nets] tree nets kept as built"
+
 # ----------------------------------------------------------------------------
 # Trees below the trunk
 # ----------------------------------------------------------------------------
 
-# The tree builder makes the rest in one pass: the wire from the mux to the
-# root node, the top's trees below the tap and behind its clock gates, and
-# the lane clocks. It balances the tap's sinks against the partitions'
-# insertion that their timing views give, and leaves the trunk as built.
+# The tree builder makes only the lane clocks, and leaves the kept nets.
 set cts_extra_args {}

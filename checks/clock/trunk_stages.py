@@ -160,24 +160,30 @@ def series(segments, load):
 
 
 def trunk(mux, pin_driver, buffer):
-    """Stage table of the trunk on the floorplan of section 6.2."""
-    # (name, cell, branches, each a list of (layer, width factor, um) in
-    # series, load pin's cell)
-    stages = [("pin, SDC driving cell", pin_driver, [[("M7", 1, 5)]], mux),
-              ("clock mux", mux, [[("M7", 2, 5)]], buffer),
-              ("pin buffer to the root node", buffer, [[("M7", 2, 104), ("M6", 2, 54)]], buffer),
-              ("root node, two branches", buffer, [[("M6", 2, 100)]] * 2, buffer),
-              ("repeater", buffer, [[("M6", 2, 100)]], buffer),
-              ("first-level node, two branches", buffer, [[("M6", 2, 100)]] * 2, buffer),
-              ("pair node, two branches", buffer, [[("M6", 2, 50), ("M7", 2, 4)]] * 2, buffer),
-              ("leaf buffer to the partition pin", buffer, [[("M7", 2, 2)]], buffer)]
+    """Stage table of the trunk on the floorplan of section 6.2.
+
+    Every node holds one buffer for each branch, so a stage drives one
+    branch wire into the buffers at its far end; the pin buffer also drives
+    the top trunk's first repeater.
+    """
+    # (name, cell, branches, load pin's cell); a branch is a list of
+    # (layer, width factor, um) in series and the number of input pins at
+    # its far end
+    stages = [("pin, SDC driving cell", pin_driver, [([("M7", 1, 1)], 1)], mux),
+              ("clock mux", mux, [([("M7", 2, 1)], 1)], buffer),
+              ("pin buffer to the root node", buffer,
+               [([("M7", 2, 99), ("M6", 2, 54)], 2), ([("M7", 2, 95), ("M6", 2, 22)], 1)], buffer),
+              ("root node, one branch", buffer, [([("M6", 2, 100)], 1)], buffer),
+              ("repeater", buffer, [([("M6", 2, 100)], 2)], buffer),
+              ("first-level node, one branch", buffer, [([("M6", 2, 100)], 2)], buffer),
+              ("pair node, one branch to the pin", buffer, [([("M6", 2, 50), ("M7", 2, 6)], 1)], buffer)]
     slew = 20.0
     total = 0.0
-    print("Trunk stages at SS, each into the next stage's input pin")
+    print("Trunk stages at SS, each into the next stage's input pins")
     print("%-34s %-24s %8s %8s %8s" % ("stage", "cell", "load fF", "delay", "arrival"))
     for name, cell, branches, load_cell in stages:
-        wires = [series(path, load_cell.cap) for path in branches]
-        load = sum(cap for _, cap in wires) + len(branches) * load_cell.cap
+        wires = [series(path, count * load_cell.cap) for path, count in branches]
+        load = sum(cap for _, cap in wires) + sum(count for _, count in branches) * load_cell.cap
         delay, out = cell.stage(slew, load)
         elmore = max(delay_wire for delay_wire, _ in wires)
         total += delay + elmore
