@@ -103,3 +103,23 @@ foreach lane $lanes {
 set synchronizer_stages [get_cells -hierarchical {*stage1*}]
 set_max_delay 800.0 -ignore_clock_latency -to $synchronizer_stages
 set_false_path -hold -to $synchronizer_stages
+
+# ----------------------------------------------------------------------------
+# Scan flop data pins
+# ----------------------------------------------------------------------------
+
+# With scan_en high every scan flop takes its scan input, so no data pin is
+# sampled during shift; the shift simulation asserts scan_en at every scan
+# flop on every clock. The cells' data-pin hold checks under SE low are off
+# by the case analysis, but each keeps an unconditioned default check. That
+# check is removed on the paths from the functional inputs to the top's
+# scan flops behind them.
+set scan_data_pins {}
+foreach pin [all_registers -data_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property $cell ref_name]]} {
+    lappend scan_data_pins $pin
+  }
+}
+set_false_path -hold -from $data_inputs -to $scan_data_pins
+
