@@ -202,9 +202,10 @@ ci: ci-bench
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS, the whole sign-off of each, the partition
-# first because the top's run reads its verdict, then the project's own
-# checks across the levels.
+# Both levels from the RTL to GDS, then the whole sign-off of each level and
+# the project's own checks across the levels, side by side. The top's run
+# reads the partition's verdict at its end, long after the partition's run
+# has ended.
 OWN_CHECKS := clock-report clock-report-test flat-timing \
               scan-shift-lane scan-shift-top scan-shift-test \
               scan-enable-lane scan-enable-top scan-enable-test \
@@ -213,18 +214,20 @@ OWN_CHECKS += s3-carry s3-carry-test mutant-proofs mutant-proofs-test
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 # A level that is not signed off must not stop the rest: each part runs,
-# and the target fails after all of them if any failed. The own checks run
-# beside the top's sign-off once both layouts stand, on four threads.
-OWN_THREADS ?= 4
+# and the target fails after all of them if any failed. The partition's
+# sign-off and the own checks take four threads each beside the top's.
+OWN_THREADS  ?= 4
+LANE_SIGNOFF_JOBS ?= 4
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory layout-top || status=1; \
+	$(MAKE) --no-print-directory layout-lane layout-top || status=1; \
+	$(MAKE) --no-print-directory signoff-lane SIGNOFF_JOBS=$(LANE_SIGNOFF_JOBS) > $(BUILD)/signoff_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory -k own-checks THREADS=$(OWN_THREADS) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	wait $$lane || status=1; \
 	wait $$own || status=1; \
-	cat $(BUILD)/own_checks.log; \
+	cat $(BUILD)/signoff_lane.log $(BUILD)/own_checks.log; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run's figures
