@@ -311,3 +311,92 @@ change that settled each.
      - low
      - Core lane gates and lane-clock gates.
      - settled in text
+
+5. Review of the clock plan by levels
+=====================================
+
+The clock plan by levels (specification, sections 6.2 and 7) was reviewed
+against the requirements alone; the review ran the trunk's derivation script
+and read no other file. Its findings are listed in the table below, with
+the change or the state of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 38 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - L1
+     - The top's registers came at 349 ps against 350 on one route, while
+       the trunk moved by up to 15 ps between routes of the same plan.
+     - high
+     - The delayed trees are held 5 ps short of the latest tree; a margin
+       of 15 ps would need a faster trunk or partition.
+     - open
+   * - L2
+     - The requirements give their targets with OCV, while section 7.2
+       counted nominal arrivals (and T7 above had settled on that).
+     - high
+     - Section 7.2 counts late arrivals under the 5% derate, as the clock
+       report always did; the nominal figures of the attempts are marked
+       as such in the run record.
+     - settled in text
+   * - L3
+     - The top registers on crossing paths were said to start at 315 ps
+       where the table's budget gave 312 ps, and registers at 308 ps were
+       not shown to be off crossing paths.
+     - medium
+     - The budget is given once, as a window against the partition
+       registers, and the clock report checks each crossing path.
+     - settled in text; limit open
+   * - L4
+     - The margins (gates within 25 ps, skew across levels within 100 ps)
+       rest on one route and are no wider than the variation between
+       routes.
+     - medium
+     - Guard bands, shown on three or more routes.
+     - open
+   * - L5
+     - Hold across levels is not budgeted: partition registers clock up to
+       about 100 ps after the top's, so paths into the partitions need hold
+       delay and paths out lose setup.
+     - high
+     - The routed repair pads functional hold; the shift-mode scan inputs
+       into the partitions are the ends to watch.
+     - open
+   * - L6
+     - The scan clock's route from the west edge, the lane-clock muxes and
+       lockup latches are not in sections 6.2 and 7.
+     - medium
+     - They are given with the scan plan, outside the sections reviewed.
+     - not reviewed
+   * - L7
+     - The lane clocks have no stage table or measured figure in 7.3.
+     - medium
+     - A table like 7.1's and the clock report's lane-clock figures.
+     - open
+   * - L8
+     - The raw port registers' hold margin against the tap budget is small
+       and the minimum input delay is not stated.
+     - low
+     - State the minimum input delay and derive the margin.
+     - open
+   * - L9
+     - Up to four copies of a region gate along 870 um share one enable
+       register, so for three copies that register is not in the region
+       gated, as the requirements ask, and the enable wire is unbudgeted.
+     - medium
+     - An enable register for each copy in its region, or a budget of the
+       enable path to the farthest copy.
+     - open
+   * - L10
+     - The core lane gate's enable arithmetic takes 40 ps of OCV and 155 ps
+       of gate setup without derivation, and the 10 ps between the derived
+       and estimated trunk is not explained.
+     - low
+     - Derive both figures; the estimate uses single-width M5 for every
+       clock net, which the routed trunk does not.
+     - open
