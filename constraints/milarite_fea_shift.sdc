@@ -60,8 +60,14 @@ set_output_delay {*}$scan_outside -min    0.0 [get_ports {scan_out[*]}]
 # Functional ports
 # ----------------------------------------------------------------------------
 
-# Shift gives no functional behaviour, but the port registers still sit on
-# the scan clock, so every functional port takes the scan budget.
+# Shift gives no functional behaviour. With scan_en high every scan flop
+# takes its scan input, so no register samples a functional input; the
+# shift simulation asserts scan_en at every scan flop on every clock. The
+# functional inputs are therefore asynchronous to the scan clock in this
+# mode and keep only a bound of one scan period. The scan flops' data-pin
+# hold checks under SE low are off by the case analysis, but each keeps an
+# unconditioned default check, which timed these inputs against the scan
+# clock as if they were sampled.
 set data_inputs [get_ports {
   truth_data[*] truth_mask[*] truth_valid truth_start
   cmd_data[*] cmd_valid rec_ready
@@ -69,9 +75,11 @@ set data_inputs [get_ports {
 foreach lane $lanes {
   lappend data_inputs {*}[get_ports "lane_raw${lane}[*] lane_status${lane}[*]"]
 }
-set_input_delay {*}$scan_outside -max 2000.0 $data_inputs
-set_input_delay {*}$scan_outside -min    0.0 $data_inputs
+set_max_delay 10000.0 -ignore_clock_latency -from $data_inputs
+set_false_path -hold -from $data_inputs
 
+# The outputs stay on the scan budget, since the port registers still sit
+# on the scan clock.
 set data_outputs [get_ports {rec_data[*] rec_valid cmd_ready}]
 set_output_delay {*}$scan_outside -max 2000.0 $data_outputs
 set_output_delay {*}$scan_outside -min    0.0 $data_outputs
@@ -103,23 +111,3 @@ foreach lane $lanes {
 set synchronizer_stages [get_cells -hierarchical {*stage1*}]
 set_max_delay 800.0 -ignore_clock_latency -to $synchronizer_stages
 set_false_path -hold -to $synchronizer_stages
-
-# ----------------------------------------------------------------------------
-# Scan flop data pins
-# ----------------------------------------------------------------------------
-
-# With scan_en high every scan flop takes its scan input, so no data pin is
-# sampled during shift; the shift simulation asserts scan_en at every scan
-# flop on every clock. The cells' data-pin hold checks under SE low are off
-# by the case analysis, but each keeps an unconditioned default check. That
-# check is removed on the paths from the functional inputs to the top's
-# scan flops behind them.
-set scan_data_pins {}
-foreach pin [all_registers -data_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property $cell ref_name]]} {
-    lappend scan_data_pins $pin
-  }
-}
-set_false_path -hold -from $data_inputs -to $scan_data_pins
-
