@@ -25,3 +25,5 @@ route_05,ed69681..f54fcfa,fea_lane,6_final,-1.7,-29.4,4.9,0,0,6896,route_01_firs
 route_05,ed69681..f54fcfa,milarite_fea,6_final,-36.7,-83.7,4.2,18,0,101141,route_01_first_routes.rst,"build/layout_f/milarite_fea reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
 release_1_0,afb85ed,fea_lane,6_final,19.7,0.0,1.5,0,0,6868,release_1_0.rst,"build/layout/fea_lane reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
 release_1_0,afb85ed,milarite_fea,6_final,0.0,0.0,-12.2,14,0,100389,release_1_0.rst,"build/layout/milarite_fea reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+release_1_1,195a6dd,fea_lane,6_final,19.7,0.0,1.5,0,0,6868,release_1_1.rst,"build/layout/fea_lane reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+release_1_1,195a6dd,milarite_fea,6_final,0.0,0.0,-8.2,15,0,100183,release_1_1.rst,"build/layout/milarite_fea reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"

@@ -18,16 +18,16 @@ fea_lane,wire_length_um,204622
 milarite_fea,bench_idle_end_ns,2242
 milarite_fea,bench_idle_start_ns,162
 milarite_fea,bench_throughput_pct,100
-milarite_fea,cell_area_um2,9223.21
+milarite_fea,cell_area_um2,8264.76
 milarite_fea,core_area_um2,124624
 milarite_fea,die_area_um2,206734
-milarite_fea,excepted_endpoints,3674
+milarite_fea,excepted_endpoints,3419
 milarite_fea,exceptions,26
-milarite_fea,hold_slack_ns,0.022882
+milarite_fea,hold_slack_ns,0.007413
 milarite_fea,max_delays_ns,5.2463
 milarite_fea,period_ns,0.8
-milarite_fea,power_mw,530.417
-milarite_fea,setup_slack_ns,-0.120859
-milarite_fea,synth_cells,17868
-milarite_fea,timed_endpoints,36914
-milarite_fea,wire_length_um,1.65024e+06
+milarite_fea,power_mw,516.776
+milarite_fea,setup_slack_ns,-0.00737
+milarite_fea,synth_cells,18830
+milarite_fea,timed_endpoints,37972
+milarite_fea,wire_length_um,1.64561e+06
