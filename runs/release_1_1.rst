@@ -146,9 +146,9 @@ asynchronous in shift mode, with a bound of one scan period and no hold
 check, since no register samples them there. The top's ``crossings``,
 ``constrained``, ``exceptions``, ``slack`` and ``sdc`` checks were run on
 this run's layouts with that change (``signoff run --only``, from 15:28
-UTC): crossings passed 7 of 7 and slack 41 of 42, with the same setup miss
-and hold met in both modes. Constrained, exceptions and sdc had not ended
-at 16:22 UTC, when this record was written. A trial ECO that delayed the clocks of the four
+UTC, 57 min): crossings 7 of 7, constrained 19 of 19, exceptions 3 of 3
+and sdc 29 of 29 passed, and slack 41 of 42, with the same setup miss and
+hold met in both modes. A trial ECO that delayed the clocks of the four
 failing command-port registers by one buffer each cleared them, but its
 routed repair left three ``truth_data`` ends at -11.9 ps at SS; it was not
 kept.
