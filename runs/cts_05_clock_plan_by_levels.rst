@@ -112,8 +112,11 @@ larger trees. Both limits hold together only with a partition tree faster
 by about 25 ps at its late end that keeps its port registers at the mean,
 which neither the tree builder nor the planned tree of P gave. The layout
 therefore takes the plan of K with the delayed trees held 5 ps short of the
-latest (``top_balance_raise`` -5), which keeps the top's insertion limit
-and leaves the skew across levels over its limit.
+latest (``top_balance_raise`` -5), which was meant to keep the top's
+insertion limit and leave only the skew across levels over its limit. It
+did not keep it: the release 1.1 run (195a6dd) measured the top's registers
+at 316.2 to 354.9 ps at SS with the derate, 4.9 ps over the 350 ps limit,
+and the skew across levels at -103.2 to +114.7 ps (runs record release_1_1).
 
 4. Not checked
 ==============

@@ -126,6 +126,10 @@ The own checks gave the results in the table below.
    * - ``mutant-proofs``
      - fails
      - #17 proved; #6 and #21 undecided after 302 and 332 s
+   * - ``mutant-proofs-test``
+     - fails
+     - the bad case, mutant 900, ended without a proof (time-out) after
+       303 s, so the test reported its bad input as not rejected
 
 The threshold-recovery stage found the top at 27.3% SLVT and swapped none.
 ``make handoff`` rebuilt the 27 hand-off files from these layouts.

@@ -1,29 +1,29 @@
-run,commit,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC_count,area_um2,record,note
-place_01,,fea_lane,2_place,7.0,0.0,not timed (ideal clocks),not run,not routed,6813,place_01_first.rst,commit not recorded
-place_01,,milarite_fea,2_place,-410.8,-8290.9,not timed (ideal clocks),not run,not routed,103289,place_01_first.rst,commit not recorded
-place_02,,fea_lane,2_place,12.1,0.0,not timed (ideal clocks),1,not routed,6796,place_02_bank_channels.rst,commit not recorded
-place_02,,milarite_fea,2_place,-457.7,-1834.5,not timed (ideal clocks),1220,not routed,103154,place_02_bank_channels.rst,commit not recorded
-place_03,,milarite_fea,2_place,-25.2,-25.2,not timed (ideal clocks),87,not routed,not recorded,place_02_bank_channels.rst,commit not recorded
-place_04,,fea_lane,2_place,9.7,0.0,not timed (ideal clocks),0,not routed,6849,place_04_top_density.rst,commit not recorded
-place_04,,milarite_fea,2_place,22.0,0.0,not timed (ideal clocks),1071,not routed,103206,place_04_top_density.rst,commit not recorded
-place_05,,fea_lane,2_place,6.6,0.0,not timed (ideal clocks),1,not routed,6849,place_04_top_density.rst,commit not recorded
-place_05,,milarite_fea,2_place,33.9,0.0,not timed (ideal clocks),71,not routed,103210,place_04_top_density.rst,commit not recorded
-place_06,,fea_lane,2_place,23.6,0.0,not timed (ideal clocks),0,not routed,6848,place_06_lane_gates.rst,commit not recorded
-place_06,,milarite_fea,2_place,-0.2,-0.2,not timed (ideal clocks),83,not routed,103207,place_06_lane_gates.rst,commit not recorded
-place_07,,fea_lane,2_place,13.5,0.0,not timed (ideal clocks),0,not routed,6333,place_07_final_netlists.rst,commit not recorded
-place_07,,milarite_fea,2_place,17.5,0.0,not timed (ideal clocks),888,not routed,96842,place_07_final_netlists.rst,commit not recorded
-place_08,f5da6e6,fea_lane,2_place,13.5,0.0,not timed (ideal clocks),0,not routed,6333,place_07_final_netlists.rst,commit from the README's results at 261d92a
-place_08,f5da6e6,milarite_fea,2_place,30.1,0.0,not timed (ideal clocks),4,not routed,96861,place_07_final_netlists.rst,commit from the README's results at 261d92a
-route_01,,fea_lane,6_final,69.2,,6.0,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
-route_01,,milarite_fea,6_final,-88.3,,1.8,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
-route_02,,milarite_fea,6_final,-157.5,,1.1,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
-route_03,,milarite_fea,6_final,-166.3,,-6.6,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
-route_04,,milarite_fea,6_final,-109.0,,-3.7,,,,route_01_first_routes.rst,"trial; the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
-route_05,,fea_lane,6_final,24.0,,-4.5,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded; the build in build/layout_f reads otherwise (next row of the level)"
-route_05,,milarite_fea,6_final,-54.7,,2.4,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded; the build in build/layout_f reads otherwise (next row of the level)"
-route_05,ed69681..f54fcfa,fea_lane,6_final,-1.7,-29.4,4.9,0,0,6896,route_01_first_routes.rst,"build/layout_f/fea_lane reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
-route_05,ed69681..f54fcfa,milarite_fea,6_final,-36.7,-83.7,4.2,18,0,101141,route_01_first_routes.rst,"build/layout_f/milarite_fea reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
-release_1_0,afb85ed,fea_lane,6_final,19.7,0.0,1.5,0,0,6868,release_1_0.rst,"build/layout/fea_lane reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
-release_1_0,afb85ed,milarite_fea,6_final,0.0,0.0,-12.2,14,0,100389,release_1_0.rst,"build/layout/milarite_fea reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
-release_1_1,195a6dd,fea_lane,6_final,19.7,0.0,1.5,0,0,6868,release_1_1.rst,"build/layout/fea_lane reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
-release_1_1,195a6dd,milarite_fea,6_final,0.0,0.0,-8.2,15,0,100183,release_1_1.rst,"build/layout/milarite_fea reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+run,commit,level,stage,flow_WNS_ps,flow_TNS_ps,flow_hold_ps,signoff_setup_ps,signoff_hold_ps,overflow,DRC_count,area_um2,record,note
+place_01,,fea_lane,2_place,7.0,0.0,not timed (ideal clocks),not run,not run,not run,not routed,6813,place_01_first.rst,commit not recorded
+place_01,,milarite_fea,2_place,-410.8,-8290.9,not timed (ideal clocks),not run,not run,not run,not routed,103289,place_01_first.rst,commit not recorded
+place_02,,fea_lane,2_place,12.1,0.0,not timed (ideal clocks),not run,not run,1,not routed,6796,place_02_bank_channels.rst,commit not recorded
+place_02,,milarite_fea,2_place,-457.7,-1834.5,not timed (ideal clocks),not run,not run,1220,not routed,103154,place_02_bank_channels.rst,commit not recorded
+place_03,,milarite_fea,2_place,-25.2,-25.2,not timed (ideal clocks),not run,not run,87,not routed,not recorded,place_02_bank_channels.rst,commit not recorded
+place_04,,fea_lane,2_place,9.7,0.0,not timed (ideal clocks),not run,not run,0,not routed,6849,place_04_top_density.rst,commit not recorded
+place_04,,milarite_fea,2_place,22.0,0.0,not timed (ideal clocks),not run,not run,1071,not routed,103206,place_04_top_density.rst,commit not recorded
+place_05,,fea_lane,2_place,6.6,0.0,not timed (ideal clocks),not run,not run,1,not routed,6849,place_04_top_density.rst,commit not recorded
+place_05,,milarite_fea,2_place,33.9,0.0,not timed (ideal clocks),not run,not run,71,not routed,103210,place_04_top_density.rst,commit not recorded
+place_06,,fea_lane,2_place,23.6,0.0,not timed (ideal clocks),not run,not run,0,not routed,6848,place_06_lane_gates.rst,commit not recorded
+place_06,,milarite_fea,2_place,-0.2,-0.2,not timed (ideal clocks),not run,not run,83,not routed,103207,place_06_lane_gates.rst,commit not recorded
+place_07,,fea_lane,2_place,13.5,0.0,not timed (ideal clocks),not run,not run,0,not routed,6333,place_07_final_netlists.rst,commit not recorded
+place_07,,milarite_fea,2_place,17.5,0.0,not timed (ideal clocks),not run,not run,888,not routed,96842,place_07_final_netlists.rst,commit not recorded
+place_08,f5da6e6,fea_lane,2_place,13.5,0.0,not timed (ideal clocks),not run,not run,0,not routed,6333,place_07_final_netlists.rst,commit from the README's results at 261d92a
+place_08,f5da6e6,milarite_fea,2_place,30.1,0.0,not timed (ideal clocks),not run,not run,4,not routed,96861,place_07_final_netlists.rst,commit from the README's results at 261d92a
+route_01,,fea_lane,6_final,69.2,,6.0,not run,not run,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
+route_01,,milarite_fea,6_final,-88.3,,1.8,not run,not run,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
+route_02,,milarite_fea,6_final,-157.5,,1.1,not run,not run,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
+route_03,,milarite_fea,6_final,-166.3,,-6.6,not run,not run,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
+route_04,,milarite_fea,6_final,-109.0,,-3.7,not run,not run,,,,route_01_first_routes.rst,"trial; the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded"
+route_05,,fea_lane,6_final,24.0,,-4.5,not run,not run,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded; the build in build/layout_f reads otherwise (next row of the level)"
+route_05,,milarite_fea,6_final,-54.7,,2.4,not run,not run,,,,route_01_first_routes.rst,"the record's table gives setup and hold WNS only, final stage, worst of SS and FF; commit not recorded; the build in build/layout_f reads otherwise (next row of the level)"
+route_05,ed69681..f54fcfa,fea_lane,6_final,-1.7,-29.4,4.9,not run,not run,0,0,6896,route_01_first_routes.rst,"build/layout_f/fea_lane reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+route_05,ed69681..f54fcfa,milarite_fea,6_final,-36.7,-83.7,4.2,not run,not run,18,0,101141,route_01_first_routes.rst,"build/layout_f/milarite_fea reports and logs; WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+release_1_0,afb85ed,fea_lane,6_final,19.7,0.0,1.5,52.8,13.7,0,0,6868,release_1_0.rst,"build/layout/fea_lane reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs; sign-off figures from release_1_0.rst (top hold is the shift-mode port hold at FF)"
+release_1_0,afb85ed,milarite_fea,6_final,0.0,0.0,-12.2,-12.0,-23.6,14,0,100389,release_1_0.rst,"build/layout/milarite_fea reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs; sign-off figures from release_1_0.rst (top hold is the shift-mode port hold at FF)"
+release_1_1,195a6dd,fea_lane,6_final,19.7,0.0,1.5,52.8,13.7,0,0,6868,release_1_1.rst,"build/layout/fea_lane reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs; sign-off figures from that run's report (runs/signoff.csv)"
+release_1_1,195a6dd,milarite_fea,6_final,0.0,0.0,-8.2,-7.4,7.4,15,0,100183,release_1_1.rst,"build/layout/milarite_fea reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs; sign-off figures from that run's report (runs/signoff.csv)"

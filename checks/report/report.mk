@@ -98,7 +98,11 @@ idle-ratio-doc:
 # Run table
 # ----------------------------------------------------------------------------
 
-# make runs-row RUN=route_06 RUNS_RECORD=route_06_name.rst
+# make runs-row RUN=route_06 RUNS_RECORD=route_06_name.rst, with
+# RUNS_SIGNOFF=build/signoff where a sign-off has read these layouts
+RUNS_SIGNOFF ?=
+
 runs-row:
 	@test -n "$(RUN)" || { echo "FAIL runs-row: RUN names the run, e.g. RUN=route_06"; exit 1; }
-	python3 checks/report/runs_row.py --run $(RUN) --layout $(LAYOUT_DIR) --record "$(RUNS_RECORD)"
+	python3 checks/report/runs_row.py --run $(RUN) --layout $(LAYOUT_DIR) --record "$(RUNS_RECORD)" \
+	  $(if $(RUNS_SIGNOFF),--signoff $(RUNS_SIGNOFF))

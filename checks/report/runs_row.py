@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import pathlib
 import re
 import sys
@@ -13,13 +14,18 @@ REPOSITORY = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(REPOSITORY / "flow"))
 import manifest  # noqa: E402
 
-COLUMNS = ["run", "commit", "level", "stage", "WNS_ps", "TNS_ps", "hold_ps", "overflow", "DRC_count",
-           "area_um2", "record", "note"]
+# The flow_* columns are the final stage's own timing report, which loads
+# both corners in one session; the signoff_* columns are the sign-off's
+# figures of the same layout, one corner a session.
+COLUMNS = ["run", "commit", "level", "stage", "flow_WNS_ps", "flow_TNS_ps", "flow_hold_ps", "signoff_setup_ps",
+           "signoff_hold_ps", "overflow", "DRC_count", "area_um2", "record", "note"]
 
 parser = argparse.ArgumentParser(description="Append the figures of a routed layout folder to the run table.")
 parser.add_argument("--run", required=True, help="name of the run, e.g. route_06")
 parser.add_argument("--layout", required=True, type=pathlib.Path, help="layout folder, e.g. build/layout")
 parser.add_argument("--record", default="", help="run record in runs/, where one is written")
+parser.add_argument("--signoff", type=pathlib.Path,
+                    help="sign-off folder holding LEVEL/report.json of a run on the same layouts")
 parser.add_argument("--level", nargs="+", default=list(manifest.LEVELS), choices=manifest.LEVELS)
 parser.add_argument("--csv", type=pathlib.Path, default=REPOSITORY / "runs/runs.csv")
 parser.add_argument("--print-only", action="store_true", help="print the rows, leave the table as it is")
@@ -61,7 +67,20 @@ def figures(level):
             hold = float(match.group(1))
     if worst is None or hold is None:
         fail(f"{folder}/reports/{STAGE}_summary.txt has no setup or hold line")
-    row.update(WNS_ps=f"{worst:.1f}", TNS_ps=f"{total:.1f}", hold_ps=f"{hold:.1f}")
+    row.update(flow_WNS_ps=f"{worst:.1f}", flow_TNS_ps=f"{total:.1f}", flow_hold_ps=f"{hold:.1f}")
+
+    # Worst slack of the sign-off, where a run on these layouts is given
+    row.update(signoff_setup_ps="not read", signoff_hold_ps="not read")
+    if args.signoff:
+        report = args.signoff / level / "report.json"
+        try:
+            found = json.loads(report.read_text()).get("figures", {})
+        except (OSError, ValueError) as error:
+            fail(f"cannot read {report}: {error}")
+        for column, figure in (("signoff_setup_ps", "setup_slack_ns"), ("signoff_hold_ps", "hold_slack_ns")):
+            if figure not in found:
+                fail(f"{report} has no figure {figure}")
+            row[column] = f"{float(found[figure]) * 1000.0:.1f}"
 
     area = [re.match(r"^Design area ([\d.]+) um\^2", line) for line in read(folder / "reports" / f"{STAGE}_area.txt")]
     area = [match for match in area if match]
@@ -103,7 +122,7 @@ def figures(level):
     except manifest.HandoffError as error:
         fail(str(error))
     row["commit"] = commit
-    row["note"] = (f"{args.layout}/{level} reports and logs; WNS and TNS over the clocks, worst of SS and FF; "
+    row["note"] = (f"{args.layout}/{level} reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; "
                    "DRC is the router's markers left; commit from the stage stamps' inputs")
     return row
 
