@@ -26,6 +26,7 @@
     "rtl/lane/fea_lane_report.sv",
     "rtl/lane/fea_lane_unpacker.sv",
     "rtl/lane/fea_lane.sv",
+    "rtl/top/fea_command_slice.sv",
     "rtl/top/fea_config_engine.sv",
     "rtl/top/fea_region_gate.sv",
     "rtl/top/fea_lane_port.sv",

@@ -87,7 +87,7 @@ foreach lane $lanes {
 # synchronizers. Two core periods keep every release within two cycles of
 # the others, inside the 4-cycle minimum reset, and no partition is reached
 # before the top has been out of reset for 4 cycles (cmd_ready rises 3
-# cycles after the release, and a register request leaves a cycle after a
+# cycles after the release, and a register request leaves 4 cycles after a
 # packet is taken).
 set_max_delay 1600.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -40,6 +40,7 @@
     "files": [
       "rtl/common/fea_clock_mux.sv",
       "rtl/common/fea_ram_256x128.sv",
+      "rtl/top/fea_command_slice.sv",
       "rtl/top/fea_config_engine.sv",
       "rtl/top/fea_region_gate.sv",
       "rtl/top/fea_lane_port.sv",

@@ -581,6 +581,12 @@ the second cycle after the response record's transfer on ``rec_*``. Reads and wr
 unassigned addresses complete with status 0; a read returns 0 and a write
 changes nothing. Writes to read-only registers change nothing.
 
+The command inputs are registered beside the pins and ``cmd_ready`` is driven
+from a register there, so each of them sees one register and a short wire
+inside the block. A packet taken on ``cmd_*`` while a core reset is asserted
+cannot occur, since ``cmd_ready`` is low then. A packet taken before a core
+reset whose response was not yet taken is dropped with its response.
+
 A write takes effect before its response is offered. A read returns the value
 that the register held at a point after the packet was taken and before the
 response was offered.

@@ -5,9 +5,9 @@
 module fea_config_engine (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [63:0]      cmd_data,
-  input  logic             cmd_valid,
-  output logic             cmd_ready,
+  input  logic             packet_valid,
+  input  logic [63:0]      packet_data,
+  output logic             accept_next,
   output logic [7:0]       enable_mask,
   output logic [7:0]       lane_enable,
   output logic [7:0]       reg_req_valid,
@@ -89,7 +89,7 @@ module fea_config_engine (
     state_next = state;
     case (state)
       IDLE: begin
-        if (cmd_valid && cmd_ready) begin
+        if (packet_valid) begin
           state_next = DECODE;
         end
       end
@@ -117,18 +117,19 @@ module fea_config_engine (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      cmd_ready <= 1'b0;
+      state <= IDLE;
     end else begin
-      state     <= state_next;
-      cmd_ready <= (state_next == IDLE);
+      state <= state_next;
     end
   end
 
-  // Every packet offered while idle is loaded, and the one taken is kept.
+  // The command slice adds its own entry to this before it raises ready.
+  assign accept_next = (state == IDLE) || ((state == RESPOND) && response_taken);
+
+  // Every entry offered while idle is loaded, and the one taken is kept.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      packet <= cmd_data;
+      packet <= packet_data;
     end
   end
 

@@ -102,6 +102,10 @@ module milarite_fea (
   logic              truth_request;
   logic              merge_request;
 
+  logic              accept_next;
+  logic              packet_valid;
+  logic [63:0]       packet_data;
+
   logic              response_pending;
   logic [63:0]       response_packet;
   logic [1:0]        response_status;
@@ -243,12 +247,23 @@ module milarite_fea (
     .records_held     (records_held)
   );
 
-  fea_config_engine u_config_engine (
+  fea_command_slice u_command_slice (
     .clk              (core_clk_root),
     .rst_n            (core_rst_n_sync),
     .cmd_data         (cmd_data),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
+    .accept_next      (accept_next),
+    .packet_valid     (packet_valid),
+    .packet_data      (packet_data)
+  );
+
+  fea_config_engine u_config_engine (
+    .clk              (core_clk_root),
+    .rst_n            (core_rst_n_sync),
+    .packet_valid     (packet_valid),
+    .packet_data      (packet_data),
+    .accept_next      (accept_next),
     .enable_mask      (enable_mask),
     .lane_enable      (lane_enable),
     .reg_req_valid    (reg_req_valid),
