@@ -206,7 +206,7 @@ ci: ci-bench
 # the project's own checks across the levels, side by side. The top's run
 # reads the partition's verdict at its end, long after the partition's run
 # has ended.
-OWN_CHECKS := clock-report clock-report-test flat-timing \
+OWN_CHECKS := clock-report clock-report-test flat-timing flat-timing-test \
               scan-shift-lane scan-shift-top scan-shift-test \
               scan-enable-lane scan-enable-top scan-enable-test \
               spec-checks spec-checks-test

@@ -9,8 +9,9 @@ FLAT_ENV     = LANE_NETLIST=$(LANE_DIR)/6_final.v LANE_SPEF=$(LANE_DIR)/6_final.
 FLAT_MODES  := func shift
 FLAT_CORNERS := SS FF
 BAD_CLOCK   := tests/cases/clock_report_late_gate.tcl
+BAD_TIMING  := tests/cases/flat_timing_slow_command.tcl
 
-.PHONY: clock-report clock-report-test flat-timing
+.PHONY: clock-report clock-report-test flat-timing flat-timing-test
 
 # flat_session SCRIPT LOG ENV
 define flat_session
@@ -50,4 +51,17 @@ clock-report-test: $(FLAT_INPUTS)
 	    echo "clock report: bad input $(BAD_CLOCK) detected"; \
 	  else \
 	    echo "clock report: bad input $(BAD_CLOCK) NOT detected"; exit 1; \
+	  fi
+
+# Flat timing must fail when the command input's path misses at FF
+flat-timing-test: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@CORNER=FF TOP_SDC=constraints/milarite_fea_func.sdc CASE=$(BAD_TIMING) $(FLAT_ENV) \
+	  $(PNR) -threads $(THREADS) -exit -no_init checks/flat/flat_timing.tcl > $(FLAT_DIR)/timing_bad.log 2>&1 \
+	  && status=0 || status=$$?; \
+	  grep -E '^FAIL ' $(FLAT_DIR)/timing_bad.log || true; \
+	  if [ $$status -ne 0 ] && grep -qE '^FAIL setup core_clk .* cmd_valid -> ' $(FLAT_DIR)/timing_bad.log; then \
+	    echo "flat timing: bad input $(BAD_TIMING) detected"; \
+	  else \
+	    echo "flat timing: bad input $(BAD_TIMING) NOT detected"; exit 1; \
 	  fi

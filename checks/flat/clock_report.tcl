@@ -136,6 +136,7 @@ crossing_skew "core, partition to top paths"  $partition_cells $top_cells 100
 foreach lane {0 1 2 3 4 5 6 7} {
   set sinks [all_registers -clock lane_clk$lane -clock_pins -edge_triggered]
   region "lane_clk$lane sinks and write ports" $sinks 595 100
+  region "lane_clk$lane raw port registers" [get_pins "g_lane\\\[$lane\\\].u_port.raw_q*/CLK"] "" ""
 }
 
 # The trunk's arrivals at the partitions' lane gates

@@ -3,6 +3,9 @@
 # ============================================================================
 
 source checks/flat/load.tcl
+if {[info exists ::env(CASE)]} {
+  source $::env(CASE)
+}
 
 # Worst slack of each path group, over every endpoint
 set failures 0
@@ -33,8 +36,9 @@ foreach check {max min} {
 }
 
 # The worst paths in full, for the record
-report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT_DIR)/flat_${corner}_setup.txt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT_DIR)/flat_${corner}_hold.txt
+set mode [lindex [split [file rootname [file tail $::env(TOP_SDC)]] _] end]
+report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT_DIR)/flat_${mode}_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT_DIR)/flat_${mode}_${corner}_hold.txt
 
 if {$failures} {
   puts "flat timing: FAIL, $failures path groups miss at corner $corner"
