@@ -102,11 +102,11 @@ set cts_cluster_size      20
 set hold_margin           8
 set cts_extra_args        {}
 
-# Core tree planned by tree_fea_lane.tcl: gate, top, mid and leaf levels.
-# It is off: routed, it brought the core registers to 327 to 389 ps at SS
-# against 389 to 413 from the tree builder, but its 57 ps of skew left 36
-# port ends short of hold (runs/cts_05_clock_plan_by_levels.rst).
-set planned_tree          0
+# Core tree planned by tree_fea_lane.tcl: gate, top, mid and leaf levels,
+# then delay buffers that bring the early branches and groups up to the
+# latest, balanced with the pin driven by the trunk's pair-node cell
+# (runs/cts_06_partition_tree.rst). Set to 0 for the tree builder's tree.
+set planned_tree          1
 set tree_gate_cell        ICGx8DC_ASAP7_75t_SL
 set tree_free_head        BUFx6f_ASAP7_75t_SL
 set tree_top_buffer       BUFx24_ASAP7_75t_SL
@@ -121,6 +121,9 @@ set tree_head_fanout      0
 set tree_layers           M5-M6
 set tree_rule_width       {M5:M6 *2}
 set tree_rule_spacing     {M5:M6 *2}
+set tree_pin_driver       BUFx12f_ASAP7_75t_SL
+set tree_balance_buffer   BUFx4f_ASAP7_75t_SL
+set tree_balance_step     16.0
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -355,6 +355,32 @@ proc sink_span {net} {
   return $span
 }
 
+# The placement estimate misjudges the trees by unequal amounts: on one
+# layout it read the latest sink of each tree 7 to 58 ps later than the routed
+# and extracted layout did, so the balance delayed trees that came out the
+# latest. One global route of the planned trees gives each tree's
+# correction, which every round of the balance adds to its estimate.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_iterations 50 -allow_congestion
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set routed_spans [dict create]
+foreach head $heads {
+  lassign $head name inst net
+  dict set routed_spans $name [sink_span $net]
+}
+estimate_parasitics -placement
+set corrections [dict create]
+foreach head $heads {
+  lassign $head name inst net
+  lassign [sink_span $net] early late
+  lassign [dict get $routed_spans $name] routed_early routed_late
+  dict set corrections $name [list [expr {$routed_early - $early}] [expr {$routed_late - $late}]]
+  puts [format "trunk: tree %-20s global route %+6.1f to %+6.1f ps against the estimate" $name \
+    [expr {$routed_early - $early}] [expr {$routed_late - $late}]]
+}
+
 set_propagated_clock [all_clocks]
 set delay_master [[ord::get_db] findMaster $top_balance_buffer]
 set delays 0
@@ -366,8 +392,9 @@ for {set round 0} {$round < 8} {incr round} {
   foreach head $heads {
     lassign $head name inst net
     lassign [sink_span $net] early late
-    lappend earliest $early
-    lappend latest $late
+    lassign [dict get $corrections $name] early_correction late_correction
+    lappend earliest [expr {$early + $early_correction}]
+    lappend latest [expr {$late + $late_correction}]
   }
   if {!$round} {
     set ceiling [expr {[tcl::mathfunc::max {*}$latest] + $top_balance_raise}]
@@ -411,6 +438,17 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$added} {
     break
   }
+}
+
+# Each tree's span as balanced, on the corrected estimate
+estimate_parasitics -placement
+foreach head $heads {
+  lassign $head name inst net
+  lassign [sink_span $net] early late
+  lassign [dict get $corrections $name] early_correction late_correction
+  set added [expr {[dict exists $last_delay $name] ? "delayed" : ""}]
+  puts [format "trunk: tree %-20s sinks %6.1f to %6.1f ps, corrected %s" $name \
+    [expr {$early + $early_correction}] [expr {$late + $late_correction}] $added]
 }
 
 # The trunk is placed by hand and kept as built
