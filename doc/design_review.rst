@@ -376,27 +376,243 @@ the change or the state of each.
    * - L7
      - The lane clocks have no stage table or measured figure in 7.3.
      - medium
-     - A table like 7.1's and the clock report's lane-clock figures.
-     - open
+     - Section 7.3 gives the stages of the nearest and farthest lane with
+       their delays at SS on the routed top of 109a59b (raw port registers
+       at 249.0 and 365.6 ps) and that run's clock-report figures for every
+       lane clock (246.8 to 367.0 ps, skew 5.3 to 12.6 ps).
+     - settled in text
    * - L8
      - The raw port registers' hold margin against the tap budget is small
        and the minimum input delay is not stated.
      - low
-     - State the minimum input delay and derive the margin.
-     - open
+     - Section 7.3 states the 380 ps minimum, derives the latest register
+       clock that needs no hold delay (331 ps), and gives the taps' worst
+       hold slack on the routed top of 109a59b (+172.0 ps at SS, +203.3 ps
+       at FF).
+     - settled in text
    * - L9
      - Up to four copies of a region gate along 870 um share one enable
        register, so for three copies that register is not in the region
        gated, as the requirements ask, and the enable wire is unbudgeted.
      - medium
-     - An enable register for each copy in its region, or a budget of the
-       enable path to the farthest copy.
-     - open
+     - No register is added. Each copy is a layout copy of one RTL gate,
+       whose region is the logic it gates (the truth distribution or the
+       merge tree), and its one enable register is a free-running flop of
+       that logic, one inverter from every copy. ``make region-enables`` on
+       the routed top of 109a59b times the enable to every copy at SS: the
+       farthest copy stands 239 um from the register, and the worst enable
+       slack is +121.4 ps (``clk_gate_u_truth_gate_3``), so every copy
+       takes its enable one cycle after the register, as the requirements
+       ask.
+     - settled in text
    * - L10
      - The core lane gate's enable arithmetic takes 40 ps of OCV and 155 ps
        of gate setup without derivation, and the 10 ps between the derived
        and estimated trunk is not explained.
      - low
-     - Derive both figures; the estimate uses single-width M5 for every
-       clock net, which the routed trunk does not.
+     - Section 7.1 now gives the enable path's budget from the routed
+       partition of 109a59b (gate setup 37.5 ps, OCV inside the derated
+       figures, slack +353.6 ps), and says that the estimate's M5 values do
+       not explain the 10 ps, which was not traced further.
+     - settled in text
+
+6. Review of the changed clock plan
+===================================
+
+The clock plan after the partition tree of runs record cts_06
+(specification, section 7) was reviewed against the requirements alone,
+from the requirements and the changed specification and no other file. Its findings are listed in the table below, with the state of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - M1
+     - The requirements' 350 ps limit to top flops and macros is missed.
+       Run T3 puts top registers at 334.1 to 373.5 ps, which is 23.5 ps
+       over the limit and 28.5 ps short of the planned 5 ps margin. The
+       top trunk (pin buffer wire, tap node, two half nodes, four region
+       points) has no stage table, no wire lengths and no derived arrival
+       at the region points, so the 350 ps target is never derived. The
+       core trunk's own figures give 108 ps up to the pin buffer and 35
+       to 38 ps for each node stage. The partition's tree below a gate
+       gives 112 ps (25 + 60 + 26 + 1). With these, a region tree already
+       reaches 305 ps (two node stages) to 351 ps (three node stages)
+       with the derate, before any top level (40 ps) or long wire from a
+       gate copy to a mid buffer is added.
+     - high
+     - Add a derived stage table for the top trunk, giving the arrival at
+       each region point, then derive the deepest region tree below it
+       against 345 ps. Choose the structure to fit, for example region
+       points fed straight from the tap node, more region points to
+       shorten the wires from the gate copies to the mid buffers, or a
+       driver at the gate copy for those wires.
+     - open: the top trunk has no derived stage table; the top misses 350
+       ps by 23.5 ps in T3 (runs record cts_06)
+   * - M2
+     - Section 7.2's statement of the 350 ps miss is not complete enough
+       for a receiving team. Its cause is given only as long wires from
+       the gate copies to the mid buffers, with the balance raising the
+       other trees. The section does not say which tree sets 373.5 ps,
+       what its arrival at the region point is, or how long its wire is.
+       It does not separate that tree from the trees that the delay
+       buffers raised, although the same section says the estimate can
+       misjudge a tree by up to 50 ps and raise delayed trees past the
+       routed late end. Besides the balance, no other attempt and its
+       result is listed, and the figures come from one routed run. The
+       log-bank macros, which fall under the same limit, have no reported
+       arrival.
+     - high
+     - Add a table for each region from the routed run. It should give
+       the arrival at the region point, the gate copy, the longest wire
+       from a gate copy to a mid buffer, the delay buffers added, the
+       earliest and latest sink, and the log-bank clock pins. List each
+       remedy that was tried together with its result, and list the
+       remedies that were not tried.
+     - partly settled: runs record cts_06, section 5, names the tree and
+       its mid stage (83.5 ps) and lists the attempts and what was not
+       tried; the per-region table is open
+   * - M3
+     - The plan does not show that the skew across levels and the top's
+       limit can both hold. The window that the specification derives is
+       36 ps (413.4 - 100 = 313.4 to 350 ps), or 26.6 ps (318.4 to 345
+       ps) with the planned 5 ps margin at each end. The top registers in
+       T3 span 39.4 ps, and the section quotes 20 to 35 ps inside the
+       larger trees. The quoted 35 ps of skew margin comes from the top
+       being late. Moving the top's late end to 345 ps raises the +65.1
+       ps skew to 93.6 ps, and the 15 ps by which the trunk moved between
+       routes then takes it to 108.6 ps. The earlier window is also
+       misquoted: ``310 to 340 ps`` should read 340 to 350 ps (10 ps),
+       which is the figure that the later "about 35 ps" assumes.
+     - high
+     - Derive the window from the clock arrivals of the registers on
+       crossing paths only, with 5 ps margin at each end and the 15 ps
+       trunk movement included, and show that the top's crossing-path
+       trees fit inside it. To widen the window, stop the ``BUFx4f``
+       padding of the partition's early groups that hold the port
+       registers, because padding them toward the late end moves the
+       lower bound of the top's window up.
      - open
+   * - M4
+     - The budget table in section 7.2 mixes two bases. It uses the
+       trunk's 242 ps, which section 7.1 derives without the derate,
+       against limits that are counted with the 5% derate (254.1 ps with
+       the derate). The routed release trunk (261.7 to 267.1 ps with the
+       derate) plus the routed P (142 to 165 ps) gives partition
+       registers at 403.7 to 432.1 ps. T3 gives 375.9 to 413.4 ps, and
+       its 375.9 ps implies a trunk arrival of 233.9 ps or less, which is
+       below the derivation. With the release figures the window is 332.1
+       to 350 ps (17.9 ps), or 7.9 ps with the margins. The 7 to 12 ps by
+       which the routed trunk exceeds its derivation, and the 10 ps by
+       which the estimate falls under it, are left untraced.
+     - medium
+     - Put every budget figure on the derated basis, and state T3's trunk
+       arrivals. Recompute the budget table with the worst routed trunk
+       (267.1 ps) and the worst P (165 ps). Trace the difference between
+       the trunk's derivation and the routed trunk, or carry it as a
+       stated allowance.
+     - open
+   * - M5
+     - The skew across levels is defined in section 7.2 as the capture
+       arrival less the launch arrival, and the insertion is counted as
+       late arrivals. The definition does not say which arrivals are
+       paired for setup and for hold. The top and partition clocks share
+       only about 108 ps of clock path (pin, mux and pin buffer). Pairing
+       a late launch with an early capture, as timing does, moves the
+       skew by about 0.1 x (380 - 108), or 27 ps, against a late-late
+       pairing. That difference is most of the 35 ps margin claimed for
+       T3.
+     - medium
+     - Define the metric in one sentence, giving the arrival used at each
+       end for setup and for hold and whether the common-path return is
+       applied. Restate T3's -46.0 to +65.1 ps on that basis.
+     - open: the clock report pairs late arrivals at both ends, with no
+       common-path return
+   * - M6
+     - Hold across levels is stated but not budgeted. The section gives
+       only the skews (+65 ps at SS and +41 ps at FF into a partition).
+       With 8 ps uncertainty and the scan flop's hold time of 50.6 ps
+       (SS) or 46.3 ps (FF), each top-to-partition path needs at least
+       123.7 ps (SS) or 95.3 ps (FF) of clock-to-output plus data delay.
+       No minimum clock-to-output, wire delay or count of repaired paths
+       is given. The truth share alone is 1,360 paths. The section does
+       not say where the repair buffers stand, given the 10.08 um
+       channels, and it gives no figure for the partition-to-top
+       direction at FF. It also leaves no margin for the 15 ps trunk
+       movement or for the larger skew that would follow from the fix to
+       M1.
+     - medium
+     - Add a hold budget table for each direction and corner. It should
+       give the skew, uncertainty, hold time, minimum clock-to-output and
+       wire, the required added delay and the margin. State the number
+       and placement of the hold buffers in the strip, and recompute
+       after the top's tree is fixed.
+     - open: hold across levels is met in the sign-off of each routed
+       top, with no budget table
+   * - M7
+     - The enable paths of the top's region gate copies are not budgeted.
+       Section 7.1's table covers only the partition's core lane gate,
+       and it uses one inverter where the requirements allow three gates.
+       Each of the four copies of a top gate along the 909 um strip takes
+       "the original gate's enable", so for copies outside the region of
+       that enable register the enable does not come from a free-running
+       flop in the region it gates. The enable wire can span several
+       hundred um. The launch is at top-register arrivals of 334 to 373
+       ps, against a gate clock at the region point.
+     - medium
+     - Give each gate copy its own enable register on the free-running
+       head of its region. Add a row to the budget for the worst top
+       copy, with three gates and its wire, from the routed figures.
+     - settled in text: design review L9 and make region-enables (worst
+       copy 239 um from its register, enable slack +121.4 ps at SS on the
+       layouts of 109a59b); no register is added
+   * - M8
+     - The enable budget in section 7.1 does not add up. 800 - 24 - 175.7
+       + 5.2 - 37.5 = 568.0 ps, not 567.9 ps, and 567.9 - 181.2 - 33.3 =
+       353.4 ps, not 353.6 ps. A common-path return of 5.2 ps under a 5%
+       derate each way needs about 52 ps of common path, but the gate's
+       clock arrives at 22.9 ps, so the return can be at most about 2.2
+       ps. The 181.2 ps clock-to-output of an ``SDFHx2`` into 7.9 fF is
+       quoted without the clock slew that explains it. The three-gate
+       case (about 280 ps) is an estimate, not a measurement.
+     - low
+     - Correct the sums and the common-path return, and give the launch
+       clock slew. Measure the path with three gates, or state it as an
+       estimate together with the gate delays used.
+     - settled in text: the sums are corrected; the common-path return is
+       the timer's figure
+   * - M9
+     - The fan-outs of the partition's tree plan disagree. The text makes
+       top groups of three mid groups, but the stage table gives the top
+       buffer a fan-out of 4. The 5,050 sinks of the core lane gate make
+       195 leaves of 26 and 25 mid groups. That means 9 top buffers with
+       groups of three (8 x 3 x 8 x 26 = 4,992 < 5,050) or 7 with groups
+       of four, and the table's gate fan-out of 8 fits neither. The 25 ps
+       gate and 40 ps top-buffer delays rest on these fan-outs.
+     - low
+     - Fix one grouping and state the resulting buffer counts for each
+       level. Rederive the gate and top-buffer stages at those fan-outs.
+     - open
+   * - M10
+     - The hold derivation for the taps in section 7.3 leaves out the
+       derate, which would make the clock late and the data early. It
+       also rests on a least tap delay of "about 10 ps" that is given
+       without a source. The measured +172.0 ps worst slack at SS implies
+       at least 217.6 ps of tap delay on the register clocked at 367.0
+       ps, so the taps carry large inserted delay. The tap setup slack
+       that this delay costs, and where the delay sits, are not stated.
+       The lane 6 column in the lane stage table adds to 365.5 ps, not
+       365.6 ps. The lane clocks themselves meet the requirements, at
+       246.8 to 367.0 ps with a skew of 12.6 ps or less against 595 ps
+       and 100 ps.
+     - low
+     - State the inequality with the derated arrivals and the source of
+       the least tap delay. Add the worst tap setup slack at SS and the
+       hold delay that was added, and correct the lane 6 sum.
+     - partly settled: the lane 6 sum is the report's arrival with
+       rounded stages; the derated form is open

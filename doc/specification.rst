@@ -312,6 +312,20 @@ collects a 33-bit read return. The free-running output stage puts each
 response into the record stream ahead of the log-bank drain, so a response
 leaves even with every lane disabled.
 
+The command inputs pass a command slice beside the command pins before they
+reach the engine, because the 440 ps input budget leaves no time for the
+wire across the strip to the engine (release 1.1 sign-off: setup -7.4 ps at
+SS from ``cmd_valid`` into the engine's state register). The slice registers
+``cmd_valid`` and ``cmd_data`` into a one-packet entry and drives
+``cmd_ready`` from a register of its own. Ready is raised only while the
+engine will be idle in the next cycle and the entry is empty, and it falls in
+the cycle after a transfer by the slice's own logic, so the acceptance rules
+at the pins stay those of the interface, section 6.2. The entry is always
+taken by the engine in the cycle after the transfer, because ready was high
+only with the engine idle, so the slice never holds a second packet. A core
+reset empties the entry. Each response therefore leaves one core cycle later
+than without the slice.
+
 The output stage holds two records in two slots with a head and a tail
 pointer. A slot is loaded only when one was free at the start of the cycle,
 and ``rec_data`` is the head slot, so ``rec_ready`` moves only the head
@@ -460,13 +474,56 @@ leaf buffer at each pin adds a stage. With both, the trunk was derived at
 271 ps and measured at 270 ps at the partition pins on the placement
 estimate. With one buffer a branch and no leaf buffer it was measured at
 232 ps, and routed at 234 to 249 ps at the core lane gates (runs record
-cts_05).
+cts_05). The placement estimate takes every clock net at single-width M5
+(19.3 ohm/um and 0.172 fF/um), which is slower per length than the wide
+M6 and M7 of the derivation, so the 10 ps by which the estimate came under
+the derivation does not come from the wire values, and it was not traced
+further. The routed trunk of the release layouts reads 261.7 to 267.1 ps
+at the gates with the derate (release 1.1 run, and the run of 109a59b),
+which is about 249 to 254 ps nominal, 7 to 12 ps over the derivation.
 
 The core lane gate's enable comes from a free-running register beside it,
-through at most three gates. That register's clock arrives up to about
-200 ps after the gate's, so the enable path keeps 800 - 200 - 24
-(uncertainty) - 40 (OCV) - 155 (ICG setup at SS) = 381 ps, of which
-clock-to-output and three gates use under 150 ps.
+through at most three gates. The gate stands at the partition's
+``core_clk`` pin, ahead of the partition's tree, while the register is
+clocked at the end of it, so the enable path loses most of the tree's
+insertion. The budget of that path is given in the table below, with the
+figures of the partition's final layout at SS under the 5% derate
+(``report_checks`` to the gate's enable pin on the routed database of
+commit 109a59b, with its extracted parasitics). Every delay in the table
+carries the derate, so the OCV cost is inside the figures: the late
+launch tree and data path take 5% more and the early capture clock 5%
+less, and the common part of the two clock paths returns 5.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps at SS
+   * - Period
+     - 800.0
+   * - Setup uncertainty
+     - -24.0
+   * - Register clock after the gate clock (198.6 - 22.9)
+     - -175.7
+   * - Common clock path returned
+     - +5.2
+   * - Clock gate setup (``ICGx2`` in SLVT, library)
+     - -37.5
+   * - Left for the enable path
+     - 568.0
+   * - Register clock-to-output (``SDFHx2``, 7.9 fF)
+     - 181.2
+   * - One inverter and its wire
+     - 33.3
+   * - Slack (the timer's, from unrounded stages)
+     - 353.6
+
+With three gates of about 35 ps each in place of the one inverter, the
+enable path would keep about 280 ps. Earlier revisions of this section
+took 155 ps of gate setup and 40 ps of OCV from a first estimate; the
+library's setup of the gate cell is 37.5 ps at this slew, and the derate
+costs about 21 ps on this path.
 
 7.2 Insertion delay
 -------------------
@@ -499,11 +556,82 @@ budget that the trunk of section 7.1 leaves for each region.
      - 595 ps, skew 100 ps
      - none from the core trunk
 
-The partition's own insertion P, from its pin to its registers with the core
-lane gate, is 150 to 170 ps nominal from the tree builder. Every top
-register on a crossing path must stand within 100 ps of the partition
-registers, and every top register at 350 ps or earlier. The top's sinks
-therefore take a trunk and trees of their own, which are not balanced
+The partition's own insertion P is counted from its ``core_clk`` pin,
+driven as at the top by the trunk's pair-node ``BUFx12f``. Its core tree is
+planned by level. The core lane gate (``ICGx8DC`` in SLVT, 5,050 sinks) and
+the interleaver's word gate (2,552 sinks) sit at the pin, beside a
+``BUFx6f`` head for the 116 free registers. Below each, the sinks are split
+into leaves of 26 register loads (a delay-line read port counting as 26),
+mid groups of eight leaves and top groups of three mid groups. A top buffer
+stands 0.3 of the way from its gate to its group's centre, and mid and leaf
+buffers at their sinks' centre. The nets above the leaves take the wide
+rule on M5 and M6. The stages of the path to the latest register are given
+in the table below, from the placement estimate of the clock-tree stage,
+where each delay includes the wire into the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Stage
+     - Cell
+     - Fan-out
+     - Wire
+     - Delay at SS
+   * - Pin, from the trunk's pair node
+     - ``BUFx12f`` SLVT (outside)
+     - 3
+     - at the pin
+     - 4 ps
+   * - Core lane gate
+     - ``ICGx8DC`` SLVT
+     - 8
+     - 64 um net
+     - 25 ps
+   * - Top buffer
+     - ``BUFx24`` SLVT
+     - 4
+     - 39 um from the gate
+     - 40 ps
+   * - Mid buffer
+     - ``BUFx16f`` SLVT
+     - 8
+     - 93 um from the top buffer
+     - 60 ps
+   * - Leaf buffer
+     - ``BUFx12f`` SLVT
+     - 26 registers
+     - 34 um net
+     - 26 ps
+   * - Register clock pin
+     -
+     -
+     - 28 um net
+     - 1 ps
+   * - Latest register
+     -
+     -
+     -
+     - 156 ps
+
+The word gate's and the free head's trees are shallower and nearer the pin,
+so they come 45 to 55 ps before the core lane gate's farthest groups, and
+the core groups near the pin come up to 35 ps early. The port registers sit
+at the south edge in those early groups. ``BUFx4f`` delay buffers of about
+15 ps each are therefore placed ahead of the word gate and the free head,
+then ahead of each mid and leaf buffer whose latest register would still
+come at or before the latest group with one more of them. The latest
+group, and with it the late end, is left as built. Routed, the partition
+registers come at 135 to 157 ps nominal and 142 to 165 ps with the derate,
+with every port register within about 10 ps of the mean, where the tree
+builder gave 167 to 182 ps and 175 to 191 ps. The constraints' ``BUFx2`` driving cell
+charges the two gates' clock inputs much more slowly than the trunk does,
+so the partition's own sign-off reads the registers 31 to 36 ps later than
+these figures.
+
+Every top register on a crossing path must stand within 100 ps of the
+partition registers, and every top register at 350 ps or earlier. The top's
+sinks therefore take a trunk and trees of their own, which are not balanced
 against the partitions.
 
 The top trunk leaves the pin buffer's wire 4 um below the core trunk and
@@ -524,27 +652,126 @@ A tree with few sinks comes up to 70 ps ahead of the largest ones. Each
 tree whose earliest sink comes more than 40 ps ahead of the latest sink
 first built is delayed by ``BUFx4f`` stages ahead of its head, one at a
 time on the placement estimate, as long as its latest sink stays 5 ps short
-of that.
+of that. Each tree's estimate is first corrected by the difference that one
+global route of the planned trees gives against it. The estimate, corrected
+or not, misjudges single trees by up to about 50 ps against the routed and
+extracted layout (runs record cts_06), so the balance can raise the
+delayed trees to a late end that the routed trees never reach.
 
-With the derate, the partition registers come at about 410 to 440 ps, so a
-top register on a crossing path needs 310 to 340 ps, and no top register may
-pass 350 ps. That window is narrower than the 20 to 35 ps spread inside the
-top's larger trees, so the two limits cannot both hold with the tree
-builder's P. The plan keeps the top limit and leaves the skew across levels
-over its limit by about 20 ps; the figures of each attempt are in runs
-record cts_05. Across routes of the same plan, the trunk's arrivals at the
-gates moved by up to 15 ps.
+With the derate and the tree builder's P, the partition registers came at
+about 410 to 440 ps, so a top register on a crossing path needed 310 to
+340 ps, and no top register may pass 350 ps. That window is narrower than
+the 20 to 35 ps spread inside the top's larger trees, so the two limits
+could not both hold, and the top kept its own limit and left the skew
+across levels over its limit by about 20 ps (runs record cts_05). The
+planned partition tree brings the partition's late end 26 ps earlier with
+the derate, which by the same count widens the window to about 35 ps.
+Routed against it (runs record cts_06, run T3), the partition registers
+come at 375.9 to 413.4 ps and the skew across levels at -46.0 to +65.1 ps
+at SS, which leaves 35 ps of margin against the 100 ps limit. The top's
+registers come at 334.1 to 373.5 ps, 23.5 ps over their limit, because the
+largest top trees reach about 373 ps with their long wires from the gate
+copies to the mid buffers, and the balance raises the others to them.
+Across routes of the same plan, the trunk's arrivals at the gates moved by
+up to 15 ps.
+
+Hold across levels follows from the same figures. A path into a partition
+launches at a top register and is captured at a partition port register
+up to 65 ps later at SS and 41 ps later at FF in run T3, so it needs that
+much more delay than a path inside one level, which the routed hold repair
+places at the top. A path out of a partition is captured up to 46 ps
+earlier at SS, which eases its hold and costs its setup that much.
+
+The top's port budgets (milarite-fea interface, section 2.2) count from the
+mean clock arrival of the top's own registers at each corner, on
+``core_clk`` and, in shift mode, on ``scan_clk``. The partition registers
+and the log-bank macros are left out of that mean, because the neighbours
+balance their clocks to the top's registers, whose 350 ps insertion limit is
+the chip's. The reference is the top register nearest the mean. Its late
+arrival counts for setup and its early arrival for hold, at inputs and
+outputs alike. Flat timing of both levels takes the same reference as the
+top's own timing, so a port path that stays in the top reads the same slack
+in both, within the difference between their parasitics. Paths between a
+top register and a partition register are timed with the clock arrivals of
+both levels.
 
 7.3 Lane clocks
 ---------------
 
 Each lane clock runs from its pin to a gated local tree for its raw port
 registers and to its partition's ``lane_clk`` pin, where a second gate sits.
-The raw port registers are kept at 350 ps or less, because their hold against
-the pin-referenced tap budget falls as their insertion grows. Each of the
+The raw port registers' hold against the pin-referenced tap budget falls as
+their insertion grows, as derived at the end of this section. Each of the
 sixteen lane gates has a two-flop synchronizer and an enable register on the
 ungated lane clock beside it. These are the lane-clock gates; the core lane
 gates of section 7.1 are the eight gates on ``core_clk``.
+
+The lane clocks are built by the tree builder, with no planned stages, since
+their 595 ps limit leaves room. Their stages are given in the table below
+for the nearest and the farthest lane from its pins (lanes 0 and 6), as
+measured at SS with the derate on the routed top of commit 109a59b, with
+its extracted parasitics (``report_checks`` with the full clock path).
+The buffers ahead of the mux take the clock from the pin to the lane's port
+registers, which stand where the placer put them, at up to a few hundred
+um from the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Stage
+     - Cells
+     - Lane 0 (ps)
+     - Lane 6 (ps)
+   * - Pin, from the driving cell
+     - ``BUFx2`` RVT (outside)
+     - 10.0
+     - 13.8
+   * - Buffers to the lane clock mux
+     - ``BUFx12f``, ``BUFx8`` SLVT
+     - 2 stages, 42.6
+     - 4 stages, 118.5
+   * - Lane clock mux
+     - ``AO22x1`` or ``AO22x2`` SLVT
+     - 31.9
+     - 49.3
+   * - Buffers to the port gate
+     - ``BUFx4`` to ``BUFx12f`` SLVT
+     - 3 stages, 83.2
+     - 3 stages, 89.5
+   * - Port gate
+     - ``ICGx2`` SLVT
+     - 24.3
+     - 29.3
+   * - Local tree to the raw port registers
+     - two levels, ``BUFx12f`` and ``BUFx8``
+     - 57.0
+     - 65.1
+   * - Arrival at a raw port register
+     -
+     - 249.0
+     - 365.6
+
+The partition's ``lane_clk`` pin is reached from the mux through one more
+buffer, at 102.0 ps (lane 0) and 206.5 ps (lane 6) at SS, and the
+partition's lane-clock gate and tree follow it. In the same run's clock
+report, every lane clock reaches its sinks and write ports at 246.8 to
+367.0 ps at SS, with 5.3 to 12.6 ps of skew inside each lane, against the
+limits of 595 ps and 100 ps.
+
+The taps' minimum input delay is 380 ps, equal to their maximum, because the
+DSP launches each tap 380 ps after the lane clock at its pin, early and late
+alike. A raw port register clocked L after the pin holds its data while
+380 + d >= L + 8 + h, where d is the tap's delay from its pin to the
+register's data pin, 8 ps the hold uncertainty and h the register's hold
+time (up to 50.6 ps at SS and 46.3 ps at FF for the scan flops used). With d
+at its least, about 10 ps, a register clocked at 331 ps or earlier needs no
+hold delay, and a later one takes it from the hold repair. On the routed
+top of commit 109a59b the raw port registers are clocked at 248.5 to
+367.0 ps at SS and 155.0 to 240.0 ps at FF, and the taps' worst hold slack
+is +172.0 ps at SS and +203.3 ps at FF, since every tap passes its port
+buffer, the slew buffers across the distance to its register and the hold
+buffers that the repair placed.
 
 8. Power and test
 =================

@@ -264,11 +264,70 @@ After the routes, the tree script was tidied without a change of
 behaviour. Its clock-tree stage gave the same arrivals as T2 to 0.1 ps and
 the same delay buffers.
 
-5. Not checked
+5. The top against the new partition
+====================================
+
+The top was then laid out again on the command slice (355dc8e) against the
+partition views. Each run below was read with the flat clock report at SS
+(``checks/flat/clock_report.tcl``, with the 5% derate); the tree figures
+come from the top's final database with its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 18 18 18
+
+   * - Run
+     - Change
+     - Top registers
+     - Partition registers
+     - Skew across levels
+   * - S1
+     - release 1.1 plan, 109a59b, tree builder's partition tree
+     - 316.2 to 354.9
+     - 420.7 to 441.7
+     - -103.2 to +114.7
+   * - S2
+     - S1 with the command slice; the placement moved
+     - 325.9 to 397.5
+     - 417.2 to 441.8
+     - -62.9 to +103.2
+   * - T1
+     - S2, clock wires at the wide rule's resistance in the balance
+     - balance unchanged, not routed
+     -
+     -
+   * - T3
+     - S2, balance corrected by a global route, partition T2
+     - 334.1 to 373.5
+     - 375.9 to 413.4
+     - -46.0 to +65.1
+
+S2 shows how far the top's trees move with the placement alone: the
+balance, which delays every tree whose earliest sink comes 40 ps ahead of
+the latest, read the west truth tree 58 ps later on the placement estimate
+than the routed layout did, against 7 to 37 ps for the other trees, so it
+delayed eleven trees up to a late end that the routed trees never reached.
+T1 priced the tree wires at the wide rule's resistance; the estimate was
+unchanged, because it already prices the planned nets by their layers.
+T3 corrects each tree's estimate by one global route of the trees before
+the balance. The global route read every tree 3 to 24 ps later than the
+estimate, not earlier as the extracted layout does, so the correction did
+not remove the error.
+
+With partition T2 the skew across levels passes at SS with 35 ps to spare
+on the paths into the partitions and 54 ps on the paths out, and every
+limit of the clock report passes at FF (top 236.1 to 283.0 ps, skew across
+levels -37.0 to +40.6 ps). The top's insertion limit is missed by 23.5 ps.
+Its latest sinks sit at the end of the largest trees: in T3 the undelayed
+tree of the third truth gate copy reaches 372.7 ps, of which its mid stage
+takes 83.5 ps with the wire from the gate copy, and the delayed trees were
+raised to that end. A faster top tree (shorter wires from the gate copies
+to the mid buffers, or more region points) was not tried.
+
+6. Not checked
 ==============
 
-The top was not rebuilt on T2's views, so the skew across levels and the
-top's window are derived, not measured. The partition's other sign-off
-checks (equivalence, gate-level simulation, DRC and LVS among them) were
-not run on T2. The tree adds 52 delay buffers and 405 kept clock cells in
-all; the partition's cell area rose from 6,868 to 7,059 um2.
+The partition's other sign-off checks (equivalence, gate-level simulation,
+DRC and LVS among them) were not run on T2 alone; they run in the release
+sign-off. The tree adds 52 delay buffers and 405 kept clock cells in all;
+the partition's cell area rose from 6,868 to 7,059 um2.

@@ -16,7 +16,7 @@ RUNS_RECORD    ?=
 # recipes.
 REPORT_LAYOUT := $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 
-.PHONY: clock-report-doc clock-structure clock-copies idle-ratio-doc runs-row report-files
+.PHONY: clock-report-doc clock-structure clock-copies region-enables idle-ratio-doc runs-row report-files
 
 # require_files FILES: fail on the first missing or empty file
 require_files = for file in $(1); do test -s $$file || { echo "FAIL $@: $$file is missing or empty"; exit 1; }; done
@@ -36,6 +36,15 @@ $(DOC_BUILD)/clock_copies_%.log: $(REPORT_LAYOUT) checks/report/clock_copies.tcl
 	@mv $@.part $@
 
 clock-copies: $(foreach corner,$(REPORT_CORNERS),$(DOC_BUILD)/clock_copies_$(corner).log)
+
+# Each top clock gate with its enable register, their distance, the gates
+# between them and the enable's setup slack at SS
+region-enables: $(TOP_DIR)/6_final.spef checks/report/region_enables.tcl
+	@mkdir -p $(DOC_BUILD)
+	@CORNER=SS LAYOUT=$(TOP_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) SDC=constraints/milarite_fea_func.sdc \
+	  $(PNR) -threads $(THREADS) -exit -no_init checks/report/region_enables.tcl > $(DOC_BUILD)/region_enables.log 2>&1 \
+	  || { tail -5 $(DOC_BUILD)/region_enables.log; echo "FAIL region-enables"; exit 1; }
+	@sed -n '/^gate /,/^region enables:/p' $(DOC_BUILD)/region_enables.log
 
 # Coordinates from both DEFs, then the picture of the top with its marks
 STRUCTURE_LEF := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
