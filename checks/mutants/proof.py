@@ -25,7 +25,7 @@ parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build/proof_h"
 parser.add_argument("--engine", help="sby engine line instead of the mutant's own")
 parser.add_argument("--timeout", type=int, default=600, help="seconds for each proof (default 600)")
 parser.add_argument("--bmc", type=int, metavar="STEPS",
-                    help="look for a difference within this many steps instead of proving (abc bmc3)")
+                    help="look for a difference within this many steps instead of proving (smtbmc yices)")
 args = parser.parse_args()
 args.build = args.build.resolve()
 
@@ -376,8 +376,12 @@ def prove(entry):
     number = entry["number"]
     folder = args.build / f"mutant_{number}"
     folder.mkdir(parents=True, exist_ok=True)
-    engine = args.engine or ("abc bmc3" if args.bmc else entry.get("engine", "abc pdr"))
-    depth = args.bmc or entry.get("depth", 20)
+    # A mutant that must differ is only searched to its depth, never proved.
+    # abc bmc3 reported frame-1 differences here that the SMT model does not
+    # replay, so the search runs in smtbmc.
+    search = args.bmc or (entry.get("depth", 20) if entry.get("expect") == "difference" else None)
+    engine = args.engine or ("smtbmc yices" if search else entry.get("engine", "abc pdr"))
+    depth = search or entry.get("depth", 20)
     started = time.monotonic()
     try:
         files = write_mutant(entry, folder / "gate_rtl")
@@ -387,7 +391,7 @@ def prove(entry):
         run_yosys("miter.ys", {"DIR": str(folder)}, folder / "miter.log")
         shared, _ = share_powerup(gold, gate, folder)
         run_yosys("model.ys", {"DIR": str(folder)}, folder / "model.log")
-        (folder / "proof.sby").write_text(SBY.format(mode="bmc" if args.bmc else "prove", timeout=args.timeout,
+        (folder / "proof.sby").write_text(SBY.format(mode="bmc" if search else "prove", timeout=args.timeout,
                                                      engine=engine, depth=depth, model=folder / "model.il"))
         with open(folder / "sby.log", "w") as handle:
             subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
@@ -401,7 +405,7 @@ def prove(entry):
                f"state in both, {seconds:.0f} s, {engine}")
     if only:
         summary += f"; in one design only: {', '.join(only)}"
-    if verdict == "PASS" and args.bmc:
+    if verdict == "PASS" and search:
         print(f"FAIL mutant {number}: no difference within {depth} steps, which proves nothing beyond them ({summary})")
         return False
     if verdict == "PASS":
