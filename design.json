@@ -49,7 +49,7 @@
     {"port": "lane_clk5", "period_ns": 0.8463, "target_ns": 0.8463},
     {"port": "lane_clk6", "period_ns": 0.8463, "target_ns": 0.8463},
     {"port": "lane_clk7", "period_ns": 0.8463, "target_ns": 0.8463},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -79,7 +79,9 @@
       "+test=enable_cycle",
       "+test=lead",
       "+test=registers",
-      "+test=idle"
+      "+test=idle",
+      "+test=commands",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -333,8 +333,11 @@ the change or the state of each.
      - The top's registers came at 349 ps against 350 on one route, while
        the trunk moved by up to 15 ps between routes of the same plan.
      - high
-     - The delayed trees are held 5 ps short of the latest tree; a margin
-       of 15 ps would need a faster trunk or partition.
+     - The partition's core tree is now planned and 26 ps faster at its
+       late end (runs record cts_06), which gives the skew across levels
+       35 ps of margin in run T3; the top's own trees still reach 373.5 ps
+       there, 23.5 ps over the limit, so the margin on the top's insertion
+       is not met.
      - open
    * - L2
      - The requirements give their targets with OCV, while section 7.2
@@ -357,16 +360,20 @@ the change or the state of each.
        rest on one route and are no wider than the variation between
        routes.
      - medium
-     - Guard bands, shown on three or more routes.
+     - Guard bands, shown on three or more routes. Runs S1, S2 and T3 of
+       cts_06 show the top's late end at 354.9, 397.5 and 373.5 ps with the
+       same plan, so no guard band holds for it yet.
      - open
    * - L5
      - Hold across levels is not budgeted: partition registers clock up to
        about 100 ps after the top's, so paths into the partitions need hold
        delay and paths out lose setup.
      - high
-     - The routed repair pads functional hold; the shift-mode scan inputs
-       into the partitions are the ends to watch.
-     - open
+     - Section 7.2 gives the skew that hold must cover in each direction
+       (into the partitions up to 65 ps at SS and 41 ps at FF in run T3);
+       the routed repair places that delay, and a budget table per
+       direction and corner is open (finding M6).
+     - settled in text; budget open
    * - L6
      - The scan clock's route from the west edge, the lane-clock muxes and
        lockup latches are not in sections 6.2 and 7.

@@ -765,10 +765,13 @@ in the table below.
    * - ``core_rst_n``
      - Clears ``LANE_ENABLE``, every counter, the entry FIFOs, the merge tree,
        the log banks, the output stage and a response not yet taken, and
-       drops alignment on every lane. A record offered on ``rec_*`` when the
-       reset is asserted is withdrawn without a transfer. ``cmd_ready`` and
-       ``rec_valid`` are low during the reset and for up to 4 cycles after
-       it ends. Truth words are ignored over the same time.
+       drops alignment on every lane. ``cmd_ready`` and ``rec_valid`` fall at
+       the first ``core_clk`` edge after ``core_rst_n`` is asserted, and
+       stay low during the reset and for up to 4 cycles after it ends. A
+       record or packet still offered at that edge transfers there if the
+       other side is ready, and is withdrawn otherwise; its response is not
+       offered after the reset. Truth words are ignored over the same
+       time.
    * - ``lane_rst_n{k}``
      - Stops lane ``k``'s writes to its delay line and holds its write
        pointer. The core side drops lane ``k``'s alignment and forgets its

@@ -338,6 +338,198 @@ module milarite_fea_tb;
   end
 
   // ==========================================================================
+  // Command channel rules
+  // ==========================================================================
+
+  // The rules are judged at the pins in every run, on their own state, so
+  // that they hold whatever the driver below believes about its packets.
+  localparam int RESET_READY_WAIT = 4;
+
+  packet_t     rule_pending [$];
+  longint      rule_transfers;
+  longint      rule_responses;
+  longint      rule_cleared;
+  longint      rule_transfer_edge;
+  longint      rule_response_edge;
+  longint      rule_release_edge;
+  bit          rule_in_reset;
+  bit          rule_quiet;
+  bit          rule_ready_before;
+  bit          rule_transfer_before;
+  bit          rule_ready_reported;
+
+  bit          burst_active;
+  bit          burst_follow;
+  packet_t     burst_packets [$];
+  longint      burst_gaps [$];
+  logic [7:0]  enable_shadow;
+
+  // Expected status and read data in the commands run, which carries no
+  // traffic, so only registers with a fixed value are read there
+  function automatic void judge_response(packet_t packet, record_t record);
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          known;
+    status = packet_status(packet);
+    data   = 32'h0;
+    known  = 1'b1;
+    if (status == RESPONSE_DONE && packet[63:60] == OPCODE_READ) begin
+      if (packet[59:56] == TARGET_TOP) begin
+        case (packet[47:40])
+          TOP_ID          : data = ID_VALUE;
+          TOP_LANE_ENABLE : data = {24'h0, enable_shadow};
+          8'h03, 8'h06    : data = 32'h0;
+          default         : known = 1'b0;
+        endcase
+      end else begin
+        known = packet[47:40] inside {LANE_CONTROL, LANE_ALIGN_COUNT, 8'h03, 8'h04, 8'h14};
+      end
+    end
+    if (status == RESPONSE_DONE && packet[63:60] == OPCODE_WRITE
+        && packet[59:56] == TARGET_TOP && packet[47:40] == TOP_LANE_ENABLE) begin
+      enable_shadow = packet[7:0];
+    end
+    if (record[33:32] !== status || (known && record[31:0] !== data)) begin
+      fail($sformatf("response %h to packet %h, expected status %0d and data %h",
+                     record[33:0], packet, status, data));
+    end
+  endfunction
+
+  function automatic void command_rules(longint cycle);
+    bit      transfer;
+    bit      response;
+    packet_t packet;
+
+    // core reset
+    if (core_rst_n !== 1'b1) begin
+      // Both outputs fall at the first edge in the reset, and what is
+      // offered and taken at that edge transfers there.
+      if (rule_in_reset && (cmd_ready !== 1'b0 || rec_valid !== 1'b0)) begin
+        fail($sformatf("cmd_ready %b or rec_valid %b not low during core reset", cmd_ready, rec_valid));
+      end
+      if (!rule_in_reset) begin
+        if (rec_valid === 1'b1 && rec_ready === 1'b1 && rec_data[255] === 1'b1 && rule_pending.size() != 0) begin
+          void'(rule_pending.pop_front());
+          rule_responses++;
+        end
+        if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+          rule_pending.push_back(cmd_data);
+          rule_transfers++;
+        end
+      end
+      rule_cleared         += rule_pending.size();
+      rule_pending.delete();
+      rule_in_reset        = 1'b1;
+      rule_quiet           = 1'b1;
+      rule_response_edge   = -1;
+      rule_ready_before    = 1'b0;
+      rule_transfer_before = 1'b0;
+      enable_shadow        = 8'h00;
+      return;
+    end
+    if (rule_in_reset) begin
+      rule_in_reset     = 1'b0;
+      rule_release_edge = cycle;
+    end
+    transfer = cmd_valid === 1'b1 && cmd_ready === 1'b1;
+    response = rec_valid === 1'b1 && rec_ready === 1'b1 && rec_data[255] === 1'b1;
+
+    // acceptance
+    if (rule_pending.size() != 0 && cmd_ready !== 1'b0 && !rule_ready_reported) begin
+      fail($sformatf("cmd_ready %b before the response to packet %h was taken", cmd_ready, rule_pending[0]));
+      rule_ready_reported = 1'b1;
+    end
+    if (cycle == rule_response_edge + 1 && cmd_ready !== 1'b0) begin
+      fail($sformatf("cmd_ready %b in the first cycle after the response transfer", cmd_ready));
+    end
+    if (cycle == rule_response_edge + 2 && cmd_ready !== 1'b1) begin
+      fail($sformatf("cmd_ready %b in the second cycle after the response transfer", cmd_ready));
+    end
+    if (rule_ready_before && !rule_transfer_before && cmd_ready !== 1'b1) begin
+      fail("cmd_ready fell without a transfer");
+    end
+    if (cycle == rule_release_edge + RESET_READY_WAIT && rule_transfer_edge < rule_release_edge
+        && cmd_ready !== 1'b1) begin
+      fail($sformatf("cmd_ready still low %0d cycles after the core reset ended", RESET_READY_WAIT));
+    end
+    if (rule_quiet && rec_valid !== 1'b0) begin
+      fail("record offered after a core reset before any packet was taken");
+    end
+
+    // responses in packet order
+    if (response) begin
+      if (rule_pending.size() == 0) begin
+        fail($sformatf("response to packet %h with no packet waiting", rec_data[127:64]));
+      end else begin
+        packet = rule_pending.pop_front();
+        if (rec_data[127:64] !== packet) begin
+          fail($sformatf("response to packet %h where packet %h was due", rec_data[127:64], packet));
+        end else if (test_name == "commands") begin
+          judge_response(packet, rec_data);
+        end
+      end
+      rule_responses++;
+      rule_response_edge = cycle;
+    end
+
+    if (transfer) begin
+      if (burst_active && burst_follow) begin
+        burst_gaps.push_back(cycle - rule_response_edge);
+      end
+      burst_follow        = burst_active;
+      rule_pending.push_back(cmd_data);
+      rule_transfers++;
+      rule_transfer_edge  = cycle;
+      rule_quiet          = 1'b0;
+      rule_ready_reported = 1'b0;
+    end
+    rule_ready_before    = cmd_ready === 1'b1;
+    rule_transfer_before = transfer;
+  endfunction
+
+  // Back-to-back sender: the next packet goes out in the cycle after each
+  // transfer, so one is waiting whenever cmd_ready falls
+  function automatic void burst_drive(longint cycle);
+    if (!burst_active || (cmd_valid && rule_transfer_edge != cycle - 1)) begin
+      return;
+    end
+    cmd_valid = 1'b0;
+    if (burst_packets.size() != 0) begin
+      cmd_valid      = 1'b1;
+      cmd_data       = burst_packets.pop_front();
+      cmd_offer_edge = cycle;
+    end
+  endfunction
+
+  initial begin : command_channel_rules
+    rule_pending.delete();
+    rule_transfers       = 0;
+    rule_responses       = 0;
+    rule_cleared         = 0;
+    rule_transfer_edge   = -1;
+    rule_response_edge   = -1;
+    rule_release_edge    = -1;
+    rule_in_reset        = 1'b0;
+    rule_quiet           = 1'b0;
+    rule_ready_before    = 1'b0;
+    rule_transfer_before = 1'b0;
+    rule_ready_reported  = 1'b0;
+    burst_active         = 1'b0;
+    burst_follow         = 1'b0;
+    burst_packets.delete();
+    burst_gaps.delete();
+    enable_shadow        = 8'h00;
+    wait (monitor_on);
+    forever begin
+      @(negedge core_clk);
+      #(2 * SAMPLE_NS);
+      if (running && monitor_on) begin
+        command_rules(core_edge + 1);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Core-side driver and monitor
   // ==========================================================================
 
@@ -430,7 +622,11 @@ module milarite_fea_tb;
     records_taken = 0;
     enable_mask   = 8'h00;
     offer_held    = 1'b0;
-    if (outstanding || cmd_valid) begin
+    if (test_name == "commands") begin
+      // The packet in flight gets no response
+      cmd_taken   = cmd_taken - longint'(outstanding);
+      outstanding = 1'b0;
+    end else if (outstanding || cmd_valid) begin
       fatal("bench: core reset with a packet in flight");
     end
   endfunction
@@ -455,6 +651,7 @@ module milarite_fea_tb;
       cmd_offer_edge = cycle;
     end
     rec_ready = core_rst_n && monitor_on && ready_policy(cycle);
+    burst_drive(cycle);
   endfunction
 
   function automatic void take_entry_record(longint cycle, record_t record);
@@ -1816,6 +2013,212 @@ module milarite_fea_tb;
   endtask
 
   // ==========================================================================
+  // Command channel runs
+  // ==========================================================================
+
+  function automatic logic [7:0] lane_fixed_address(logic [2:0] pick);
+    case (pick)
+      3'd0    : return LANE_CONTROL;
+      3'd1    : return LANE_ALIGN_COUNT;
+      3'd2    : return 8'h03;
+      3'd3    : return 8'h04;
+      default : return 8'h14;
+    endcase
+  endfunction
+
+  // Reads of fixed values, writes, unknown targets and unknown opcodes
+  function automatic packet_t burst_packet();
+    logic [63:0] draw;
+    logic [3:0]  opcode;
+    draw   = packet_random.next();
+    opcode = draw[19:16];
+    if (opcode == OPCODE_WRITE || opcode == OPCODE_READ) begin
+      opcode = opcode + 4'd2;
+    end
+    case (packet_random.below(9))
+      0, 1    : return new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, {24'h0, draw[7:0]});
+      2, 3    : return new_packet(OPCODE_READ, TARGET_TOP, TOP_LANE_ENABLE, draw[63:32]);
+      4       : return new_packet(OPCODE_READ, TARGET_TOP, draw[12] ? TOP_ID : (draw[13] ? 8'h03 : 8'h06), draw[63:32]);
+      5       : return new_packet(OPCODE_READ, {1'b0, draw[10:8]}, lane_fixed_address(draw[15:13]), draw[63:32]);
+      6       : return new_packet(OPCODE_WRITE, {1'b0, draw[10:8]}, draw[12] ? LANE_CONTROL : 8'h15, 32'h1);
+      7       : return new_packet(draw[11] ? OPCODE_READ : OPCODE_WRITE, 4'(8 + draw[23:20] % 7), draw[31:24], draw[63:32]);
+      default : return new_packet(opcode, draw[23:20], draw[31:24], draw[63:32]);
+    endcase
+  endfunction
+
+  task automatic wait_burst_done();
+    while (burst_packets.size() != 0 || cmd_valid || rule_pending.size() != 0) begin
+      @(posedge core_clk);
+    end
+    burst_active = 1'b0;
+  endtask
+
+  // With cmd_valid held high, each packet after the first must be taken in
+  // the second cycle after the previous response
+  task automatic run_burst(input int count, input string name);
+    longint first;
+    int     late;
+    first        = core_edge;
+    burst_follow = 1'b0;
+    burst_gaps.delete();
+    repeat (count) begin
+      burst_packets.push_back(burst_packet());
+    end
+    burst_active = 1'b1;
+    wait_burst_done();
+    late = 0;
+    foreach (burst_gaps[index]) begin
+      if (burst_gaps[index] != 2) begin
+        late++;
+      end
+    end
+    note($sformatf("%s: %0d packets back to back in %0d cycles, %0d of %0d taken other than 2 cycles after the previous response",
+                   name, count, core_edge - first, late, burst_gaps.size()));
+    if (late != 0 || burst_gaps.size() != count - 1) begin
+      fail($sformatf("%s: %0d packets not taken 2 cycles after the previous response, %0d gaps seen for %0d packets",
+                     name, late, burst_gaps.size(), count));
+    end
+  endtask
+
+  // A core reset after a packet's transfer, before its response is taken.
+  // The next packet goes on the pins in the cycle after the transfer and is
+  // held through the reset.
+  task automatic reset_in_packet(input int delay, input bit hold_response);
+    longint cleared;
+    longint wanted;
+    longint take;
+    longint next_take;
+    string  offered;
+    cleared = rule_cleared;
+    offered = hold_response ? " with its response offered" : "";
+    wanted  = rule_transfers + 1;
+    if (hold_response) begin
+      ready_low_from.push_back(core_edge + 1);
+      ready_low_until.push_back(core_edge + 1000);
+    end
+    burst_follow = 1'b0;
+    burst_packets.push_back(new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, 32'(8'h5A + 8'(delay))));
+    burst_packets.push_back(new_packet(OPCODE_READ, TARGET_TOP, TOP_LANE_ENABLE, 32'h0));
+    burst_packets.push_back(new_packet(OPCODE_READ, TARGET_TOP, TOP_ID, 32'h0));
+    burst_active = 1'b1;
+    while (rule_transfers < wanted) begin
+      @(posedge core_clk);
+    end
+    take = rule_transfer_edge;
+
+    // the response waits on rec_* when the reset comes
+    if (hold_response) begin
+      while (rec_valid !== 1'b1 && core_edge < take + 200) begin
+        @(posedge core_clk);
+      end
+      core_reset_assert = core_edge + 1 + delay;
+    end else begin
+      core_reset_assert = take + delay;
+    end
+    core_reset_release = core_reset_assert + 8;
+    if (hold_response) begin
+      ready_low_until[ready_low_until.size() - 1] = core_reset_release;
+    end
+    wait_edge(core_reset_release);
+    if (rule_cleared != cleared + 1) begin
+      fatal($sformatf("bench timing: packet taken at cycle %0d was answered before the core reset at cycle %0d",
+                      take, core_reset_assert));
+    end
+
+    while (rule_transfers < wanted + 1) begin
+      @(posedge core_clk);
+    end
+    next_take = rule_transfer_edge;
+    wait_burst_done();
+    note($sformatf("core reset %0d cycles after the transfer at cycle %0d%s, held packet taken %0d cycles after the reset ended",
+                   core_reset_assert - take, take, offered,
+                   next_take - core_reset_release));
+  endtask
+
+  task automatic packet_after_reset();
+    longint      take;
+    logic [31:0] data;
+    write_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0000_00C3, take);
+    core_reset_assert  = core_edge + 4;
+    core_reset_release = core_reset_assert + 6;
+    wait_edge(core_reset_release - 1);
+    command(new_packet(OPCODE_READ, TARGET_TOP, TOP_LANE_ENABLE, 32'h0), data, take);
+    if (cmd_offer_edge != core_reset_release) begin
+      fatal($sformatf("bench timing: packet offered at cycle %0d, the core reset ended at cycle %0d",
+                      cmd_offer_edge, core_reset_release));
+    end
+    note($sformatf("packet offered in the first cycle after the core reset taken %0d cycles later", take - core_reset_release));
+    if (take > core_reset_release + RESET_READY_WAIT) begin
+      fail($sformatf("packet offered at the end of the core reset taken at cycle %0d, %0d cycles late",
+                     take, take - core_reset_release));
+    end
+    if (data !== 32'h0) begin
+      fail($sformatf("LANE_ENABLE reads %h after the core reset", data));
+    end
+  endtask
+
+  task automatic run_commands();
+    longint take;
+    check_idle_top();
+
+    // back to back, first with rec_ready high, then with it random
+    run_burst(48, "rec_ready high");
+    ready_random_from  = core_edge;
+    ready_random_until = core_edge + 100000;
+    ready_random_ppm   = 500000;
+    run_burst(48, "rec_ready random");
+    ready_random_until = core_edge;
+
+    // core resets with a packet in flight
+    reset_in_packet(1, 1'b0);
+    reset_in_packet(4, 1'b0);
+    reset_in_packet(2, 1'b1);
+
+    packet_after_reset();
+    run_burst(16, "after the core resets");
+
+    write_register(TARGET_TOP, TOP_LANE_ENABLE, 32'h0, take);
+    wait_gates_closed("after the last packet");
+    check_idle_top();
+    check_records_sent();
+
+    // the rules sample after the driver's monitor, so let them catch up
+    wait_edge(core_edge + 2);
+    note($sformatf("%0d transfers, %0d responses, %0d packets cleared by core resets",
+                   rule_transfers, rule_responses, rule_cleared));
+    if (rule_cleared != 3 || rule_transfers != rule_responses + rule_cleared) begin
+      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 3 resets",
+                     rule_transfers, rule_responses, rule_cleared));
+    end
+  endtask
+
+  // ==========================================================================
+  // Scan clock in functional mode
+  // ==========================================================================
+
+  // scan_clk runs at 100 MHz from the start while test_mode and scan_en stay
+  // low. No clock root may take it, so the traffic must compare as it does
+  // with scan_clk held low.
+  initial begin : scan_clock_functional
+    wait (clocks_ready);
+    if (test_name == "scan_clock") begin
+      forever begin
+        #5.0;
+        scan_clk = !scan_clk;
+      end
+    end
+  end
+
+  task automatic run_scan_clock();
+    schedule_run(0, num_sf, FIRST_PIN);
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+  endtask
+
+  // ==========================================================================
   // Run set-up
   // ==========================================================================
 
@@ -1836,6 +2239,8 @@ module milarite_fea_tb;
       "lead"         : num_sf = 11;
       "registers"    : num_sf = 8;
       "idle"         : num_sf = 19;
+      "commands"     : num_sf = 1;
+      "scan_clock"   : num_sf = 3;
       default        : begin
         $display("Unknown run +test=%s", test_name);
         failures++;
@@ -1964,6 +2369,11 @@ module milarite_fea_tb;
           set_kind(lane, 6, 6, KIND_CUT);
         end
       end
+      "scan_clock" : begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+        end
+      end
       default : ;
     endcase
   endtask
@@ -2072,6 +2482,8 @@ module milarite_fea_tb;
       "lead"         : run_lead();
       "registers"    : run_registers();
       "idle"         : run_idle();
+      "commands"     : run_commands();
+      "scan_clock"   : run_scan_clock();
       default        : ;
     endcase
     end_run();
