@@ -1,0 +1,113 @@
+..
+   ============================================================================
+   release_1_2.rst : the release 1.2 run of both levels
+   ============================================================================
+
+==================
+Run release_1_2
+==================
+
+1. Run
+======
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` was run in a
+clean checkout of commit 20e6cd4 with ``build/`` empty, from 00:21 UTC. The
+checkout stood beside the locked limits, so the lock check compared them
+(2 of 2 passed). The parts took the times given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - From, UTC
+     - Time
+   * - Synthesis and layout of both levels, GDS included
+     - 00:21
+     - 27 min
+   * - Partition sign-off (``-j 4``)
+     - 00:48
+     - 80 min
+   * - Own checks (four threads)
+     - 00:48
+     - about 75 min
+   * - Top sign-off (``-j 8``)
+     - 00:48
+     - see section 2
+
+The machine ran other work beside the first part of this run, which
+lengthened the partition's run against release 1.1 (24 min).
+
+2. Sign-off
+===========
+
+The partition passed every check (SIGNOFF PASS, 28 checks). With the
+planned core tree its setup slack is +39.2 ps and its hold slack +15.0 ps
+at the worst corner (release 1.1: +52.8 and +13.7 ps), 51.32 mW on the
+workload, cell area 6,171.9 um2. Its mutant check caught 26 of 30 and 18
+of 20; the survivors are #6, #8, #17, #21, #98 and #109 (runs record
+mutants).
+
+The top's run had passed lock, size, design, structure, equiv, bench (22 of
+22), coverage, rtl, gatesim (20 of 20), mutants, placement, lvs and
+crossings when this record was first written; the rest was still running.
+Its survivors are #3, #15, #92 and #105; #20 is now caught by the
+``scan_clock`` run. The same layouts, laid out before the run as trial T3
+(runs record cts_06), read setup -2.4 ps at SS on one truth input
+(``truth_data[1158]`` into ``u_truth_dist.pin_data[1158]``) and hold
++7.8 ps in ``signoff run --only slack``; the command ports, which missed in
+release 1.1, met setup.
+
+3. Own checks
+=============
+
+The own checks gave the results in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Check
+     - Result
+     - Figures
+   * - ``clock-report``
+     - fails
+     - SS: top registers 334.1 to 373.5 ps against 350, log banks 330.2 to
+       339.2 ps, partition registers 375.9 to 413.4 ps, skew across levels
+       -46.0 to +65.1 ps (passes), trunk at the gates 235.8 to 249.1 ps
+       within 13.3 ps; FF passes
+   * - ``clock-report-test``, ``flat-timing-test``
+     - pass
+     - each bad input rejected
+   * - ``flat-timing``
+     - passes
+     - both modes at SS and FF, with the top's port budgets counted from the
+       top's own registers
+   * - ``scan-shift-*``, ``scan-enable-*``
+     - pass
+     - 5 and 16 chains; largest scan-enable fanout 46 and 34; every bad
+       input rejected
+   * - ``slvt-share``
+     - passes
+     - partition 17.2%, top 28.4%
+   * - ``utilization``, ``four-state-reset``, ``latency``, ``idle-ratio``
+     - pass
+     - 68.5% and 49.5%; no X or Z after reset on RTL, synthesized and
+       routed netlists; 8 cycles; 8.2%
+   * - ``s3-carry``
+     - passes
+     - 172 checks; the bad input is rejected
+   * - ``mutant-proofs``
+     - fails
+     - #17 and #92 proved; #6 and #21 undecided after 304 and 373 s; #109
+       stops at a register assertion in step 1 with no proof written
+   * - ``mutant-proofs-test``
+     - passes
+     - its bad case, mutant 900, shows a difference at step 3 after 3 s
+
+4. Not done
+===========
+
+The top's remaining misses are the clock report's insertion limit (23.5 ps
+over at SS) and, on the trial reading of the same layouts, one setup end
+at -2.4 ps. No ECO was run on the routed top for that end.
