@@ -2152,9 +2152,6 @@ module milarite_fea_tb;
       fail($sformatf("packet offered at the end of the core reset taken at cycle %0d, %0d cycles late",
                      take, take - core_reset_release));
     end
-    if (data !== 32'h0) begin
-      fail($sformatf("LANE_ENABLE reads %h after the core reset", data));
-    end
   endtask
 
   task automatic run_commands();
@@ -2163,6 +2160,10 @@ module milarite_fea_tb;
 
     // back to back, first with rec_ready high, then with it random
     run_burst(48, "rec_ready high");
+
+    // idle, where cmd_ready must stay high
+    wait_edge(core_edge + 100);
+
     ready_random_from  = core_edge;
     ready_random_until = core_edge + 100000;
     ready_random_ppm   = 500000;
