@@ -29,3 +29,4 @@ release_1_1,195a6dd,fea_lane,6_final,19.7,0.0,1.5,52.8,13.7,0,0,6868,release_1_1
 release_1_1,195a6dd,milarite_fea,6_final,0.0,0.0,-8.2,-7.4,7.4,15,0,100183,release_1_1.rst,"build/layout/milarite_fea reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs; sign-off figures from that run's report (runs/signoff.csv)"
 cts_06_R,none,fea_lane,6_final,9.0,0.0,8.7,38.9,14.0,0,0,7053,cts_06_partition_tree.rst,"build/attempts/R/fea_lane reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; layout not at a commit; sign-off figures from signoff --only slack,clocks,electrical"
 cts_06_T2,none,fea_lane,6_final,20.3,0.0,9.4,39.2,15.0,0,0,7059,cts_06_partition_tree.rst,"build/layout/fea_lane reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; layout not at a commit; sign-off figures from signoff --only slack,clocks,electrical"
+release_1_2,20e6cd4,fea_lane,6_final,20.3,0.0,9.4,39.2,15.0,0,0,7059,release_1_2.rst,"build/layout/fea_lane reports and logs of the release checkout; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; sign-off figures from that run's report.json"
