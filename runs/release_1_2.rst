@@ -33,7 +33,7 @@ checkout stood beside the locked limits, so the lock check compared them
      - about 75 min
    * - Top sign-off (``-j 8``)
      - 00:48
-     - see section 2
+     - not ended at 04:00
 
 The machine ran other work beside the first part of this run, which
 lengthened the partition's run against release 1.1 (24 min).
@@ -48,15 +48,35 @@ workload, cell area 6,171.9 um2. Its mutant check caught 26 of 30 and 18
 of 20; the survivors are #6, #8, #17, #21, #98 and #109 (runs record
 mutants).
 
-The top's run had passed lock, size, design, structure, equiv, bench (22 of
-22), coverage, rtl, gatesim (20 of 20), mutants, placement, lvs and
-crossings when this record was first written; the rest was still running.
-Its survivors are #3, #15, #92 and #105; #20 is now caught by the
-``scan_clock`` run. The same layouts, laid out before the run as trial T3
-(runs record cts_06), read setup -2.4 ps at SS on one truth input
-(``truth_data[1158]`` into ``u_truth_dist.pin_data[1158]``) and hold
-+7.8 ps in ``signoff run --only slack``; the command ports, which missed in
-release 1.1, met setup.
+The top's run had not ended when this session closed, at 04:00 UTC: its
+constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``)
+and ``ir``, ``routing`` and ``record`` were still running, so the top has
+no verdict from this run. The checks that had ended are given in the table
+below (``runs/signoff_milarite_fea.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Check
+     - Result
+     - Figures
+   * - ``slack``
+     - open
+     - 41 of 42: setup -2.4 ps at SS from ``truth_data[1158]`` into
+       ``u_truth_dist.pin_data[1158]``, one of 18,824 endpoints; hold met.
+       The command ports, which missed in release 1.1, meet setup
+   * - ``mutants``
+     - passes
+     - survivors #3, #15, #92 and #105; #20 is now caught by the
+       ``scan_clock`` run
+   * - ``lock``, ``size``, ``design``, ``structure``, ``equiv``, ``bench``,
+       ``coverage``, ``rtl``, ``gatesim``, ``placement``, ``lvs``,
+       ``crossings``, ``power``, ``grid``, ``parasitics``, ``electrical``,
+       ``corners``, ``macros``, ``drc``
+     - pass
+     - bench 22 of 22, gatesim 20 of 20, crossings 7 of 7, electrical 13
+       of 13, drc 3 of 3
 
 3. Own checks
 =============
@@ -109,5 +129,8 @@ The own checks gave the results in the table below.
 ===========
 
 The top's remaining misses are the clock report's insertion limit (23.5 ps
-over at SS) and, on the trial reading of the same layouts, one setup end
-at -2.4 ps. No ECO was run on the routed top for that end.
+over at SS) and one setup end at -2.4 ps. No ECO was run on the routed top
+for that end. The top's run did not end within the session, so its
+constraint audits, ``ir``, ``routing`` and ``record`` have no result here,
+``runs/signoff.csv`` was not renewed, and ``make handoff`` was not rebuilt
+from these layouts.
