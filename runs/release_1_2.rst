@@ -48,10 +48,11 @@ workload, cell area 6,171.9 um2. Its mutant check caught 26 of 30 and 18
 of 20; the survivors are #6, #8, #17, #21, #98 and #109 (runs record
 mutants).
 
-The top's run had not ended when this session closed, at 04:00 UTC: its
-constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``)
-and ``ir``, ``routing`` and ``record`` were still running, so the top has
-no verdict from this run. The checks that had ended are given in the table
+The top's run had not ended at 04:06 UTC: ``ir``, ``routing`` and
+``record`` were still running, so the top has no verdict from this run.
+``clocks`` (34 of 34), ``constrained`` (19 of 19), ``sdc`` (29 of 29) and
+``exceptions`` (3 of 3) passed, so the mended shift constraints of 34a380d
+now pass in a whole run. The checks that had ended are given in the table
 below (``runs/signoff_milarite_fea.txt``).
 
 .. list-table::
@@ -130,7 +131,7 @@ The own checks gave the results in the table below.
 
 The top's remaining misses are the clock report's insertion limit (23.5 ps
 over at SS) and one setup end at -2.4 ps. No ECO was run on the routed top
-for that end. The top's run did not end within the session, so its
-constraint audits, ``ir``, ``routing`` and ``record`` have no result here,
+for that end. The top's run did not end within the session, so ``ir``, ``routing`` and
+``record`` have no result here,
 ``runs/signoff.csv`` was not renewed, and ``make handoff`` was not rebuilt
 from these layouts.
