@@ -1694,6 +1694,23 @@ module milarite_fea_tb;
     final_checks();
   endtask
 
+  task automatic stale_word_beat(input int lane, input int superframe, input int off, input int on);
+    longint     stale_edge;
+    logic [7:0] mask;
+    mask       = 8'hFF & ~(8'h01 << lane);
+    stale_edge = (lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) - CORE_FIRST_FS) / core_period_fs;
+    note($sformatf("lane %0d superframe %0d start word %0d fs after core edge %0d", lane, superframe,
+                   (lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) - CORE_FIRST_FS) % core_period_fs, stale_edge));
+    set_lane_enable(mask, stale_edge + off);
+    if (cmd_take_edge != stale_edge + off) begin
+      fatal($sformatf("bench timing: lane %0d disable taken at cycle %0d, planned %0d", lane, cmd_take_edge, stale_edge + off));
+    end
+    set_lane_enable(8'hFF, stale_edge + on);
+    if (cmd_take_edge != stale_edge + on) begin
+      fatal($sformatf("bench timing: lane %0d enable taken at cycle %0d, planned %0d", lane, cmd_take_edge, stale_edge + on));
+    end
+  endtask
+
   task automatic run_lane_reset();
     longint      cycle;
     longint      assert_edge;
@@ -1730,15 +1747,7 @@ module milarite_fea_tb;
     // clocks' beat where the top's and the partition's copies of the enable
     // change inside one lane cycle. A word left from before the gate closed
     // must still never reach the delay line, so superframe 3 is not compared.
-    stale_edge = (lane_time_fs(5, lane_start[slot_of(5, 3)]) - CORE_FIRST_FS) / core_period_fs;
-    set_lane_enable(8'hDF, stale_edge + STALE_OFF);
-    if (cmd_take_edge != stale_edge + STALE_OFF) begin
-      fatal($sformatf("bench timing: lane 5 disable taken at cycle %0d, planned %0d", cmd_take_edge, stale_edge + STALE_OFF));
-    end
-    set_lane_enable(8'hFF, stale_edge + STALE_ON);
-    if (cmd_take_edge != stale_edge + STALE_ON) begin
-      fatal($sformatf("bench timing: lane 5 enable taken at cycle %0d, planned %0d", cmd_take_edge, stale_edge + STALE_ON));
-    end
+    stale_word_beat(5, 3, STALE_OFF, STALE_ON);
 
     // lane 3 reset in mid-superframe, status read while held
     assert_edge  = lane_cycle_at(3, core_time_fs(pin(3) + 40));
@@ -1766,6 +1775,11 @@ module milarite_fea_tb;
     if (data[2:0] !== 3'b111) begin
       fail($sformatf("lane 7 STATUS %h after its reset", data));
     end
+
+    // The same case on lane 0. Its clock phase needs the disable one cycle
+    // earlier for the start word to be the port register's last word, and
+    // its lead of 32 words puts the enable in the beat.
+    stale_word_beat(0, 6, STALE_OFF - 1, STALE_ON);
 
     wait_truth_done();
     wait_drained();
@@ -2299,7 +2313,7 @@ module milarite_fea_tb;
         set_kind(2, 4, 4, KIND_SKIP);
       end
       "lane_reset" : begin
-        lead = '{40, 45, 50, 30, 60, 65, 90, 50};
+        lead = '{32, 45, 50, 30, 60, 65, 90, 50};
         for (int lane = 0; lane < LANES; lane++) begin
           set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
         end
@@ -2309,6 +2323,8 @@ module milarite_fea_tb;
         set_kind(7, 1, 3, KIND_SKIP);
         set_kind(5, 2, 2, KIND_CUT);
         set_kind(5, 3, 3, KIND_SKIP);
+        set_kind(0, 5, 5, KIND_CUT);
+        set_kind(0, 6, 6, KIND_SKIP);
       end
       "enable_cycle" : begin
         lead = '{24, 26, 60, 64, 50, 60, 40, 44};
