@@ -491,8 +491,8 @@ table below.
 
 Each lane's entries appear in the record stream in the order in which the lane
 produced them, in codeword order, with the three extension entries of a
-codeword after its head entry. Entries of different lanes can appear in any
-order, and in one record. A lane's extension entries can be separated from
+codeword after its head entry. Entries of different lanes can share a record,
+and the lanes are served in the order of section 5.7. A lane's extension entries can be separated from
 their head entry by other lanes' entries.
 
 No entry is lost while ``rec_ready`` is high, at raw bit error rates up to
@@ -541,6 +541,34 @@ leaves after at most two entry records that were already in the stage.
 Responses are never dropped; the output stage is free-running, so a response
 leaves with every lane disabled and with the log banks empty. ``rec_valid``
 stays high until the transfer, and ``rec_data`` is held.
+
+5.7 Lane service order
+----------------------
+
+The merge tree serves the lanes' entry ports once per core cycle, and the
+entries served in one cycle form one record. Records are dropped only at the
+lane entry FIFOs (section 5.4), so the order of service decides which lanes
+lose entries under back-pressure.
+
+One lane leads in every core cycle. Lane 0 leads in the first cycle after
+the block leaves core reset, and the lead moves on by one lane, modulo 8, in
+every core cycle, whether or not the log banks have room. In a cycle with
+room, the lanes are taken in rotating order from the lead lane, as follows:
+
+* Lanes that offer two entries are served first, two of them at most.
+* Lanes that offer one entry then fill the record up to five entries. A lane
+  whose single entry was taken in the previous cycle is passed over once.
+
+In a cycle without room no lane is served. Two rules follow, which the
+capture side can rely on:
+
+* While two or more lanes offer two entries each, every record carries two
+  entries from each of exactly two of them, the first two in the rotating
+  order.
+* The lead lane is always served, so a lane that keeps offering entries is
+  served at least once in every eight cycles with room. A lane that offers
+  two entries in every cycle is never left out of more than six records in
+  a row.
 
 6. Configuration packets
 ========================
@@ -739,7 +767,8 @@ The outcomes where requests meet are given in the table below.
      - The response goes first, behind at most two entry records already in
        the output stage.
    * - Entries of two lanes at one merge node
-     - Order is free; each lane's own order is kept.
+     - Lanes are served in the rotating order of section 5.7; each lane's own
+       order is kept.
    * - ``LANE_ENABLE`` write while the lane's reset is asserted
      - The enable is stored and the gates open. The lane aligns only to a
        superframe start written after its reset has ended.

@@ -107,6 +107,8 @@ module milarite_fea_tb;
   localparam int     IDLE_FROM      = FIRST_PIN;
   localparam int     IDLE_CYCLES    = 2600;
   localparam int     PART_SECOND    = 8;
+  localparam int     GRANT_FIRST    = 13;
+  localparam int     GRANT_WAIT     = 6;
   localparam int     RESPONSE_WAIT  = 60;
 
   string          test_name;
@@ -654,6 +656,91 @@ module milarite_fea_tb;
     burst_drive(cycle);
   endfunction
 
+  // ==========================================================================
+  // Merge grant order
+  // ==========================================================================
+
+  // Lanes 3 to 5 stay saturated in the last superframes of the backpressure
+  // run, while the other lanes go quiet.
+  function automatic bit grant_heavy(int lane);
+    return lane >= 3 && lane <= 5;
+  endfunction
+
+  int          grant_phase;
+  longint      grant_all_from;
+  longint      grant_all_until;
+  longint      grant_three_from;
+  longint      grant_three_until;
+  int          grant_judged [2];
+  int          grant_steps;
+  int          grant_last_lead;
+  int          grant_since [LANES];
+
+  function automatic void grant_start(int phase);
+    grant_phase     = phase;
+    grant_last_lead = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant_since[lane] = 0;
+    end
+  endfunction
+
+  // Every lane that offers two entries is served in rotating order, two
+  // lanes a record, so between two grants of a lane stand at most six others.
+  function automatic void grant_rules(longint cycle, int full, int lane [SLOTS]);
+    int    count [LANES];
+    int    served [$];
+    int    lead;
+    string text;
+    if (cycle >= grant_all_from && cycle < grant_all_until && grant_phase != 1) begin
+      grant_start(1);
+    end else if (cycle >= grant_three_from && cycle < grant_three_until && grant_phase != 2) begin
+      grant_start(2);
+    end else if (!(cycle >= grant_all_from && cycle < grant_all_until)
+                 && !(cycle >= grant_three_from && cycle < grant_three_until)) begin
+      grant_phase = 0;
+      return;
+    end
+    count = '{default: 0};
+    for (int slot = 0; slot < full; slot++) begin
+      count[lane[slot]]++;
+    end
+    text = "";
+    for (int index = 0; index < LANES; index++) begin
+      if (count[index] != 0) begin
+        served.push_back(index);
+        text = {text, $sformatf(" %0d:%0d", index, count[index])};
+      end
+    end
+    grant_judged[grant_phase - 1]++;
+
+    if (served.size() != 2 || count[served[0]] != 2 || count[served[1]] != 2) begin
+      fail($sformatf("merge grant: record with lanes%s while %s offer two entries each", text,
+                     grant_phase == 1 ? "all lanes" : "lanes 3, 4 and 5"));
+      return;
+    end
+    if (grant_phase == 1) begin
+      lead = served[1] == served[0] + 1 ? served[0] : (served[0] == 0 && served[1] == LANES - 1) ? LANES - 1 : -1;
+      if (lead < 0) begin
+        fail($sformatf("merge grant: lanes%s are not neighbours in the rotating order", text));
+      end else if (grant_last_lead >= 0 && lead == (grant_last_lead + 1) % LANES) begin
+        grant_steps++;
+      end
+      grant_last_lead = lead;
+    end else if (!grant_heavy(served[0]) || !grant_heavy(served[1])) begin
+      fail($sformatf("merge grant: lanes%s served while only lanes 3, 4 and 5 offer entries", text));
+    end
+    for (int index = 0; index < LANES; index++) begin
+      if (grant_phase == 2 && !grant_heavy(index)) begin
+        continue;
+      end
+      grant_since[index] = count[index] != 0 ? 0 : grant_since[index] + 1;
+      if (grant_since[index] > GRANT_WAIT) begin
+        fail($sformatf("merge grant: lane %0d left out of %0d records in a row", index, grant_since[index]));
+        grant_since[index] = 0;
+      end
+    end
+  endfunction
+
   function automatic void take_entry_record(longint cycle, record_t record);
     int     full;
     int     lane [SLOTS];
@@ -664,6 +751,7 @@ module milarite_fea_tb;
       fail($sformatf("entry record %h: %s", record, problem));
       return;
     end
+    grant_rules(cycle, full, lane);
     for (int slot = 0; slot < full; slot++) begin
       if (!board[lane[slot]].accept(entry[slot])) begin
         fail($sformatf("entry stream: %s (record slot %0d)", board[lane[slot]].problem, slot));
@@ -927,6 +1015,13 @@ module milarite_fea_tb;
     end
     if (test_name == "backpressure" && lane == 4 && (superframe == 4 || superframe == 5)) begin
       add_noise(frame);
+    end
+
+    // every codeword gives four entries, more than the merge tree takes
+    if (test_name == "backpressure" && superframe >= GRANT_FIRST) begin
+      for (int m = 0; m < SF_CODEWORDS; m++) begin
+        frame.error[m] = random_mask(4 + traffic_random.below(4));
+      end
     end
     if (test_name == "enable_cycle" && superframe == 1 && lane <= 1) begin
       for (int m = 199; m <= 202; m++) begin
@@ -1603,11 +1698,11 @@ module milarite_fea_tb;
     check_quiescent(PART_SECOND - 1);
 
     // toggling, then the second hold with a lane read waiting behind it
-    schedule_run(PART_SECOND, num_sf - PART_SECOND, core_edge + 300);
+    schedule_run(PART_SECOND, GRANT_FIRST - PART_SECOND, core_edge + 300);
     ready_toggle_from  = pin(PART_SECOND) - 40;
     ready_toggle_until = pin(PART_SECOND + 2) + 40;
     ready_low_from.push_back(ready_toggle_until);
-    ready_low_until.push_back(pin(num_sf - 1) + 100);
+    ready_low_until.push_back(pin(GRANT_FIRST - 1) + 100);
     wait_edge(pin(PART_SECOND + 1));
     read_counter(4'd0, counter_address(ENTRY_DROPS), value);
     note($sformatf("lane 0 ENTRY_DROPS %0d while rec_ready toggles", value));
@@ -1617,10 +1712,10 @@ module milarite_fea_tb;
       fail($sformatf("lane 2 STATUS %h read across the second hold", data));
     end
 
-    wait_truth_done();
+    wait (truth_sf >= GRANT_FIRST);
+    wait_edge(core_edge + 40);
     wait_drained();
-    check_quiescent(num_sf - 1);
-    final_checks();
+    check_quiescent(GRANT_FIRST - 1);
     for (int lane = 0; lane < LANES; lane++) begin
       note($sformatf("lane %0d: %0d entries received, %0d dropped", lane, board[lane].sent, board[lane].dropped));
     end
@@ -1630,9 +1725,29 @@ module milarite_fea_tb;
       fail($sformatf("%0d entries of superframe 1 dropped, all produced while rec_ready was high",
                      drops_between(0, 1)));
     end
-    if (drops_between(2, 6) == 0 || drops_between(PART_SECOND + 2, num_sf - 1) == 0) begin
+    if (drops_between(2, 6) == 0 || drops_between(PART_SECOND + 2, GRANT_FIRST - 1) == 0) begin
       fail($sformatf("bench: the holds dropped %0d and %0d entries, both must drop some",
-                     drops_between(2, 6), drops_between(PART_SECOND + 2, num_sf - 1)));
+                     drops_between(2, 6), drops_between(PART_SECOND + 2, GRANT_FIRST - 1)));
+    end
+
+    // Every lane saturated, held and released, then lanes 3 to 5 alone. The
+    // records judged are taken well inside each stretch, so that every lane
+    // named offers two entries at every grant behind them.
+    schedule_run(GRANT_FIRST, num_sf - GRANT_FIRST, core_edge + 300);
+    ready_low_from.push_back(pin(GRANT_FIRST) + 40);
+    ready_low_until.push_back(pin(GRANT_FIRST) + 100);
+    grant_all_from    = pin(GRANT_FIRST) + 40;
+    grant_all_until   = pin(GRANT_FIRST + 1) + 20;
+    grant_three_from  = pin(GRANT_FIRST + 2) + 40;
+    grant_three_until = pin(GRANT_FIRST + 2) + span(GRANT_FIRST + 2) + 20;
+    wait_truth_done();
+    wait_drained();
+    check_quiescent(num_sf - 1);
+    final_checks();
+    note($sformatf("merge grant: %0d records judged with every lane offering, %0d of them one lane on from the last; %0d with lanes 3 to 5",
+                   grant_judged[0], grant_steps, grant_judged[1]));
+    if (grant_judged[0] < 50 || grant_judged[1] < 50) begin
+      fail("bench: too few records judged for the merge grant order");
     end
     if (!board[4].dropped_in.exists(5)) begin
       fail("bench: lane 4 entry FIFO was not full before its disable");
@@ -2247,7 +2362,7 @@ module milarite_fea_tb;
     watchdog_ns      = 40000.0;
     case (test_name)
       "workload"     : num_sf = 10;
-      "backpressure" : num_sf = 13;
+      "backpressure" : num_sf = 16;
       "core_reset"   : num_sf = 10;
       "lane_reset"   : num_sf = 8;
       "enable_cycle" : num_sf = 10;
@@ -2300,6 +2415,11 @@ module milarite_fea_tb;
         end
         set_kind(4, 6, 6, KIND_CUT);
         set_kind(4, 7, 7, KIND_SKIP);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!grant_heavy(lane)) begin
+            set_kind(lane, GRANT_FIRST + 1, num_sf - 1, KIND_QUIET);
+          end
+        end
       end
       "core_reset" : begin
         reset_superframe = 4;
@@ -2439,6 +2559,13 @@ module milarite_fea_tb;
     enable_mask          = 8'h00;
     idle_window          = 1'b0;
     idle_offers          = 0;
+    grant_phase          = 0;
+    grant_all_from       = -1;
+    grant_all_until      = -1;
+    grant_three_from     = -1;
+    grant_three_until    = -1;
+    grant_judged         = '{0, 0};
+    grant_steps          = 0;
     monitor_on           = 1'b0;
     failures             = 0;
     for (int code = 0; code < 16; code++) begin
