@@ -557,7 +557,8 @@ room, the lanes are taken in rotating order from the lead lane, as follows:
 
 * Lanes that offer two entries are served first, two of them at most.
 * Lanes that offer one entry then fill the record up to five entries. A lane
-  whose single entry was taken in the previous cycle is passed over once.
+  is passed over as a single in the cycle in which a single entry of it is
+  being moved, because its next slots are not yet seen.
 
 In a cycle without room no lane is served. Two rules follow, which the
 capture side can rely on:
