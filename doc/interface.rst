@@ -377,6 +377,17 @@ words (68 pairs, 204 codewords), so every superframe starts on a word A. The
 lane behaviour for a sequence that breaks the A, B alternation or places a
 start on a word other than a superframe's first is not specified.
 
+A lane slip inserts extra word pairs ahead of a start word, so that the start
+comes more than 136 non-idle words after the previous one. The slipped start
+is taken like any other. The lane compares the current superframe in full
+from its old start, and at the next ``truth_start`` it realigns to the new
+start if the lead (specification, section 3.5) is still one that aligns. The
+lane then stays aligned, so ``ALIGN_COUNT`` does not count the slip, and the
+superframe number restarts at 0. If the slip takes the lead below 13 words,
+the lane drops alignment at that ``truth_start`` and compares nothing until a
+start with an aligning lead is written. A start that comes fewer than 136
+words after the previous one, because words were lost, is not specified.
+
 4.2 Status codes
 ----------------
 

@@ -143,6 +143,7 @@ module milarite_fea_tb;
   int                 gap_length [];
   bit                 start_dropped [];
   longint             lane_start [];
+  int                 slip [];
   int                 sf_lead [];
   fea_truth_stream    stream;
   fea_lane_frame      frames [];
@@ -288,7 +289,13 @@ module milarite_fea_tb;
     if (cycle == lane_reset_release[lane]) begin
       lane_rst_n[lane] = 1'b1;
     end
+    // a negative slip cuts the superframe ahead of the start word short
     superframe = lane_sf[lane];
+    if (superframe + 1 < num_sf && lane_start[slot_of(lane, superframe + 1)] >= 0
+        && cycle >= lane_start[slot_of(lane, superframe + 1)]) begin
+      superframe    = superframe + 1;
+      lane_sf[lane] = superframe;
+    end
     word_index = -1;
     if (superframe < num_sf && lane_start[slot_of(lane, superframe)] >= 0) begin
       if (cycle >= lane_start[slot_of(lane, superframe)]) begin
@@ -312,6 +319,12 @@ module milarite_fea_tb;
       idle_pattern[lane] = {idle_pattern[lane][190:0], idle_pattern[lane][191] ^ idle_pattern[lane][122]};
       lane_raw[lane]     = idle_pattern[lane];
       lane_status[lane]  = 4'd0;
+
+      // slip words, clean word pairs A and B, right before the start word
+      if (superframe < num_sf && lane_start[slot_of(lane, superframe)] >= 0
+          && cycle >= lane_start[slot_of(lane, superframe)] - slip[slot_of(lane, superframe)]) begin
+        lane_status[lane] = (lane_start[slot_of(lane, superframe)] - cycle) % 2 == 0 ? 4'd1 : 4'd7;
+      end
       if (kind_of(lane, superframe) == KIND_COMPARE && kind_of(lane, superframe - 1) == KIND_COMPARE) begin
         code_seen[0] = 1'b1;
       end
@@ -1135,6 +1148,8 @@ module milarite_fea_tb;
             aligned   = 1'b1;
             sf_number = 0;
             expected[lane].align_count++;
+          end else if (slip[slot_of(lane, superframe)] != 0) begin
+            sf_number = 0;
           end
           if (kind_now == KIND_CLEAR) begin
             expected[lane].clear();
@@ -1161,15 +1176,26 @@ module milarite_fea_tb;
   // Schedule
   // ==========================================================================
 
+  // Words a lane has slipped by a superframe, each slip being extra non-idle
+  // words ahead of a start word
+  function automatic int slip_shift(int lane, int superframe);
+    int total;
+    total = 0;
+    for (int index = 0; index <= superframe; index++) begin
+      total += slip[slot_of(lane, index)];
+    end
+    return total;
+  endfunction
+
   task automatic schedule_superframe(int superframe, longint cycle);
     longint start;
     longint previous;
     sf_pin[superframe] = cycle;
     for (int lane = 0; lane < LANES; lane++) begin
-      start = lane_cycle_at(lane, core_time_fs(cycle)) - lead[lane];
+      start = lane_cycle_at(lane, core_time_fs(cycle)) - lead[lane] + slip_shift(lane, superframe);
       if (superframe > 0) begin
         previous = lane_start[slot_of(lane, superframe - 1)];
-        if (previous >= 0 && start < previous + SF_LANE_WORDS) begin
+        if (previous >= 0 && start < previous + SF_LANE_WORDS + slip[slot_of(lane, superframe)]) begin
           fatal($sformatf("bench: superframe %0d overlaps the previous one on lane %0d", superframe, lane));
         end
       end
@@ -1177,7 +1203,7 @@ module milarite_fea_tb;
         fatal($sformatf("bench: superframe %0d scheduled too late for lane %0d", superframe, lane));
       end
       lane_start[slot_of(lane, superframe)] = start;
-      sf_lead[slot_of(lane, superframe)]    = lead[lane];
+      sf_lead[slot_of(lane, superframe)]    = lead[lane] - slip_shift(lane, superframe);
     end
   endtask
 
@@ -2384,11 +2410,13 @@ module milarite_fea_tb;
     gap_length    = new[num_sf];
     start_dropped = new[num_sf];
     lane_start    = new[LANES * num_sf];
+    slip          = new[LANES * num_sf];
     sf_lead       = new[LANES * num_sf];
     for (int index = 0; index < LANES * num_sf; index++) begin
       kind[index]        = KIND_SKIP;
       clear_after[index] = 1'b0;
       lane_start[index]  = -1;
+      slip[index]        = 0;
       sf_lead[index]     = -1;
     end
     for (int superframe = 0; superframe < num_sf; superframe++) begin
@@ -2479,6 +2507,9 @@ module milarite_fea_tb;
       "lead" : begin
         lead = '{16, 100, 119, 12, 60, 132, 2, 0};
         start_dropped[LEAD_NO_START] = 1'b1;
+
+        // lane 2 slips by ten words inside its second stretch
+        slip[slot_of(2, LEAD_SECOND + 1)] = 10;
         for (int lane = 0; lane < LANES; lane++) begin
           if (lead_aligns(lead[lane])) begin
             set_kind(lane, 1, LEAD_SECOND - 2, KIND_COMPARE);
