@@ -336,6 +336,12 @@ issues the next request only after the read return of the last one.
 clear to a lane with its gate closed included. The request is registered at
 the partition's pins.
 
+A core reset cancels a request in flight. A request whose response is not yet
+given when ``core_rst_n`` is asserted gets none, ``reg_rsp_valid`` stays low
+while ``core_rst_n`` is low, and the next pulse answers the first request made
+after the reset. A request presented during the reset or in the 4 cycles after
+it may be lost, and the configuration engine sends none then.
+
 The entry port moves both valid slots in one transfer. Slot 0 holds the
 lane's older entry. ``entry_data`` carries no lane number: the first merge
 node adds it (section 5.3).
@@ -383,9 +389,9 @@ is taken like any other. The lane compares the current superframe in full
 from its old start, and at the next ``truth_start`` it realigns to the new
 start if the lead (specification, section 3.5) is still one that aligns. The
 lane then stays aligned, so ``ALIGN_COUNT`` does not count the slip, and the
-superframe number restarts at 0. If the slip takes the lead below 13 words,
-the lane drops alignment at that ``truth_start`` and compares nothing until a
-start with an aligning lead is written. A start that comes fewer than 136
+superframe number restarts at 0. If the slip takes the lead to one that never
+aligns, the lane drops alignment at that ``truth_start``, as at any start that
+it cannot take. A start that comes fewer than 136
 words after the previous one, because words were lost, is not specified.
 
 4.2 Status codes

@@ -183,6 +183,20 @@ invalid once 128 more words have been written, because the entry is then
 overwritten. A lane reset, and a disabled lane, also invalidate it. The address
 crosses to the core side as held data behind a synchronized toggle.
 
+The write side changes the held address and its valid bit only together with
+the toggle. The core side takes them only in the core cycle after the toggle
+has changed at the output of its two-flop synchronizer, and only while it
+accepts starts, which is from the third core edge after the lane's enable
+while the lane is out of reset. A toggle that arrives while starts are not
+accepted is passed over, and the held start is not taken later without a new
+toggle. The held data are therefore never sampled while they change.
+
+The read side reads the delay line only in the core cycles in which it issues
+a read, at most one per cycle. The three register files get the same read
+enable and the same address, and each holds its output between reads, which
+keeps the last word read at the output until the next read. While the read
+side issues no read, the register files' read pins are idle.
+
 When ``truth_start`` reaches the raw unpacker, the read side takes the stored
 start address if it is valid, and from there reads the raw words in step with
 the truth codewords. The lane is then aligned. If the stored start is invalid,

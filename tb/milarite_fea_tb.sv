@@ -2238,7 +2238,7 @@ module milarite_fea_tb;
   // A core reset after a packet's transfer, before its response is taken.
   // The next packet goes on the pins in the cycle after the transfer and is
   // held through the reset.
-  task automatic reset_in_packet(input int delay, input bit hold_response);
+  task automatic reset_in_packet(input int delay, input bit hold_response, input bit lane_request = 1'b0);
     longint cleared;
     longint wanted;
     longint take;
@@ -2252,7 +2252,12 @@ module milarite_fea_tb;
       ready_low_until.push_back(core_edge + 1000);
     end
     burst_follow = 1'b0;
-    burst_packets.push_back(new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, 32'(8'h5A + 8'(delay))));
+    if (lane_request) begin
+      offered = {offered, " while its lane request was in flight"};
+      burst_packets.push_back(new_packet(OPCODE_READ, 4'd3, LANE_ALIGN_COUNT, 32'h0));
+    end else begin
+      burst_packets.push_back(new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, 32'(8'h5A + 8'(delay))));
+    end
     burst_packets.push_back(new_packet(OPCODE_READ, TARGET_TOP, TOP_LANE_ENABLE, 32'h0));
     burst_packets.push_back(new_packet(OPCODE_READ, TARGET_TOP, TOP_ID, 32'h0));
     burst_active = 1'b1;
@@ -2329,6 +2334,7 @@ module milarite_fea_tb;
     reset_in_packet(1, 1'b0);
     reset_in_packet(4, 1'b0);
     reset_in_packet(2, 1'b1);
+    reset_in_packet(6, 1'b0, 1'b1);
 
     packet_after_reset();
     run_burst(16, "after the core resets");
@@ -2342,8 +2348,8 @@ module milarite_fea_tb;
     wait_edge(core_edge + 2);
     note($sformatf("%0d transfers, %0d responses, %0d packets cleared by core resets",
                    rule_transfers, rule_responses, rule_cleared));
-    if (rule_cleared != 3 || rule_transfers != rule_responses + rule_cleared) begin
-      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 3 resets",
+    if (rule_cleared != 4 || rule_transfers != rule_responses + rule_cleared) begin
+      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 4 resets",
                      rule_transfers, rule_responses, rule_cleared));
     end
   endtask
