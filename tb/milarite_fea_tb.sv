@@ -1803,14 +1803,19 @@ module milarite_fea_tb;
     if (take > release_edge + 5) begin
       fail($sformatf("cmd_ready rose %0d cycles after the core reset ended", take - release_edge));
     end
+
+    // Lane 0 comes back at once, while the truth of superframe 4 still runs,
+    // so its word count restarts in mid-superframe and its first codewords
+    // after the reset are those of superframe 5.
+    set_lane_enable(8'h01, core_edge + 1);
     read_register(TARGET_TOP, TOP_STATUS, data);
-    if (data[8:0] !== 9'h0) begin
-      fail($sformatf("top STATUS %h after core reset", data));
+    if (data[8:0] !== 9'h001) begin
+      fail($sformatf("top STATUS %h after core reset with lane 0 enabled", data));
     end
     check_records_sent();
 
-    // every lane read while all are disabled
-    for (int lane = 0; lane < LANES; lane++) begin
+    // every other lane read while disabled
+    for (int lane = 1; lane < LANES; lane++) begin
       check_lane_zero(lane);
     end
 
@@ -2465,6 +2470,7 @@ module milarite_fea_tb;
         end
         set_kind(2, 3, 3, KIND_CUT);
         set_kind(2, 4, 4, KIND_SKIP);
+        set_kind(0, 5, 6, KIND_COMPARE);
       end
       "lane_reset" : begin
         lead = '{32, 45, 50, 30, 60, 65, 90, 50};
