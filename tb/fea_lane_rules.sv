@@ -86,14 +86,17 @@ module fea_start_crossing_rules (
   logic [7:0] pointer_before;
   logic       valid_before;
   bit         judged;
+  int         passed_over;
 
   initial begin
-    judged = 1'b0;
+    judged      = 1'b0;
+    passed_over = 0;
   end
 
   // model synchronizer and the edge's event, on values before the edge
   always @(posedge clk) begin
     taken  = (stage2 !== seen && accept === 1'b1) || reset !== 1'b0 || clear !== 1'b0;
+    passed_over = passed_over + int'(judged && stage2 !== seen && accept !== 1'b1);
     seen   = stage2;
     stage2 = stage1;
     stage1 = lane_start_toggle;
@@ -110,6 +113,12 @@ module fea_start_crossing_rules (
     pointer_before = start_pointer;
     valid_before   = start_valid;
     judged         = !$isunknown({stage2, seen, start_valid});
+  end
+
+  final begin
+    if (passed_over != 0) begin
+      $display("%m: %0d start toggles passed over while starts were not accepted", passed_over);
+    end
   end
 endmodule
 
