@@ -583,10 +583,11 @@ capture side can rely on:
 * While two or more lanes offer two entries each, every record carries two
   entries from each of exactly two of them, the first two in the rotating
   order.
-* The lead lane is always served, so a lane that keeps offering entries is
-  served at least once in every eight cycles with room. A lane that offers
-  two entries in every cycle is never left out of more than six records in
-  a row.
+* The lead lane is served whenever it offers entries, unless a single entry
+  of it is being moved in that cycle. A lane that keeps offering entries
+  therefore waits at most eight cycles with room between two grants, and a
+  lane that offers two entries in every cycle is never left out of more than
+  six records in a row.
 
 6. Configuration packets
 ========================
