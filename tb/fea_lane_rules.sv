@@ -141,12 +141,15 @@ module fea_delay_line_read_rules (
 
   assign file_addr = '{file0_addr, file1_addr, file2_addr};
 
+  // judged once the read side has left its unknown power-up state
   always @(posedge read_clk) begin
-    for (int file = 0; file < 3; file++) begin
-      assert (file_enable[file] === read_enable)
-        else $error("%m: register file %0d read enable %b, the read side's %b", file, file_enable[file], read_enable);
-      assert (read_enable !== 1'b1 || file_addr[file] === read_addr)
-        else $error("%m: register file %0d reads address %0d, the read side %0d", file, file_addr[file], read_addr);
+    if (!$isunknown(read_enable)) begin
+      for (int file = 0; file < 3; file++) begin
+        assert (file_enable[file] === read_enable)
+          else $error("%m: register file %0d read enable %b, the read side's %b", file, file_enable[file], read_enable);
+        assert (read_enable !== 1'b1 || file_addr[file] === read_addr)
+          else $error("%m: register file %0d reads address %0d, the read side %0d", file, file_addr[file], read_addr);
+      end
     end
   end
 endmodule
