@@ -42,46 +42,55 @@ partition went from 21 to 26 caught in its first thirty.
 
 The survivors of the top's draw are given in the table below with their
 class (a: no output changes, b: the change shows only where the
-specification leaves the behaviour open, c: a stated rule is broken).
+specification leaves the behaviour open, c: a stated rule is broken). Where
+a survivor needed a rule, the rule now stands in the interface or in the
+specification's section 3, and the test follows from it. The scratch-copy
+runs named in the last column are described in section 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 6 54
+   :widths: 6 22 5 37 30
 
    * - No.
      - Change
      - Class
-     - Answer
+     - Rule and test
+     - Result
    * - 3
      - Merge grant, ``3'(other)`` of lane 3 against lane 4 reads 5
-     - b
-     - With ``first_lane`` at 5 the grant counts lane 4 as ahead of lane 3,
-       so lane 3 can lose a grant in that cycle. Grants never exceed the
-       record, so no entry is lost, and only the record that carries lane
-       3's entry changes. The interface leaves the order between lanes and
-       the packing of records free. Only a rule that fixes the rotating
-       priority would let a test see it.
+     - c
+     - Interface, section 5.7, lane service order, taken from the RTL's
+       behaviour: the lead lane rotates every core cycle, lanes offering two
+       entries are served first, two at most. Run ``backpressure`` adds three
+       superframes in which every codeword gives four entries. With every
+       lane saturated, held by ``rec_ready`` for 60 cycles and released, each
+       judged record must carry two entries of two neighbouring lanes. With
+       lanes 3 to 5 alone, each must carry two entries of two of them, and
+       no saturated lane may miss more than six records in a row.
+     - Killed. At the lead of lane 5 the mutant serves lane 5 alone: "record
+       with lanes 5:2 while lanes 3, 4 and 5 offer two entries each", core
+       cycle 5314, 3.0 s. The RTL passes with 63 records judged with every
+       lane (62 of them one lane on from the last) and 123 with lanes 3 to 5.
    * - 15
      - Lane 5 crossing, ``toggle_seen`` inverted in ``start_event``
      - b
-     - The crossing takes the lane's held start in every cycle without a
-       toggle change, about two core cycles earlier than the original, and
-       also a start whose toggle came while the lane was not accepted. The
-       start window refuses a start that is younger than 12 words or older
-       than 114, so in normal operation nothing changes. A start taken in
-       the warm-up after an enable can differ, which lies in the band of
-       start words presented 0 to 19 lane cycles after the packet that the
-       specification, section 3.6, leaves open. The real fault, sampling the
-       held pointer without its synchronizer, cannot show in a zero-delay
-       simulation.
+     - Specification, section 3.5: the held start is taken only in the
+       cycle after its toggle has changed at the synchronizer's output, and
+       only while starts are accepted. A toggle passed over is not taken
+       later. Checked by the bound rule ``fea_start_crossing_rules``, which
+       models the two-flop synchronizer on the crossing's own ports, in every
+       run of the project's own simulation.
+     - Killed by the bound rule in ``enable_cycle``: "start_valid changed to
+       1 without a start toggle" on ``u_lane5``, 1.5 s. The sign-off bench
+       cannot reach inside the design, so the sign-off's survivor stays. On
+       the RTL the rule holds, with toggles passed over in
+       ``backpressure``, ``core_reset`` and ``enable_cycle``.
    * - 20
      - Core clock mux, ``test_mode`` inverted at pin B2
      - c
-     - In functional mode the core clock becomes ``core_clk`` OR
-       ``scan_clk``. The interface, section 2.1, gives ``scan_clk`` as used
-       only in shift mode. The new run ``scan_clock`` drives ``scan_clk`` at
-       100 MHz with ``test_mode`` and ``scan_en`` low and checks two
-       compared superframes. Its kill is not yet shown (section 4).
+     - Interface, section 2.1: ``scan_clk`` is used only in shift mode. Run
+       ``scan_clock`` (section 5).
+     - Not shown; see section 5.
    * - 92
      - Lane 7 aligner, ``lane_enable && lane_running`` stuck at 1 in
        ``crossing_accept``
@@ -91,78 +100,228 @@ specification leaves the behaviour open, c: a stated rule is broken).
        lane is disabled or in reset the crossing's clear holds
        ``start_valid`` low, so only ``start_pointer`` loads, and nothing
        reads it until it is loaded again with ``start_valid``.
+     - Proved.
    * - 105
      - Lane 7 unpacker, ``!restart`` stuck at 1 in ``overflow``
-     - b
-     - The mutant faults in the cycle of a restart if the old read position
-       is more than 118 words behind. With the lane stream of the interface,
-       section 4.1, the newest start then holds more than 114 words, so no
-       restart can come in that cycle. Only a start word placed other than
-       136 words after the previous start, which the interface leaves
-       unspecified, could reach it. A rule for such a start would be
-       needed for a test.
+     - a
+     - Interface, section 4.1, lane slip, from the RTL's behaviour: a start
+       that comes after extra word pairs is taken at the next
+       ``truth_start``, the superframe number restarts at 0 and
+       ``ALIGN_COUNT`` does not count it. Run ``lead`` slips lane 2 by ten
+       words in its second stretch and checks every entry and counter.
+     - Not killed: the mutant passes ``lead`` in 1.2 s. The new check fails
+       on a copy in which a follow to another start keeps the superframe
+       count (edit ``same_stream = follow``): "expected ... sf 0 cw 2, seen
+       ... sf 1 cw 2", 1.1 s. See below for why no slip reaches the mutant.
+
+At the pins mutant 15 was run against the RTL with lane 5 of run
+``workload`` enabled by a packet taken from 4 cycles after to 26 cycles ahead
+of the core cycle of its superframe 1 start word. Both designs compared
+superframe 1 when the packet was taken 8 or more cycles ahead, and began at
+superframe 2 otherwise, with the same messages in all 31 cases. The capture
+writes nothing before its first edge after the enable, so no start toggle can
+reach the crossing before it accepts starts. The mutant's earlier sampling
+then shows only at leads of 13 to 15 words, which the specification leaves
+open, so no pin-level run can kill it and the bound rule stands in.
+
+Mutant 105 changes the overflow flag only in a cycle that takes a start
+while the lane is unaligned (a restart) and in which the unread words first
+exceed 118. After an alignment loss the read side stops at the end of the
+old superframe, so by the next ``truth_start``, 144 valid words later, more
+than 118 words are unread and both designs have already faulted. An aligned
+lane takes every start as a follow, not a restart, because each superframe
+holds 144 valid truth words. Lane 7 of run ``workload`` (lead 86) was run
+with slips of 2 to 130 extra words and with 2 to 130 words lost ahead of the
+start word of superframe 4, 130 cases in all, on the RTL and on the copy, and
+no case changed a message of the run. Only a ``truth_start`` presented before
+the 144th valid word of a superframe, which the interface excludes, gives a
+restart while the read side is reading, so the mutant is taken as class a.
 
 3. Partition survivors
 ======================
 
 The survivors of the partition's draw are given in the table below. Their
-edits and proof settings stand in ``checks/mutants/survivors.toml``.
+edits and proof settings stand in ``checks/mutants/survivors.toml``. The
+partition's mutants are edited in the shared lane module, so every lane of
+the scratch copy carries them, as in the sign-off's partition check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 6 54
+   :widths: 6 22 5 37 30
 
    * - No.
      - Change
      - Class
-     - Answer
+     - Rule and test
+     - Result
    * - 6
      - Capture, ``~start_pointer[7]`` inverted in ``start_overwritten``
      - a
      - Open. abc pdr reached its limit of 300 s. The pointer lemmas that an
        induction needs are not written.
+     - Undecided.
    * - 8
      - Lane gate, test enable stuck at 1
-     - b
-     - The lane clock logic runs while the lane is disabled, and after an
-       enable the capture runs one lane edge ahead of the original. That
-       edge can take a stale word from the top's port register in the one
-       beat where both gates open in the same lane cycle, which breaks the
-       rule that comparison never begins at a start word presented before
-       the enabling packet. The ``lane_reset`` run tests that beat on lane
-       5 only, and the partition's draw places its mutant in lane 0, so a
-       lane-0 copy of that test would kill it. It is not written. The
-       sign-off sets aside a change that shows only when a clock gate's test
-       pin rises, but its analysis did not decide this one.
+     - c
+     - Specification, section 3.6: comparison never begins at a start word
+       presented before the enabling packet. Run ``lane_reset`` now repeats
+       the stale start word case on lane 0. Lane 0 has a lead of 32 words
+       and is disabled six cycles ahead of its superframe 6 start word, so
+       that the start word is the last word of its top port register, and
+       enabled seven cycles after it, in the beat where the top's and the
+       partition's copies of the enable change in one lane cycle.
+     - Killed. The mutant's capture takes the stale start word, and lane 0
+       compares from it: "expected superframe 7 cw 13 ..., seen ... cw 1",
+       core cycle 1095, 0.8 s. The same result in a build by the sign-off's
+       simulator with its cell models. With lane 0 at the old lead of 40,
+       or at leads 28 to 47 with the lane 5 timing, the mutant passed, so
+       the disable one cycle earlier is what makes the case.
    * - 17
      - Crossing, toggle synchronizer output inverted
      - a
      - Proved equivalent by k-induction with lemmas (``make
        mutant-proofs``).
+     - Proved.
    * - 21
      - Delay line, read enable of ``u_regfile1`` stuck at 1
      - a
-     - Open. abc pdr ran 1,886 s against a limit of 1,800 s with no
-       answer. The extra reads happen only while the core gate is open,
-       because the register file's read clock is the gated core clock, so a
-       disabled lane reads nothing in either design and the idle result is
-       not touched. The bench sees no internal read enable, so no bench
-       check can kill it.
+     - Specification, section 3.5: the read side reads the delay line only
+       in cycles in which it issues a read, with one enable and one address
+       at all three register files. Checked at the register-file wrappers'
+       read ports by the bound rule ``fea_delay_line_read_rules``.
+     - Killed by the bound rule in ``workload``: "register file 1 read
+       enable 1, the read side's 0" in every lane, 2.3 s. The sign-off bench
+       cannot reach inside the design, so the sign-off's survivor stays, and
+       no output changes.
    * - 98
      - Register target, reset lost on the response delay
-     - b
-     - A request in flight at a core reset still returns its pulse, inside
-       the reset, where the top's configuration engine ignores it. The
-       partition's interface does not say whether a core reset cancels that
-       pulse.
+     - c
+     - Interface, section 3: a core reset cancels a request in flight, and
+       ``reg_rsp_valid`` stays low during the reset. Run ``commands`` now
+       resets the block six cycles after taking a lane 3 read, while its
+       register request is in flight. Checked at the partition's ports by
+       the bound rule ``fea_register_port_rules``.
+     - Killed by the bound rule: "reg_rsp_valid high while core_rst_n is
+       low" on ``u_lane3``, 0.4 s. Without the bound rules the run passes,
+       because the top's configuration engine is in reset when the pulse
+       comes, so the sign-off's survivor stays.
    * - 109
      - Aligner, reset lost on ``last_phase`` and ``last_frame``
      - a
-     - Open, no proof written. Until the first ``truth_start`` after a reset
-       neither design's phase is tied to the truth stream, and no codeword
-       is valid before the lane aligns.
+     - Run ``core_reset`` now enables lane 0 again right after the
+       mid-traffic core reset, while superframe 4 still runs, so that its
+       word count starts in mid-superframe, and compares its superframe 5
+       exactly.
+     - Not killed: the mutant passes in 1.5 s, also with the bound rules
+       and, in the sign-off's simulator, from four random start states. The
+       new part fails on a copy whose word position is not set by
+       ``truth_start`` (from superframe 1 on, so not only after the reset),
+       0.5 s.
 
-4. Bench run for #20
+Mutant 109 stays unkilled because the word position matters only once the
+lane aligns, and every alignment after a core reset is a restart at a
+``truth_start``, which sets the position to 0 in both designs. Before that
+the gearbox output is not valid, and the interleaver stores whole words. A
+core reset also clears ``LANE_ENABLE``, which stops the aligner until the
+lane is enabled again.
+
+4. Scratch-copy runs
+====================
+
+Each kill was shown on a copy of the RTL outside the repository, in
+``build/mut_N``, with the mutant's edit applied to the copy. The partition's
+edits are those of ``checks/mutants/survivors.toml``. A top mutant inside one
+lane (#15 in lane 5, #105 in lane 7) is applied to a renamed copy of the
+edited module and of ``fea_lane``, which that lane alone instantiates. The
+file list holds the cell and macro models, the copy's RTL and the bench. For
+the bound rules ``tb/fea_lane_rules.sv`` is added, and for #15 one more bind
+of the rule to the renamed crossing. Each run is the simulator's command of
+the tools include:
+
+.. code-block:: make
+
+   $(call simulate_rtl,milarite_fea_tb,build/mut_N/sim.f) +test=RUN +period_ns=0.8
+
+The runs are given in the table below, each with the same run on the RTL.
+Times are wall-clock times of the run after its build. The RTL's runs all
+pass, with and without the bound rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 12 46
+
+   * - Copy
+     - Run
+     - Bound rules
+     - Result
+     - First failure
+   * - #3
+     - ``backpressure``
+     - no
+     - fail, 3.0 s
+     - core cycle 5314, record with lanes 5:2 alone
+   * - #8
+     - ``lane_reset``
+     - no
+     - fail, 0.8 s
+     - core cycle 1095, lane 0 compares from the stale start word
+   * - #15
+     - ``enable_cycle``
+     - yes
+     - fail, 1.5 s
+     - ``u_lane5`` start_valid set without a start toggle
+   * - #15
+     - ``enable_cycle``
+     - no
+     - pass, 1.1 s
+     -
+   * - #21
+     - ``workload``
+     - yes
+     - fail, 2.3 s
+     - every lane, register file 1 reads while the read side does not
+   * - #21
+     - ``workload``
+     - no
+     - pass, 1.8 s
+     -
+   * - #98
+     - ``commands``
+     - yes
+     - fail, 0.4 s
+     - ``u_lane3`` reg_rsp_valid high while core_rst_n is low
+   * - #98
+     - ``commands``
+     - no
+     - pass, 0.5 s
+     -
+   * - #105
+     - ``lead``
+     - no
+     - pass, 1.2 s
+     -
+   * - #105 bad input
+     - ``lead``
+     - no
+     - fail, 1.1 s
+     - core cycle 1379, lane 2 keeps superframe number 1 after its slip
+   * - #109
+     - ``core_reset``
+     - both
+     - pass, 1.5 s
+     -
+   * - #109 bad input
+     - ``core_reset``
+     - no
+     - fail, 0.5 s
+     - core cycle 363, lane 2 superframe 1 misread
+
+The kills of #3 and #8 were repeated in a build by the sign-off's simulator
+with the sign-off's cell models, started from all ones as the mutant check
+starts: both failed at the same core cycles, and #105 and #109 passed. All
+ten runs pass there on the RTL in 11 s together.
+
+5. Bench run for #20
 ====================
 
 The run ``+test=scan_clock`` was added to the bench and to the top's bench
@@ -179,7 +338,7 @@ the mux's function: with B2 at ``~test_mode`` the core clock root is
 10 ns. The run is not in the partition's bench list, because no partition
 mutant touches the top's clock muxes.
 
-5. Proof test
+6. Proof test
 =============
 
 ``make mutant-proofs-test`` used to prove mutant 900 with k-induction and
@@ -198,7 +357,7 @@ shows at a cut input, not at a pin of the partition. The case makes the same
 change as top survivor #15, so it shows that the search rejects a mutant, not
 that #15 changes a pin.
 
-6. Open items
+7. Open items
 =============
 
 The following items remain open:
@@ -207,12 +366,13 @@ The following items remain open:
   fails. Its last run took 16 min 42 s: #17 passed in 18 s and #92 in 28 s,
   #6 and #21 ended TIMEOUT after 304 and 389 s, and #109 stopped at the
   register assertion on ``last_frame`` in step 1.
-* #8 needs a lane-0 copy of the stale-word test.
-* #3, #15, #98 and #105 stay survivors until the specification states the
-  rule that each needs.
-* The mutant checks were not rerun with the ``scan_clock`` run, and its
-  kill of #20 was not shown in simulation.
-* ``signoff run ... --only design,bench`` on the later working tree passed
-  design and the ``scan_clock`` run (2.2 s), and failed ``core_reset`` and
-  ``commands`` with ``cmd_ready`` or ``rec_valid`` not low during a core
-  reset. Those two failures are outside this record.
+* #15, #21 and #98 are killed only by the bound rules, which run in the
+  project's own simulation. The sign-off bench may not reach inside the
+  design, so the sign-off's mutant check still counts them as survivors.
+* #105 and #109 are not killed by any test; their reasons are given in
+  sections 2 and 3.
+* The pin-level band of #15 (start words presented 0 to 19 lane cycles
+  after the enabling packet) still has no rule at the pins and no run of
+  its own. The bound rule covers the crossing instead.
+* The mutant checks were not rerun with the new tests, and the kill of #20
+  was not shown in simulation.
