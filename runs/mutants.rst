@@ -323,6 +323,31 @@ with the sign-off's cell models, started from all ones as the mutant check
 starts: both failed at the same core cycles, and #105 and #109 passed. All
 ten runs pass there on the RTL in 11 s together.
 
+The sign-off's bench check was run at each level on the final bench, with
+``signoff run signoff/milarite_fea.toml --only bench -j 2`` and the same for
+``signoff/fea_lane.toml``, each into a folder of its own. The results are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Check
+     - Items
+     - Runs' own time
+   * - ``milarite_fea``
+     - pass, 320 s
+     - 22 of 22, all ten runs pass
+     - 21.0 s
+   * - ``fea_lane``
+     - pass, 334 s
+     - 12 of 12, all eight runs pass
+     - 21.6 s
+
+The bound rules are not part of these runs, because the sign-off bench may
+not reach inside the design.
+
 5. Bench run for #20
 ====================
 
