@@ -391,8 +391,8 @@ start if the lead (specification, section 3.5) is still one that aligns. The
 lane then stays aligned, so ``ALIGN_COUNT`` does not count the slip, and the
 superframe number restarts at 0. If the slip takes the lead to one that never
 aligns, the lane drops alignment at that ``truth_start``, as at any start that
-it cannot take. A start that comes fewer than 136
-words after the previous one, because words were lost, is not specified.
+it cannot take. A start that comes fewer than 136 words after the previous
+one, because words were lost, is not specified.
 
 4.2 Status codes
 ----------------
@@ -509,8 +509,8 @@ table below.
 Each lane's entries appear in the record stream in the order in which the lane
 produced them, in codeword order, with the three extension entries of a
 codeword after its head entry. Entries of different lanes can share a record,
-and the lanes are served in the order of section 5.7. A lane's extension entries can be separated from
-their head entry by other lanes' entries.
+and the lanes are served in the order of section 5.7. A lane's extension
+entries can be separated from their head entry by other lanes' entries.
 
 No entry is lost while ``rec_ready`` is high, at raw bit error rates up to
 2e-3 on every lane. A lane alone also loses no entry while ``rec_ready`` is
@@ -563,7 +563,7 @@ stays high until the transfer, and ``rec_data`` is held.
 ----------------------
 
 The merge tree serves the lanes' entry ports once per core cycle, and the
-entries served in one cycle form one record. Records are dropped only at the
+entries served in one cycle form one record. Entries are dropped only at the
 lane entry FIFOs (section 5.4), so the order of service decides which lanes
 lose entries under back-pressure.
 

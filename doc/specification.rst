@@ -183,13 +183,15 @@ invalid once 128 more words have been written, because the entry is then
 overwritten. A lane reset, and a disabled lane, also invalidate it. The address
 crosses to the core side as held data behind a synchronized toggle.
 
-The write side changes the held address and its valid bit only together with
-the toggle. The core side takes them only in the core cycle after the toggle
-has changed at the output of its two-flop synchronizer, and only while it
-accepts starts, which is from the third core edge after the lane's enable
-while the lane is out of reset. A toggle that arrives while starts are not
-accepted is passed over, and the held start is not taken later without a new
-toggle. The held data are therefore never sampled while they change.
+The write side changes the held address and its valid bit together with the
+toggle. Only a lane reset clears the valid bit without a toggle, and the core
+side then forgets its copy through the lane running level. The core side
+takes the held data only in the core cycle after the toggle has changed at
+the output of its two-flop synchronizer, and only while it accepts starts,
+which is from the third core edge after the lane's enable while the lane is
+out of reset. A toggle that arrives while starts are not accepted is passed
+over, and the held start is not taken later without a new toggle. The held
+data are therefore never sampled while they change.
 
 The read side reads the delay line only in the core cycles in which it issues
 a read, at most one per cycle. The three register files get the same read
