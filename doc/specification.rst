@@ -184,8 +184,9 @@ overwritten. A lane reset, and a disabled lane, also invalidate it. The address
 crosses to the core side as held data behind a synchronized toggle.
 
 The write side changes the held address and its valid bit together with the
-toggle. Only a lane reset clears the valid bit without a toggle, and the core
-side then forgets its copy through the lane running level. The core side
+toggle. A lane reset or a disable can clear the valid bit without a toggle,
+and the core side then clears its own copy through the lane running level or
+its own enable. The core side
 takes the held data only in the core cycle after the toggle has changed at
 the output of its two-flop synchronizer, and only while it accepts starts,
 which is from the third core edge after the lane's enable while the lane is
