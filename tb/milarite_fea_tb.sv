@@ -1861,7 +1861,6 @@ module milarite_fea_tb;
     longint      cycle;
     longint      assert_edge;
     longint      release_edge;
-    longint      stale_edge;
     logic [31:0] data;
     schedule_run(0, num_sf, FIRST_PIN);
     check_idle_top();
