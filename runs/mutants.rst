@@ -348,6 +348,12 @@ given in the table below.
 The bound rules are not part of these runs, because the sign-off bench may
 not reach inside the design.
 
+The changed runs were also built against the release 1.2 final netlists of
+both levels, as the sign-off's gate-level check builds them, and run from all
+ones and from random starts with seeds 4 to 6. ``lane_reset``,
+``backpressure``, ``core_reset`` and ``lead`` passed at both levels in every
+start, and ``commands`` at the top. The synthesized netlists were not run.
+
 5. Bench run for #20
 ====================
 
