@@ -175,9 +175,9 @@ the scratch copy carries them, as in the sign-off's partition check.
      - Killed. The mutant's capture takes the stale start word, and lane 0
        compares from it: "expected superframe 7 cw 13 ..., seen ... cw 1",
        core cycle 1095, 0.8 s. The same result in a build by the sign-off's
-       simulator with its cell models. With lane 0 at the old lead of 40,
-       or at leads 28 to 47 with the lane 5 timing, the mutant passed, so
-       the disable one cycle earlier is what makes the case.
+       simulator with its cell models. With the lane 5 timing (disable five
+       cycles ahead) the mutant passed at every lane 0 lead from 28 to 47,
+       so the disable one cycle earlier is what makes the case.
    * - 17
      - Crossing, toggle synchronizer output inverted
      - a
@@ -192,7 +192,7 @@ the scratch copy carries them, as in the sign-off's partition check.
        at all three register files. Checked at the register-file wrappers'
        read ports by the bound rule ``fea_delay_line_read_rules``.
      - Killed by the bound rule in ``workload``: "register file 1 read
-       enable 1, the read side's 0" in every lane, 2.3 s. The sign-off bench
+       enable 1, the read side's 0" in every lane, 1.8 s. The sign-off bench
        cannot reach inside the design, so the sign-off's survivor stays, and
        no output changes.
    * - 98
@@ -244,9 +244,10 @@ the tools include:
 
    $(call simulate_rtl,milarite_fea_tb,build/mut_N/sim.f) +test=RUN +period_ns=0.8
 
-The runs are given in the table below, each with the same run on the RTL.
-Times are wall-clock times of the run after its build. The RTL's runs all
-pass, with and without the bound rules.
+The runs are given in the table below. They were made at 05:16 UTC on
+24 December 2026, and #21 again at 05:46 with its rule in the final form.
+Times are wall-clock times of the simulator's call. The same runs pass on
+the RTL, with and without the bound rules.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +281,7 @@ pass, with and without the bound rules.
    * - #21
      - ``workload``
      - yes
-     - fail, 2.3 s
+     - fail, 1.8 s
      - every lane, register file 1 reads while the read side does not
    * - #21
      - ``workload``
