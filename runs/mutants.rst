@@ -144,7 +144,7 @@ restart while the read side is reading, so the mutant is taken as class a.
 
 The survivors of the partition's draw are given in the table below. Their
 edits and proof settings stand in ``checks/mutants/survivors.toml``. The
-partition's mutants are edited in the shared lane module, so every lane of
+partition's mutants are edited in the one lane module, so every lane of
 the scratch copy carries them, as in the sign-off's partition check.
 
 .. list-table::
