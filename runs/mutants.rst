@@ -71,7 +71,7 @@ runs named in the last column are described in section 4.
        no saturated lane may miss more than six records in a row.
      - Killed. At the lead of lane 5 the mutant serves lane 5 alone: "record
        with lanes 5:2 while lanes 3, 4 and 5 offer two entries each", core
-       cycle 5314, 3.0 s. The RTL passes with 63 records judged with every
+       cycle 5314, 1.9 s. The RTL passes with 63 records judged with every
        lane (62 of them one lane on from the last) and 123 with lanes 3 to 5.
    * - 15
      - Lane 5 crossing, ``toggle_seen`` inverted in ``start_event``
@@ -83,7 +83,7 @@ runs named in the last column are described in section 4.
        models the two-flop synchronizer on the crossing's own ports, in every
        run of the project's own simulation.
      - Killed by the bound rule in ``enable_cycle``: "start_valid changed to
-       1 without a start toggle" on ``u_lane5``, 1.5 s. The sign-off bench
+       1 without a start toggle" on ``u_lane5``, 1.2 s. The sign-off bench
        cannot reach inside the design, so the sign-off's survivor stays. On
        the RTL the rule holds, with toggles passed over in
        ``backpressure``, ``core_reset`` and ``enable_cycle``.
@@ -111,10 +111,10 @@ runs named in the last column are described in section 4.
        ``truth_start``, the superframe number restarts at 0 and
        ``ALIGN_COUNT`` does not count it. Run ``lead`` slips lane 2 by ten
        words in its second stretch and checks every entry and counter.
-     - Not killed: the mutant passes ``lead`` in 1.2 s. The new check fails
+     - Not killed: the mutant passes ``lead`` in 1.3 s. The new check fails
        on a copy in which a follow to another start keeps the superframe
        count (edit ``same_stream = follow``): "expected ... sf 0 cw 2, seen
-       ... sf 1 cw 2", 1.1 s. See below for why no slip reaches the mutant.
+       ... sf 1 cw 2", 1.4 s. See below for why no slip reaches the mutant.
 
 At the pins mutant 15 was run against the RTL with lane 5 of run
 ``workload`` enabled by a packet taken from 4 cycles after to 26 cycles ahead
@@ -174,7 +174,7 @@ the scratch copy carries them, as in the sign-off's partition check.
        partition's copies of the enable change in one lane cycle.
      - Killed. The mutant's capture takes the stale start word, and lane 0
        compares from it: "expected superframe 7 cw 13 ..., seen ... cw 1",
-       core cycle 1095, 0.8 s. The same result in a build by the sign-off's
+       core cycle 1095, 0.6 s. The same result in a build by the sign-off's
        simulator with its cell models. With the lane 5 timing (disable five
        cycles ahead) the mutant passed at every lane 0 lead from 28 to 47,
        so the disable one cycle earlier is what makes the case.
@@ -192,7 +192,7 @@ the scratch copy carries them, as in the sign-off's partition check.
        at all three register files. Checked at the register-file wrappers'
        read ports by the bound rule ``fea_delay_line_read_rules``.
      - Killed by the bound rule in ``workload``: "register file 1 read
-       enable 1, the read side's 0" in every lane, 1.8 s. The sign-off bench
+       enable 1, the read side's 0" in every lane, 1.5 s. The sign-off bench
        cannot reach inside the design, so the sign-off's survivor stays, and
        no output changes.
    * - 98
@@ -204,7 +204,7 @@ the scratch copy carries them, as in the sign-off's partition check.
        register request is in flight. Checked at the partition's ports by
        the bound rule ``fea_register_port_rules``.
      - Killed by the bound rule: "reg_rsp_valid high while core_rst_n is
-       low" on ``u_lane3``, 0.4 s. Without the bound rules the run passes,
+       low" on ``u_lane3``, 0.3 s. Without the bound rules the run passes,
        because the top's configuration engine is in reset when the pulse
        comes, so the sign-off's survivor stays.
    * - 109
@@ -214,11 +214,11 @@ the scratch copy carries them, as in the sign-off's partition check.
        mid-traffic core reset, while superframe 4 still runs, so that its
        word count starts in mid-superframe, and compares its superframe 5
        exactly.
-     - Not killed: the mutant passes in 1.5 s, also with the bound rules
+     - Not killed: the mutant passes in 1.2 s, also with the bound rules
        and, in the sign-off's simulator, from four random start states. The
        new part fails on a copy whose word position is not set by
        ``truth_start`` (from superframe 1 on, so not only after the reset),
-       0.5 s.
+       0.3 s.
 
 Mutant 109 stays unkilled because the word position matters only once the
 lane aligns, and every alignment after a core reset is a restart at a
@@ -230,24 +230,25 @@ lane is enabled again.
 4. Scratch-copy runs
 ====================
 
-Each kill was shown on a copy of the RTL outside the repository, in
-``build/mut_N``, with the mutant's edit applied to the copy. The partition's
-edits are those of ``checks/mutants/survivors.toml``. A top mutant inside one
-lane (#15 in lane 5, #105 in lane 7) is applied to a renamed copy of the
-edited module and of ``fea_lane``, which that lane alone instantiates. The
-file list holds the cell and macro models, the copy's RTL and the bench. For
-the bound rules ``tb/fea_lane_rules.sv`` is added, and for #15 one more bind
-of the rule to the renamed crossing. Each run is the simulator's command of
-the tools include:
+Each kill was shown on a copy of the RTL outside the repository, made by
+``tb/mutant_copy.py N [FILES]`` in ``build/mut_N`` with the mutant's edit
+applied. The partition's edits are those of
+``checks/mutants/survivors.toml``, and the top's and the bad inputs stand in
+``tests/cases/bench_mutant_edits.toml``. A top mutant inside one lane (#15
+in lane 5, #105 in lane 7) is applied to a renamed copy of the edited module
+and of ``fea_lane``, which that lane alone instantiates, and the binds of the
+extra files follow the renamed module. The file list ``build/mut_N/sim.f``
+holds the cell and macro models, the copy's RTL, the bench and the extra
+files, ``tb/fea_lane_rules.sv`` for the bound rules. Each run is the
+simulator's command of the tools include:
 
 .. code-block:: make
 
    $(call simulate_rtl,milarite_fea_tb,build/mut_N/sim.f) +test=RUN +period_ns=0.8
 
-The runs are given in the table below. They were made at 05:16 UTC on
-24 December 2026, and #21 again at 05:46 with its rule in the final form.
-Times are wall-clock times of the simulator's call. The same runs pass on
-the RTL, with and without the bound rules.
+The runs are given in the table below. They were made between 05:47 and
+05:48 UTC on 24 December 2026. Times are wall-clock times of the simulator's
+call. The same runs pass on the RTL, with and without the bound rules.
 
 .. list-table::
    :header-rows: 1
@@ -261,62 +262,62 @@ the RTL, with and without the bound rules.
    * - #3
      - ``backpressure``
      - no
-     - fail, 3.0 s
+     - fail, 1.9 s
      - core cycle 5314, record with lanes 5:2 alone
    * - #8
      - ``lane_reset``
      - no
-     - fail, 0.8 s
+     - fail, 0.6 s
      - core cycle 1095, lane 0 compares from the stale start word
    * - #15
      - ``enable_cycle``
      - yes
-     - fail, 1.5 s
+     - fail, 1.2 s
      - ``u_lane5`` start_valid set without a start toggle
    * - #15
      - ``enable_cycle``
      - no
-     - pass, 1.1 s
+     - pass, 1.3 s
      -
    * - #21
      - ``workload``
      - yes
-     - fail, 1.8 s
+     - fail, 1.5 s
      - every lane, register file 1 reads while the read side does not
    * - #21
      - ``workload``
      - no
-     - pass, 1.8 s
+     - pass, 1.4 s
      -
    * - #98
      - ``commands``
      - yes
-     - fail, 0.4 s
+     - fail, 0.3 s
      - ``u_lane3`` reg_rsp_valid high while core_rst_n is low
    * - #98
      - ``commands``
      - no
-     - pass, 0.5 s
+     - pass, 0.3 s
      -
    * - #105
      - ``lead``
      - no
-     - pass, 1.2 s
+     - pass, 1.3 s
      -
    * - #105 bad input
      - ``lead``
      - no
-     - fail, 1.1 s
+     - fail, 1.4 s
      - core cycle 1379, lane 2 keeps superframe number 1 after its slip
    * - #109
      - ``core_reset``
      - both
-     - pass, 1.5 s
+     - pass, 1.2 s
      -
    * - #109 bad input
      - ``core_reset``
      - no
-     - fail, 0.5 s
+     - fail, 0.3 s
      - core cycle 363, lane 2 superframe 1 misread
 
 The kills of #3 and #8 were repeated in a build by the sign-off's simulator
