@@ -409,3 +409,12 @@ The following items remain open:
   its own. The bound rule covers the crossing instead.
 * The mutant checks were not rerun with the new tests, so the sign-off's
   own figures for #3 and #8 are still those of the release 1.2 run.
+* The bench checks the lane service order's pairs, neighbours and wait
+  bound, but not which lane leads in the first cycle after a core reset,
+  because record timing at the pins does not show the grant cycle.
+* The bound rules have no make target yet. They run by adding
+  ``tb/fea_lane_rules.sv`` to the file list, as in section 4.
+* The lane-0 stale start word case depends on the clocks' phase. The bench
+  checks the packets' take cycles but cannot see whether the start word was
+  the port register's last word, so a change of the lane clock's start time
+  or of the command latency could leave the case untested without failing.
