@@ -415,6 +415,8 @@ The following items remain open:
 * The bound rules have no make target yet. They run by adding
   ``tb/fea_lane_rules.sv`` to the file list, as in section 4.
 * The lane-0 stale start word case depends on the clocks' phase. The bench
-  checks the packets' take cycles but cannot see whether the start word was
-  the port register's last word, so a change of the lane clock's start time
-  or of the command latency could leave the case untested without failing.
+  checks the packets' take cycles and that the enable is taken 603 to 643 ps
+  ahead of a lane 0 edge (623 ps in the run, while leads of 31 and 33 words
+  give 669 and 577 ps and fail that check). It cannot see whether the start
+  word was the port register's last word, so a change of the command latency
+  could still leave the case untested without failing.

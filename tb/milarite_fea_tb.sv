@@ -104,6 +104,7 @@ module milarite_fea_tb;
   localparam int     BOUNDARY_GAP   = 20;
   localparam int     STALE_OFF      = -5;
   localparam int     STALE_ON       = 7;
+  localparam longint BEAT_FS        = 623000;
   localparam int     IDLE_FROM      = FIRST_PIN;
   localparam int     IDLE_CYCLES    = 2600;
   localparam int     PART_SECOND    = 8;
@@ -1840,7 +1841,8 @@ module milarite_fea_tb;
     final_checks();
   endtask
 
-  task automatic stale_word_beat(input int lane, input int superframe, input int off, input int on);
+  task automatic stale_word_beat(input int lane, input int superframe, input int off, input int on,
+                                 output longint beat_fs);
     longint     stale_edge;
     logic [7:0] mask;
     mask       = 8'hFF & ~(8'h01 << lane);
@@ -1855,9 +1857,12 @@ module milarite_fea_tb;
     if (cmd_take_edge != stale_edge + on) begin
       fatal($sformatf("bench timing: lane %0d enable taken at cycle %0d, planned %0d", lane, cmd_take_edge, stale_edge + on));
     end
+    beat_fs = lane_time_fs(lane, lane_cycle_at(lane, core_time_fs(cmd_take_edge)) + 1) - core_time_fs(cmd_take_edge);
+    note($sformatf("lane %0d enable taken %0d fs ahead of the next lane edge", lane, beat_fs));
   endtask
 
   task automatic run_lane_reset();
+    longint      beat_fs;
     longint      cycle;
     longint      assert_edge;
     longint      release_edge;
@@ -1892,7 +1897,7 @@ module milarite_fea_tb;
     // clocks' beat where the top's and the partition's copies of the enable
     // change inside one lane cycle. A word left from before the gate closed
     // must still never reach the delay line, so superframe 3 is not compared.
-    stale_word_beat(5, 3, STALE_OFF, STALE_ON);
+    stale_word_beat(5, 3, STALE_OFF, STALE_ON, beat_fs);
 
     // lane 3 reset in mid-superframe, status read while held
     assert_edge  = lane_cycle_at(3, core_time_fs(pin(3) + 40));
@@ -1923,8 +1928,12 @@ module milarite_fea_tb;
 
     // The same case on lane 0. Its clock phase needs the disable one cycle
     // earlier for the start word to be the port register's last word, and
-    // its lead of 32 words puts the enable in the beat.
-    stale_word_beat(0, 6, STALE_OFF - 1, STALE_ON);
+    // its lead of 32 words puts the enable in the beat. The beat is about
+    // 46 ps wide, so a clock set-up that moves it fails the run.
+    stale_word_beat(0, 6, STALE_OFF - 1, STALE_ON, beat_fs);
+    if (beat_fs < BEAT_FS - 20000 || beat_fs > BEAT_FS + 20000) begin
+      fatal($sformatf("bench timing: lane 0 enable %0d fs ahead of a lane edge, outside the beat", beat_fs));
+    end
 
     wait_truth_done();
     wait_drained();
