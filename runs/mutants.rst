@@ -325,7 +325,8 @@ with the sign-off's cell models, started from all ones as the mutant check
 starts: both failed at the same core cycles, and #105 and #109 passed. All
 ten runs pass there on the RTL in 11 s together.
 
-The sign-off's bench check was run at each level on the final bench, with
+The sign-off's bench check was run at each level on the bench of commit
+8a18ee6, with
 ``signoff run signoff/milarite_fea.toml --only bench -j 2`` and the same for
 ``signoff/fea_lane.toml``, each into a folder of its own. The results are
 given in the table below.
@@ -348,7 +349,10 @@ given in the table below.
      - 21.6 s
 
 The bound rules are not part of these runs, because the sign-off bench may
-not reach inside the design.
+not reach inside the design. The later guard on the lane-0 beat in
+``lane_reset`` was run in a build made as the sign-off makes it, where all
+ten runs passed in 12.1 s together, but the sign-off's bench check itself
+was not run again.
 
 The changed runs were also built against the release 1.2 final netlists of
 both levels, as the sign-off's gate-level check builds them, and run from all
