@@ -349,10 +349,10 @@ given in the table below.
      - 21.6 s
 
 The bound rules are not part of these runs, because the sign-off bench may
-not reach inside the design. The later guard on the lane-0 beat in
-``lane_reset`` was run in a build made as the sign-off makes it, where all
-ten runs passed in 12.1 s together, but the sign-off's bench check itself
-was not run again.
+not reach inside the design. The two later changes of ``lane_reset`` (an
+unused variable removed and the guard on the lane-0 beat) were run in a
+build made as the sign-off makes it, where all ten runs passed in 12.1 s
+together, but the sign-off's bench check itself was not run again.
 
 The changed runs were also built against the release 1.2 final netlists of
 both levels, as the sign-off's gate-level check builds them, and run from all
