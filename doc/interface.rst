@@ -336,6 +336,12 @@ issues the next request only after the read return of the last one.
 clear to a lane with its gate closed included. The request is registered at
 the partition's pins.
 
+A core reset cancels a request in flight. A request whose response is not yet
+given when ``core_rst_n`` is asserted gets none, ``reg_rsp_valid`` stays low
+while ``core_rst_n`` is low, and the next pulse answers the first request made
+after the reset. A request presented during the reset or in the 4 cycles after
+it may be lost, and the configuration engine sends none then.
+
 The entry port moves both valid slots in one transfer. Slot 0 holds the
 lane's older entry. ``entry_data`` carries no lane number: the first merge
 node adds it (section 5.3).
@@ -376,6 +382,17 @@ codeword 0 of a superframe in bits 127 to 0. A superframe is 136 non-idle
 words (68 pairs, 204 codewords), so every superframe starts on a word A. The
 lane behaviour for a sequence that breaks the A, B alternation or places a
 start on a word other than a superframe's first is not specified.
+
+A lane slip inserts extra word pairs ahead of a start word, so that the start
+comes more than 136 non-idle words after the previous one. The slipped start
+is taken like any other. The lane compares the current superframe in full
+from its old start, and at the next ``truth_start`` it realigns to the new
+start if the lead (specification, section 3.5) is still one that aligns. The
+lane then stays aligned, so ``ALIGN_COUNT`` does not count the slip, and the
+superframe number restarts at 0. If the slip takes the lead to one that never
+aligns, the lane drops alignment at that ``truth_start``, as at any start that
+it cannot take. A start that comes fewer than 136 words after the previous
+one, because words were lost, is not specified.
 
 4.2 Status codes
 ----------------
@@ -491,9 +508,9 @@ table below.
 
 Each lane's entries appear in the record stream in the order in which the lane
 produced them, in codeword order, with the three extension entries of a
-codeword after its head entry. Entries of different lanes can appear in any
-order, and in one record. A lane's extension entries can be separated from
-their head entry by other lanes' entries.
+codeword after its head entry. Entries of different lanes can share a record,
+and the lanes are served in the order of section 5.7. A lane's extension
+entries can be separated from their head entry by other lanes' entries.
 
 No entry is lost while ``rec_ready`` is high, at raw bit error rates up to
 2e-3 on every lane. A lane alone also loses no entry while ``rec_ready`` is
@@ -541,6 +558,36 @@ leaves after at most two entry records that were already in the stage.
 Responses are never dropped; the output stage is free-running, so a response
 leaves with every lane disabled and with the log banks empty. ``rec_valid``
 stays high until the transfer, and ``rec_data`` is held.
+
+5.7 Lane service order
+----------------------
+
+The merge tree serves the lanes' entry ports once per core cycle, and the
+entries served in one cycle form one record. Entries are dropped only at the
+lane entry FIFOs (section 5.4), so the order of service decides which lanes
+lose entries under back-pressure.
+
+One lane leads in every core cycle. Lane 0 leads in the first cycle after
+the block leaves core reset, and the lead moves on by one lane, modulo 8, in
+every core cycle, whether or not the log banks have room. In a cycle with
+room, the lanes are taken in rotating order from the lead lane, as follows:
+
+* Lanes that offer two entries are served first, two of them at most.
+* Lanes that offer one entry then fill the record up to five entries. A lane
+  is passed over as a single in the cycle in which a single entry of it is
+  being moved, because its next slots are not yet seen.
+
+In a cycle without room no lane is served. Two rules follow, which the
+capture side can rely on:
+
+* While two or more lanes offer two entries each, every record carries two
+  entries from each of exactly two of them, the first two in the rotating
+  order.
+* The lead lane is served whenever it offers entries, unless a single entry
+  of it is being moved in that cycle. A lane that keeps offering entries
+  therefore waits at most eight cycles with room between two grants, and a
+  lane that offers two entries in every cycle is never left out of more than
+  six records in a row.
 
 6. Configuration packets
 ========================
@@ -739,7 +786,8 @@ The outcomes where requests meet are given in the table below.
      - The response goes first, behind at most two entry records already in
        the output stage.
    * - Entries of two lanes at one merge node
-     - Order is free; each lane's own order is kept.
+     - Lanes are served in the rotating order of section 5.7; each lane's own
+       order is kept.
    * - ``LANE_ENABLE`` write while the lane's reset is asserted
      - The enable is stored and the gates open. The lane aligns only to a
        superframe start written after its reset has ended.

@@ -104,9 +104,12 @@ module milarite_fea_tb;
   localparam int     BOUNDARY_GAP   = 20;
   localparam int     STALE_OFF      = -5;
   localparam int     STALE_ON       = 7;
+  localparam longint BEAT_FS        = 623000;
   localparam int     IDLE_FROM      = FIRST_PIN;
   localparam int     IDLE_CYCLES    = 2600;
   localparam int     PART_SECOND    = 8;
+  localparam int     GRANT_FIRST    = 13;
+  localparam int     GRANT_WAIT     = 6;
   localparam int     RESPONSE_WAIT  = 60;
 
   string          test_name;
@@ -141,6 +144,7 @@ module milarite_fea_tb;
   int                 gap_length [];
   bit                 start_dropped [];
   longint             lane_start [];
+  int                 slip [];
   int                 sf_lead [];
   fea_truth_stream    stream;
   fea_lane_frame      frames [];
@@ -286,7 +290,13 @@ module milarite_fea_tb;
     if (cycle == lane_reset_release[lane]) begin
       lane_rst_n[lane] = 1'b1;
     end
+    // a negative slip cuts the superframe ahead of the start word short
     superframe = lane_sf[lane];
+    if (superframe + 1 < num_sf && lane_start[slot_of(lane, superframe + 1)] >= 0
+        && cycle >= lane_start[slot_of(lane, superframe + 1)]) begin
+      superframe    = superframe + 1;
+      lane_sf[lane] = superframe;
+    end
     word_index = -1;
     if (superframe < num_sf && lane_start[slot_of(lane, superframe)] >= 0) begin
       if (cycle >= lane_start[slot_of(lane, superframe)]) begin
@@ -310,6 +320,12 @@ module milarite_fea_tb;
       idle_pattern[lane] = {idle_pattern[lane][190:0], idle_pattern[lane][191] ^ idle_pattern[lane][122]};
       lane_raw[lane]     = idle_pattern[lane];
       lane_status[lane]  = 4'd0;
+
+      // slip words, clean word pairs A and B, right before the start word
+      if (superframe < num_sf && lane_start[slot_of(lane, superframe)] >= 0
+          && cycle >= lane_start[slot_of(lane, superframe)] - slip[slot_of(lane, superframe)]) begin
+        lane_status[lane] = (lane_start[slot_of(lane, superframe)] - cycle) % 2 == 0 ? 4'd1 : 4'd7;
+      end
       if (kind_of(lane, superframe) == KIND_COMPARE && kind_of(lane, superframe - 1) == KIND_COMPARE) begin
         code_seen[0] = 1'b1;
       end
@@ -654,6 +670,91 @@ module milarite_fea_tb;
     burst_drive(cycle);
   endfunction
 
+  // ==========================================================================
+  // Merge grant order
+  // ==========================================================================
+
+  // Lanes 3 to 5 stay saturated in the last superframes of the backpressure
+  // run, while the other lanes go quiet.
+  function automatic bit grant_heavy(int lane);
+    return lane >= 3 && lane <= 5;
+  endfunction
+
+  int          grant_phase;
+  longint      grant_all_from;
+  longint      grant_all_until;
+  longint      grant_three_from;
+  longint      grant_three_until;
+  int          grant_judged [2];
+  int          grant_steps;
+  int          grant_last_lead;
+  int          grant_since [LANES];
+
+  function automatic void grant_start(int phase);
+    grant_phase     = phase;
+    grant_last_lead = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant_since[lane] = 0;
+    end
+  endfunction
+
+  // Every lane that offers two entries is served in rotating order, two
+  // lanes a record, so between two grants of a lane stand at most six others.
+  function automatic void grant_rules(longint cycle, int full, int lane [SLOTS]);
+    int    count [LANES];
+    int    served [$];
+    int    lead;
+    string text;
+    if (cycle >= grant_all_from && cycle < grant_all_until && grant_phase != 1) begin
+      grant_start(1);
+    end else if (cycle >= grant_three_from && cycle < grant_three_until && grant_phase != 2) begin
+      grant_start(2);
+    end else if (!(cycle >= grant_all_from && cycle < grant_all_until)
+                 && !(cycle >= grant_three_from && cycle < grant_three_until)) begin
+      grant_phase = 0;
+      return;
+    end
+    count = '{default: 0};
+    for (int slot = 0; slot < full; slot++) begin
+      count[lane[slot]]++;
+    end
+    text = "";
+    for (int index = 0; index < LANES; index++) begin
+      if (count[index] != 0) begin
+        served.push_back(index);
+        text = {text, $sformatf(" %0d:%0d", index, count[index])};
+      end
+    end
+    grant_judged[grant_phase - 1]++;
+
+    if (served.size() != 2 || count[served[0]] != 2 || count[served[1]] != 2) begin
+      fail($sformatf("merge grant: record with lanes%s while %s offer two entries each", text,
+                     grant_phase == 1 ? "all lanes" : "lanes 3, 4 and 5"));
+      return;
+    end
+    if (grant_phase == 1) begin
+      lead = served[1] == served[0] + 1 ? served[0] : (served[0] == 0 && served[1] == LANES - 1) ? LANES - 1 : -1;
+      if (lead < 0) begin
+        fail($sformatf("merge grant: lanes%s are not neighbours in the rotating order", text));
+      end else if (grant_last_lead >= 0 && lead == (grant_last_lead + 1) % LANES) begin
+        grant_steps++;
+      end
+      grant_last_lead = lead;
+    end else if (!grant_heavy(served[0]) || !grant_heavy(served[1])) begin
+      fail($sformatf("merge grant: lanes%s served while only lanes 3, 4 and 5 offer entries", text));
+    end
+    for (int index = 0; index < LANES; index++) begin
+      if (grant_phase == 2 && !grant_heavy(index)) begin
+        continue;
+      end
+      grant_since[index] = count[index] != 0 ? 0 : grant_since[index] + 1;
+      if (grant_since[index] > GRANT_WAIT) begin
+        fail($sformatf("merge grant: lane %0d left out of %0d records in a row", index, grant_since[index]));
+        grant_since[index] = 0;
+      end
+    end
+  endfunction
+
   function automatic void take_entry_record(longint cycle, record_t record);
     int     full;
     int     lane [SLOTS];
@@ -664,6 +765,7 @@ module milarite_fea_tb;
       fail($sformatf("entry record %h: %s", record, problem));
       return;
     end
+    grant_rules(cycle, full, lane);
     for (int slot = 0; slot < full; slot++) begin
       if (!board[lane[slot]].accept(entry[slot])) begin
         fail($sformatf("entry stream: %s (record slot %0d)", board[lane[slot]].problem, slot));
@@ -928,6 +1030,13 @@ module milarite_fea_tb;
     if (test_name == "backpressure" && lane == 4 && (superframe == 4 || superframe == 5)) begin
       add_noise(frame);
     end
+
+    // every codeword gives four entries, more than the merge tree takes
+    if (test_name == "backpressure" && superframe >= GRANT_FIRST) begin
+      for (int m = 0; m < SF_CODEWORDS; m++) begin
+        frame.error[m] = random_mask(4 + traffic_random.below(4));
+      end
+    end
     if (test_name == "enable_cycle" && superframe == 1 && lane <= 1) begin
       for (int m = 199; m <= 202; m++) begin
         frame.error[m]   = random_mask(5);
@@ -1040,6 +1149,8 @@ module milarite_fea_tb;
             aligned   = 1'b1;
             sf_number = 0;
             expected[lane].align_count++;
+          end else if (slip[slot_of(lane, superframe)] != 0) begin
+            sf_number = 0;
           end
           if (kind_now == KIND_CLEAR) begin
             expected[lane].clear();
@@ -1066,15 +1177,26 @@ module milarite_fea_tb;
   // Schedule
   // ==========================================================================
 
+  // Words a lane has slipped by a superframe, each slip being extra non-idle
+  // words ahead of a start word
+  function automatic int slip_shift(int lane, int superframe);
+    int total;
+    total = 0;
+    for (int index = 0; index <= superframe; index++) begin
+      total += slip[slot_of(lane, index)];
+    end
+    return total;
+  endfunction
+
   task automatic schedule_superframe(int superframe, longint cycle);
     longint start;
     longint previous;
     sf_pin[superframe] = cycle;
     for (int lane = 0; lane < LANES; lane++) begin
-      start = lane_cycle_at(lane, core_time_fs(cycle)) - lead[lane];
+      start = lane_cycle_at(lane, core_time_fs(cycle)) - lead[lane] + slip_shift(lane, superframe);
       if (superframe > 0) begin
         previous = lane_start[slot_of(lane, superframe - 1)];
-        if (previous >= 0 && start < previous + SF_LANE_WORDS) begin
+        if (previous >= 0 && start < previous + SF_LANE_WORDS + slip[slot_of(lane, superframe)]) begin
           fatal($sformatf("bench: superframe %0d overlaps the previous one on lane %0d", superframe, lane));
         end
       end
@@ -1082,7 +1204,7 @@ module milarite_fea_tb;
         fatal($sformatf("bench: superframe %0d scheduled too late for lane %0d", superframe, lane));
       end
       lane_start[slot_of(lane, superframe)] = start;
-      sf_lead[slot_of(lane, superframe)]    = lead[lane];
+      sf_lead[slot_of(lane, superframe)]    = lead[lane] - slip_shift(lane, superframe);
     end
   endtask
 
@@ -1603,11 +1725,11 @@ module milarite_fea_tb;
     check_quiescent(PART_SECOND - 1);
 
     // toggling, then the second hold with a lane read waiting behind it
-    schedule_run(PART_SECOND, num_sf - PART_SECOND, core_edge + 300);
+    schedule_run(PART_SECOND, GRANT_FIRST - PART_SECOND, core_edge + 300);
     ready_toggle_from  = pin(PART_SECOND) - 40;
     ready_toggle_until = pin(PART_SECOND + 2) + 40;
     ready_low_from.push_back(ready_toggle_until);
-    ready_low_until.push_back(pin(num_sf - 1) + 100);
+    ready_low_until.push_back(pin(GRANT_FIRST - 1) + 100);
     wait_edge(pin(PART_SECOND + 1));
     read_counter(4'd0, counter_address(ENTRY_DROPS), value);
     note($sformatf("lane 0 ENTRY_DROPS %0d while rec_ready toggles", value));
@@ -1617,10 +1739,10 @@ module milarite_fea_tb;
       fail($sformatf("lane 2 STATUS %h read across the second hold", data));
     end
 
-    wait_truth_done();
+    wait (truth_sf >= GRANT_FIRST);
+    wait_edge(core_edge + 40);
     wait_drained();
-    check_quiescent(num_sf - 1);
-    final_checks();
+    check_quiescent(GRANT_FIRST - 1);
     for (int lane = 0; lane < LANES; lane++) begin
       note($sformatf("lane %0d: %0d entries received, %0d dropped", lane, board[lane].sent, board[lane].dropped));
     end
@@ -1630,9 +1752,29 @@ module milarite_fea_tb;
       fail($sformatf("%0d entries of superframe 1 dropped, all produced while rec_ready was high",
                      drops_between(0, 1)));
     end
-    if (drops_between(2, 6) == 0 || drops_between(PART_SECOND + 2, num_sf - 1) == 0) begin
+    if (drops_between(2, 6) == 0 || drops_between(PART_SECOND + 2, GRANT_FIRST - 1) == 0) begin
       fail($sformatf("bench: the holds dropped %0d and %0d entries, both must drop some",
-                     drops_between(2, 6), drops_between(PART_SECOND + 2, num_sf - 1)));
+                     drops_between(2, 6), drops_between(PART_SECOND + 2, GRANT_FIRST - 1)));
+    end
+
+    // Every lane saturated, held and released, then lanes 3 to 5 alone. The
+    // records judged are taken well inside each stretch, so that every lane
+    // named offers two entries at every grant behind them.
+    schedule_run(GRANT_FIRST, num_sf - GRANT_FIRST, core_edge + 300);
+    ready_low_from.push_back(pin(GRANT_FIRST) + 40);
+    ready_low_until.push_back(pin(GRANT_FIRST) + 100);
+    grant_all_from    = pin(GRANT_FIRST) + 40;
+    grant_all_until   = pin(GRANT_FIRST + 1) + 20;
+    grant_three_from  = pin(GRANT_FIRST + 2) + 40;
+    grant_three_until = pin(GRANT_FIRST + 2) + span(GRANT_FIRST + 2) + 20;
+    wait_truth_done();
+    wait_drained();
+    check_quiescent(num_sf - 1);
+    final_checks();
+    note($sformatf("merge grant: %0d records judged with every lane offering, %0d of them one lane on from the last; %0d with lanes 3 to 5",
+                   grant_judged[0], grant_steps, grant_judged[1]));
+    if (grant_judged[0] < 50 || grant_judged[1] < 50) begin
+      fail("bench: too few records judged for the merge grant order");
     end
     if (!board[4].dropped_in.exists(5)) begin
       fail("bench: lane 4 entry FIFO was not full before its disable");
@@ -1662,14 +1804,19 @@ module milarite_fea_tb;
     if (take > release_edge + 5) begin
       fail($sformatf("cmd_ready rose %0d cycles after the core reset ended", take - release_edge));
     end
+
+    // Lane 0 comes back at once, while the truth of superframe 4 still runs,
+    // so its word count restarts in mid-superframe and its first codewords
+    // after the reset are those of superframe 5.
+    set_lane_enable(8'h01, core_edge + 1);
     read_register(TARGET_TOP, TOP_STATUS, data);
-    if (data[8:0] !== 9'h0) begin
-      fail($sformatf("top STATUS %h after core reset", data));
+    if (data[8:0] !== 9'h001) begin
+      fail($sformatf("top STATUS %h after core reset with lane 0 enabled", data));
     end
     check_records_sent();
 
-    // every lane read while all are disabled
-    for (int lane = 0; lane < LANES; lane++) begin
+    // every other lane read while disabled
+    for (int lane = 1; lane < LANES; lane++) begin
       check_lane_zero(lane);
     end
 
@@ -1694,11 +1841,31 @@ module milarite_fea_tb;
     final_checks();
   endtask
 
+  task automatic stale_word_beat(input int lane, input int superframe, input int off, input int on,
+                                 output longint beat_fs);
+    longint     stale_edge;
+    logic [7:0] mask;
+    mask       = 8'hFF & ~(8'h01 << lane);
+    stale_edge = (lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) - CORE_FIRST_FS) / core_period_fs;
+    note($sformatf("lane %0d superframe %0d start word %0d fs after core edge %0d", lane, superframe,
+                   (lane_time_fs(lane, lane_start[slot_of(lane, superframe)]) - CORE_FIRST_FS) % core_period_fs, stale_edge));
+    set_lane_enable(mask, stale_edge + off);
+    if (cmd_take_edge != stale_edge + off) begin
+      fatal($sformatf("bench timing: lane %0d disable taken at cycle %0d, planned %0d", lane, cmd_take_edge, stale_edge + off));
+    end
+    set_lane_enable(8'hFF, stale_edge + on);
+    if (cmd_take_edge != stale_edge + on) begin
+      fatal($sformatf("bench timing: lane %0d enable taken at cycle %0d, planned %0d", lane, cmd_take_edge, stale_edge + on));
+    end
+    beat_fs = lane_time_fs(lane, lane_cycle_at(lane, core_time_fs(cmd_take_edge)) + 1) - core_time_fs(cmd_take_edge);
+    note($sformatf("lane %0d enable taken %0d fs ahead of the next lane edge", lane, beat_fs));
+  endtask
+
   task automatic run_lane_reset();
+    longint      beat_fs;
     longint      cycle;
     longint      assert_edge;
     longint      release_edge;
-    longint      stale_edge;
     logic [31:0] data;
     schedule_run(0, num_sf, FIRST_PIN);
     check_idle_top();
@@ -1730,15 +1897,7 @@ module milarite_fea_tb;
     // clocks' beat where the top's and the partition's copies of the enable
     // change inside one lane cycle. A word left from before the gate closed
     // must still never reach the delay line, so superframe 3 is not compared.
-    stale_edge = (lane_time_fs(5, lane_start[slot_of(5, 3)]) - CORE_FIRST_FS) / core_period_fs;
-    set_lane_enable(8'hDF, stale_edge + STALE_OFF);
-    if (cmd_take_edge != stale_edge + STALE_OFF) begin
-      fatal($sformatf("bench timing: lane 5 disable taken at cycle %0d, planned %0d", cmd_take_edge, stale_edge + STALE_OFF));
-    end
-    set_lane_enable(8'hFF, stale_edge + STALE_ON);
-    if (cmd_take_edge != stale_edge + STALE_ON) begin
-      fatal($sformatf("bench timing: lane 5 enable taken at cycle %0d, planned %0d", cmd_take_edge, stale_edge + STALE_ON));
-    end
+    stale_word_beat(5, 3, STALE_OFF, STALE_ON, beat_fs);
 
     // lane 3 reset in mid-superframe, status read while held
     assert_edge  = lane_cycle_at(3, core_time_fs(pin(3) + 40));
@@ -1765,6 +1924,15 @@ module milarite_fea_tb;
     read_register(4'd7, LANE_STATUS, data);
     if (data[2:0] !== 3'b111) begin
       fail($sformatf("lane 7 STATUS %h after its reset", data));
+    end
+
+    // The same case on lane 0. Its clock phase needs the disable one cycle
+    // earlier for the start word to be the port register's last word, and
+    // its lead of 32 words puts the enable in the beat. The beat is about
+    // 46 ps wide, so a clock set-up that moves it fails the run.
+    stale_word_beat(0, 6, STALE_OFF - 1, STALE_ON, beat_fs);
+    if (beat_fs < BEAT_FS - 20000 || beat_fs > BEAT_FS + 20000) begin
+      fatal($sformatf("bench timing: lane 0 enable %0d fs ahead of a lane edge, outside the beat", beat_fs));
     end
 
     wait_truth_done();
@@ -2083,7 +2251,7 @@ module milarite_fea_tb;
   // A core reset after a packet's transfer, before its response is taken.
   // The next packet goes on the pins in the cycle after the transfer and is
   // held through the reset.
-  task automatic reset_in_packet(input int delay, input bit hold_response);
+  task automatic reset_in_packet(input int delay, input bit hold_response, input bit lane_request = 1'b0);
     longint cleared;
     longint wanted;
     longint take;
@@ -2097,7 +2265,12 @@ module milarite_fea_tb;
       ready_low_until.push_back(core_edge + 1000);
     end
     burst_follow = 1'b0;
-    burst_packets.push_back(new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, 32'(8'h5A + 8'(delay))));
+    if (lane_request) begin
+      offered = {offered, " while its lane request was in flight"};
+      burst_packets.push_back(new_packet(OPCODE_READ, 4'd3, LANE_ALIGN_COUNT, 32'h0));
+    end else begin
+      burst_packets.push_back(new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, 32'(8'h5A + 8'(delay))));
+    end
     burst_packets.push_back(new_packet(OPCODE_READ, TARGET_TOP, TOP_LANE_ENABLE, 32'h0));
     burst_packets.push_back(new_packet(OPCODE_READ, TARGET_TOP, TOP_ID, 32'h0));
     burst_active = 1'b1;
@@ -2174,6 +2347,7 @@ module milarite_fea_tb;
     reset_in_packet(1, 1'b0);
     reset_in_packet(4, 1'b0);
     reset_in_packet(2, 1'b1);
+    reset_in_packet(6, 1'b0, 1'b1);
 
     packet_after_reset();
     run_burst(16, "after the core resets");
@@ -2187,8 +2361,8 @@ module milarite_fea_tb;
     wait_edge(core_edge + 2);
     note($sformatf("%0d transfers, %0d responses, %0d packets cleared by core resets",
                    rule_transfers, rule_responses, rule_cleared));
-    if (rule_cleared != 3 || rule_transfers != rule_responses + rule_cleared) begin
-      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 3 resets",
+    if (rule_cleared != 4 || rule_transfers != rule_responses + rule_cleared) begin
+      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 4 resets",
                      rule_transfers, rule_responses, rule_cleared));
     end
   endtask
@@ -2233,7 +2407,7 @@ module milarite_fea_tb;
     watchdog_ns      = 40000.0;
     case (test_name)
       "workload"     : num_sf = 10;
-      "backpressure" : num_sf = 13;
+      "backpressure" : num_sf = 16;
       "core_reset"   : num_sf = 10;
       "lane_reset"   : num_sf = 8;
       "enable_cycle" : num_sf = 10;
@@ -2255,11 +2429,13 @@ module milarite_fea_tb;
     gap_length    = new[num_sf];
     start_dropped = new[num_sf];
     lane_start    = new[LANES * num_sf];
+    slip          = new[LANES * num_sf];
     sf_lead       = new[LANES * num_sf];
     for (int index = 0; index < LANES * num_sf; index++) begin
       kind[index]        = KIND_SKIP;
       clear_after[index] = 1'b0;
       lane_start[index]  = -1;
+      slip[index]        = 0;
       sf_lead[index]     = -1;
     end
     for (int superframe = 0; superframe < num_sf; superframe++) begin
@@ -2286,6 +2462,11 @@ module milarite_fea_tb;
         end
         set_kind(4, 6, 6, KIND_CUT);
         set_kind(4, 7, 7, KIND_SKIP);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!grant_heavy(lane)) begin
+            set_kind(lane, GRANT_FIRST + 1, num_sf - 1, KIND_QUIET);
+          end
+        end
       end
       "core_reset" : begin
         reset_superframe = 4;
@@ -2297,9 +2478,10 @@ module milarite_fea_tb;
         end
         set_kind(2, 3, 3, KIND_CUT);
         set_kind(2, 4, 4, KIND_SKIP);
+        set_kind(0, 5, 6, KIND_COMPARE);
       end
       "lane_reset" : begin
-        lead = '{40, 45, 50, 30, 60, 65, 90, 50};
+        lead = '{32, 45, 50, 30, 60, 65, 90, 50};
         for (int lane = 0; lane < LANES; lane++) begin
           set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
         end
@@ -2309,6 +2491,8 @@ module milarite_fea_tb;
         set_kind(7, 1, 3, KIND_SKIP);
         set_kind(5, 2, 2, KIND_CUT);
         set_kind(5, 3, 3, KIND_SKIP);
+        set_kind(0, 5, 5, KIND_CUT);
+        set_kind(0, 6, 6, KIND_SKIP);
       end
       "enable_cycle" : begin
         lead = '{24, 26, 60, 64, 50, 60, 40, 44};
@@ -2343,6 +2527,9 @@ module milarite_fea_tb;
       "lead" : begin
         lead = '{16, 100, 119, 12, 60, 132, 2, 0};
         start_dropped[LEAD_NO_START] = 1'b1;
+
+        // lane 2 slips by ten words inside its second stretch
+        slip[slot_of(2, LEAD_SECOND + 1)] = 10;
         for (int lane = 0; lane < LANES; lane++) begin
           if (lead_aligns(lead[lane])) begin
             set_kind(lane, 1, LEAD_SECOND - 2, KIND_COMPARE);
@@ -2423,6 +2610,13 @@ module milarite_fea_tb;
     enable_mask          = 8'h00;
     idle_window          = 1'b0;
     idle_offers          = 0;
+    grant_phase          = 0;
+    grant_all_from       = -1;
+    grant_all_until      = -1;
+    grant_three_from     = -1;
+    grant_three_until    = -1;
+    grant_judged         = '{0, 0};
+    grant_steps          = 0;
     monitor_on           = 1'b0;
     failures             = 0;
     for (int code = 0; code < 16; code++) begin
