@@ -114,6 +114,7 @@ include checks/flat.mk
 include checks/own.mk
 include checks/s3.mk
 include checks/mutants.mk
+include checks/bench.mk
 include tools/mutant_eq.mk
 include checks/report/report.mk
 include flow/handoff.mk
@@ -211,6 +212,7 @@ OWN_CHECKS := clock-report clock-report-test flat-timing flat-timing-test \
               scan-enable-lane scan-enable-top scan-enable-test \
               spec-checks spec-checks-test
 OWN_CHECKS += s3-carry s3-carry-test mutant-proofs mutant-proofs-test
+OWN_CHECKS += bench-rules bench-rules-test
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 # A level that is not signed off must not stop the rest: each part runs,
