@@ -2,11 +2,12 @@
 # ============================================================================
 # tree_stages.py : partition core tree stage delays from Liberty and wire RC
 # ============================================================================
-"""Prints the stage table of the partition's core tree in the specification.
+"""Estimates the stage delays of the partition's core tree.
 
 The path is the one to the farthest group of the core lane gate's registers,
 on the planned floorplan: the gate at the core_clk pin, eight top groups,
-three mid groups in each and eight leaves of 26 registers in each mid group.
+four mid groups under the farthest top buffer and eight leaves of 26
+registers in each mid group.
 Cell delays come from the kit's slow-corner tables at the stage's input slew
 and total load. The wire of a stage is its path to the far pin, into that
 pin and half of the rest of the net's capacitance, as an Elmore delay.
@@ -26,7 +27,10 @@ SEQ_RVT = "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 # Core of the partition and the gate, in um
 CORE = (87.984, 117.18)
 GATE = (45.0, 1.2)
-TOPS, MIDS_PER_TOP, LEAVES_PER_MID, SINKS_PER_LEAF = 8, 3, 8, 26
+
+# Rounding 25 mid groups into eight top groups leaves one group of four,
+# and the flow gives it to the last, farthest top buffer.
+TOPS, FAR_MIDS, LEAVES_PER_MID, SINKS_PER_LEAF = 8, 4, 8, 26
 TOP_REACH = 0.3
 
 
@@ -59,7 +63,7 @@ def geometry():
     gate_net = max(y for _, y in tops) - GATE[1] + sum(abs(x - GATE[0]) for x, _ in tops)
 
     # Mid groups split the top region across its longer side
-    mid_w, mid_h = (top_w / MIDS_PER_TOP, top_h) if top_w >= top_h else (top_w, top_h / MIDS_PER_TOP)
+    mid_w, mid_h = (top_w / FAR_MIDS, top_h) if top_w >= top_h else (top_w, top_h / FAR_MIDS)
     mid_offset = max(top_w - mid_w, top_h - mid_h) / 2
     top_path = (1 - TOP_REACH) * reach + mid_offset
     top_net = (1 - TOP_REACH) * reach + 2 * mid_offset
@@ -92,7 +96,7 @@ def tree(wires, label):
     register = pin_cap(SEQ_RVT, "SDFHx1_ASAP7_75t_R", "CLK")
     lengths = geometry()
     stages = [("core lane gate to the top buffers", gate, TOPS, top.cap),
-              ("top buffer to the mid buffers", top, MIDS_PER_TOP, mid.cap),
+              ("top buffer to the mid buffers", top, FAR_MIDS, mid.cap),
               ("mid buffer to the leaf buffers", mid, LEAVES_PER_MID, leaf.cap),
               ("leaf buffer to the registers", leaf, SINKS_PER_LEAF, register)]
     print("Core tree stages at SS, wires %s, from the gate's clock pin" % label)
