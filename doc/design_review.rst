@@ -602,9 +602,17 @@ from the requirements and the changed specification and no other file. Its findi
        of four, and the table's gate fan-out of 8 fits neither. The 25 ps
        gate and 40 ps top-buffer delays rest on these fan-outs.
      - low
-     - Fix one grouping and state the resulting buffer counts for each
-       level. Rederive the gate and top-buffer stages at those fan-outs.
-     - open
+     - State the grouping that the flow builds, with its rounding, and the
+       buffer count of each level. Give the stages of the latest path at
+       the fan-outs it really has, measured on the routed layout.
+     - settled in text: specification section 7.2 counts the core lane
+       gate's sinks as 5,125 register loads (three read ports at 26) in
+       197 leaves, 25 mid buffers and 8 top buffers, one of which drives
+       four mid buffers, as the clock-tree stage reports. The stage table
+       follows the farthest group through that top buffer, at SS on the
+       routed partition of release 1.2, commit 20e6cd4 (gate 32.1 ps, top
+       buffer 53.8 ps, register at 149.8 ps nominal and 157.3 ps with the
+       derate)
    * - M10
      - The hold derivation for the taps in section 7.3 leaves out the
        derate, which would make the clock late and the data early. It
@@ -618,8 +626,19 @@ from the requirements and the changed specification and no other file. Its findi
        246.8 to 367.0 ps with a skew of 12.6 ps or less against 595 ps
        and 100 ps.
      - low
-     - State the inequality with the derated arrivals and the source of
-       the least tap delay. Add the worst tap setup slack at SS and the
-       hold delay that was added, and correct the lane 6 sum.
-     - partly settled: the lane 6 sum is the report's arrival with
-       rounded stages; the derated form is open
+     - State the hold and setup conditions with the derated arrivals
+       (early 0.95, late 1.05), and give the least tap delay, the worst
+       tap setup slack and the added hold delay as measured on the routed
+       top. Correct the lane 6 sum.
+     - settled in text: section 7.3 gives both conditions and the taps of
+       the routed top of release 1.2, commit 20e6cd4, with its extracted
+       parasitics. At SS the least tap delay is 62.6 ps as built and 2.3
+       ps without hold buffers, the worst hold slack +170.0 ps (+226.4 ps
+       at FF) and the worst setup slack +235.0 ps. 3,583 hold buffers
+       beside the registers add 23 to 217 ps a tap. The lane 6 buffers to
+       the port gate read 89.6 ps from the arrivals of 181.6 and 271.2 ps
+       in the clock path report of the routed top of 109a59b, so the
+       column adds to 365.6 ps. Open: the router's own timing reads the
+       taps of lanes 5 to 7 up to 33.6 ps short of setup, which the
+       sign-off does not, and the lane stage table is not measured again
+       on release 1.2

@@ -575,76 +575,130 @@ budget that the trunk of section 7.1 leaves for each region.
 
 The partition's own insertion P is counted from its ``core_clk`` pin,
 driven as at the top by the trunk's pair-node ``BUFx12f``. Its core tree is
-planned by level. The core lane gate (``ICGx8DC`` in SLVT, 5,050 sinks) and
-the interleaver's word gate (2,552 sinks) sit at the pin, beside a
-``BUFx6f`` head for the 116 free registers. Below each, the sinks are split
-into leaves of 26 register loads (a delay-line read port counting as 26),
-mid groups of eight leaves and top groups of three mid groups. A top buffer
-stands 0.3 of the way from its gate to its group's centre, and mid and leaf
-buffers at their sinks' centre. The nets above the leaves take the wide
-rule on M5 and M6. The stages of the path to the latest register are given
-in the table below, from the placement estimate of the clock-tree stage,
-where each delay includes the wire into the cell.
+planned by level. The core lane gate (``ICGx8DC`` in SLVT) and the
+interleaver's word gate sit at the pin, beside a ``BUFx6f`` head for the
+free registers. Below each, the sinks are counted in register loads, a
+delay-line read port counting as 26. The loads are split into leaves of 26,
+the leaves into mid groups of eight and the mid groups into top groups of
+three. Each of these counts is rounded to the nearest whole number, and the
+groups of one level share their members as evenly as the rounding allows,
+so a group can hold one member more or less than its nominal size. A top
+buffer stands 0.3 of the way from its gate to its group's centre, and mid
+and leaf buffers at their sinks' centre. The nets above the leaves take the
+wide rule on M5 and M6.
+
+The buffers of each branch are counted in the table below. The counts of
+each level are those that the clock-tree stage reports, and the group sizes
+are those of the routed partition of release 1.2 (commit 20e6cd4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 16 16 16
+   :widths: 14 14 10 20 20 22
+
+   * - Branch
+     - Sinks
+     - Register loads
+     - Top buffers
+     - Mid buffers
+     - Leaf buffers
+   * - Core lane gate
+     - 5,050, three of them read ports
+     - 5,125
+     - 8, seven with three mid buffers and one with four
+     - 25, 22 with eight leaves and three with seven
+     - 197, 190 with 26 registers, three with 27 and four sharing the
+       three read ports and 26 registers
+   * - Word gate
+     - 2,552
+     - 2,552
+     - 4, each with three mid buffers
+     - 12, ten with eight leaves and two with nine
+     - 98, 94 with 26 registers and four with 27
+   * - Free head
+     - 116
+     - 116
+     - 1
+     - 1
+     - 4, each with 29 registers
+
+The stages of the path to the latest register of the core lane gate's
+farthest group are given in the table below. That group takes no delay
+buffer. It hangs from the one top buffer with four mid buffers, whose
+92 um wire to the farthest of them makes the top stage the slowest. The
+figures are late arrivals at SS on the routed partition of release 1.2
+with its extracted parasitics and the pin driven by ``BUFx12f``, without
+and with the 5% derate. Each stage runs from the cell's input to the next
+cell's input, so it holds the cell and the net that the cell drives. The
+wire column gives that net's routed length and the distance from the
+driver to the next pin on the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 24 10 10
 
    * - Stage
      - Cell
      - Fan-out
      - Wire
-     - Delay at SS
+     - Nominal (ps)
+     - Derated (ps)
    * - Pin, from the trunk's pair node
      - ``BUFx12f`` SLVT (outside)
      - 3
-     - at the pin
-     - 4 ps
+     - 7 um net
+     - 4.5
+     - 4.7
    * - Core lane gate
      - ``ICGx8DC`` SLVT
      - 8
-     - 64 um net
-     - 25 ps
+     - 74 um net, 38 um to the top buffer
+     - 32.1
+     - 33.7
    * - Top buffer
      - ``BUFx24`` SLVT
      - 4
-     - 39 um from the gate
-     - 40 ps
+     - 123 um net, 92 um to the mid buffer
+     - 53.8
+     - 56.5
    * - Mid buffer
      - ``BUFx16f`` SLVT
      - 8
-     - 93 um from the top buffer
-     - 60 ps
+     - 40 um net, 13 um to the leaf buffer
+     - 35.5
+     - 37.2
    * - Leaf buffer
      - ``BUFx12f`` SLVT
      - 26 registers
-     - 34 um net
-     - 26 ps
+     - 30 um net, 5 um to the register
+     - 23.9
+     - 25.2
    * - Register clock pin
      -
      -
-     - 28 um net
-     - 1 ps
-   * - Latest register
      -
-     -
-     -
-     - 156 ps
+     - 149.8
+     - 157.3
 
-The word gate's and the free head's trees are shallower and nearer the pin,
-so they come 45 to 55 ps before the core lane gate's farthest groups, and
-the core groups near the pin come up to 35 ps early. The port registers sit
-at the south edge in those early groups. ``BUFx4f`` delay buffers of about
-15 ps each are therefore placed ahead of the word gate and the free head,
-then ahead of each mid and leaf buffer whose latest register would still
-come at or before the latest group with one more of them. The latest
-group, and with it the late end, is left as built. Routed, the partition
-registers come at 135 to 157 ps nominal and 142 to 165 ps with the derate,
-with every port register within about 10 ps of the mean, where the tree
-builder gave 167 to 182 ps and 175 to 191 ps. The constraints' ``BUFx2`` driving cell
-charges the two gates' clock inputs much more slowly than the trunk does,
-so the partition's own sign-off reads the registers 31 to 36 ps later than
-these figures.
+The word gate's and the free head's trees are smaller and nearer the pin,
+so on the placement estimate they came 44 to 53 ps before the core lane
+gate's farthest group, and the core groups near the pin came up to 35 ps
+early. The port registers sit at the south edge in those early groups.
+``BUFx4f`` delay buffers of about 15 ps each are therefore placed ahead of
+the word gate and the free head, then ahead of each mid and leaf buffer
+whose latest register would still come at or before the farthest group
+with one more of them. The farthest group is left as built. The tree holds
+52 delay buffers, three ahead of the word gate, three ahead of the free
+head, 20 ahead of core mid buffers, 23 ahead of core leaf buffers and three
+ahead of free leaf buffers. They are chosen on the placement estimate, and
+routed they overshoot the farthest group slightly. The core lane gate's
+latest register, behind a delayed leaf, comes at 151.6 ps, and the word
+gate's latest at 156.7 ps, which is the partition's late end. Routed, the
+partition registers come at 135 to 157 ps nominal and 142 to 165 ps with
+the derate, and every port register lies within 10.3 ps of the mean. The
+tree builder gave 167 to 182 ps and 175 to 191 ps. The constraints'
+``BUFx2`` driving cell charges the two gates' clock inputs much more slowly
+than the trunk does, so the partition's own sign-off reads the registers 31
+to 36 ps later than these figures.
 
 Every top register on a crossing path must stand within 100 ps of the
 partition registers, and every top register at 350 ps or earlier. The top's
@@ -755,7 +809,7 @@ um from the pin.
    * - Buffers to the port gate
      - ``BUFx4`` to ``BUFx12f`` SLVT
      - 3 stages, 83.2
-     - 3 stages, 89.5
+     - 3 stages, 89.6
    * - Port gate
      - ``ICGx2`` SLVT
      - 24.3
@@ -778,17 +832,77 @@ limits of 595 ps and 100 ps.
 
 The taps' minimum input delay is 380 ps, equal to their maximum, because the
 DSP launches each tap 380 ps after the lane clock at its pin, early and late
-alike. A raw port register clocked L after the pin holds its data while
-380 + d >= L + 8 + h, where d is the tap's delay from its pin to the
-register's data pin, 8 ps the hold uncertainty and h the register's hold
-time (up to 50.6 ps at SS and 46.3 ps at FF for the scan flops used). With d
-at its least, about 10 ps, a register clocked at 331 ps or earlier needs no
-hold delay, and a later one takes it from the hold repair. On the routed
-top of commit 109a59b the raw port registers are clocked at 248.5 to
-367.0 ps at SS and 155.0 to 240.0 ps at FF, and the taps' worst hold slack
-is +172.0 ps at SS and +203.3 ps at FF, since every tap passes its port
-buffer, the slew buffers across the distance to its register and the hold
-buffers that the repair placed.
+alike. The input delay takes no derate, and a tap shares no path with its
+lane clock, so there is no common-path return. With d the tap's delay from
+its pin to a raw port register's data pin and L the register's clock
+arrival from the lane clock pin, both nominal, the register holds its data
+while the first condition below holds and captures it in time while the
+second holds.
+
+.. code-block:: text
+
+    380 + 0.95 d           >=  1.05 L + 8 + h
+    380 + 1.05 d + 25 + s  <=  846.3 + 0.95 L
+
+Here 8 and 25 ps are the lane clocks' hold and setup uncertainties, and h
+and s the register's hold and setup times at its slews. The taps were
+measured on the routed top of release 1.2 (commit 20e6cd4) with its
+extracted parasitics, in the functional mode. The timer read them by the
+library tables with the derate alone, as the sign-off does, from its
+arrivals and slacks at the raw port registers' pins and ``report_checks``
+from each worst tap. The figures are given in the table
+below, where 0.95 d and 1.05 L are the derated arrivals that the timer
+reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - SS
+     - FF
+   * - Raw port register clock, 1.05 L
+     - 272.2 to 358.2 ps
+     - 174.0 to 240.7 ps
+   * - Least tap delay as built, 0.95 d
+     - 62.6 ps (``lane_raw1[51]``)
+     - 32.3 ps (``lane_raw1[51]``)
+   * - Least tap delay without the hold buffers, 0.95 d
+     - 2.3 ps (``lane_raw1[22]``)
+     - 1.3 ps (``lane_raw1[22]``)
+   * - Hold buffers' delay on one tap
+     - 23.1 to 217.0 ps, median 66.3 ps
+     - 11.4 to 106.8 ps, median 33.0 ps
+   * - Worst tap hold slack
+     - +170.0 ps (``lane_raw1[49]``)
+     - +226.4 ps (``lane_raw1[67]``)
+   * - Worst tap hold slack less its hold buffers' delay
+     - +94.3 ps
+     - +191.9 ps
+   * - Worst tap setup slack
+     - +235.0 ps (``lane_raw6[25]``)
+     - +369.7 ps (``lane_raw6[25]``)
+
+The hold repairs of the clock-tree and route stages placed 3,583 hold
+buffers on 1,315 of the 1,568 taps (2,114 ``BUFx2`` and 1,459 ``BUFx4`` in
+RVT, and ten others). They stand at the registers' data pins, a median of
+0.4 um from the register and at most 296 um. The delay costs setup as much
+as it adds late. The worst setup tap, ``lane_raw6[25]``, carries six
+of them for 241.7 ps of its late delay and keeps +235.0 ps.
+
+A tap as short as the shortest (0.95 d of 2.3 ps) holds without added
+delay while 1.05 L + h is 374.3 ps or less. The shortest taps are in lane
+1, whose registers are clocked by 274.9 ps at SS, and the lanes clocked
+latest have the longest taps, 116 ps or more without the buffers in lanes
+4 to 7. Without its buffers the worst tap would still hold by about 94 ps
+at SS. That figure leaves out the buffers' load, but by this reading none
+of the added delay is needed. The repairs work on the router's own timing,
+which reads early data faster and late data slower than the tables do, to
+forecast sign-off. On the final database that timing reads the taps of
+lanes 5 to 7 short of setup by up to 33.6 ps (``lane_raw6[65]``). The top's
+sign-off of the same release, with its own extraction, reads the taps at
++170.4 ps hold and +241.6 ps setup at SS, and +226.5 ps and +374.1 ps at
+FF.
 
 8. Power and test
 =================
