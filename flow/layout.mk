@@ -92,7 +92,7 @@ $(2)/3_cts.odb: $(2)/3_cts.stamp | $(2)/2_place.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/cts.tcl,3_cts,CORNERS="$(REPAIR_CORNERS)")
 
 $(2)/5_route.stamp: $(2)/3_cts.stamp FORCE
-	$$(call layout_stamp,$(2)/3_cts.stamp flow/route.tcl $(LAYOUT_HOOKS)/routed_repair.tcl)
+	$$(call layout_stamp,$(2)/3_cts.stamp flow/route.tcl $(wildcard flow/balance_$(1).tcl) $(LAYOUT_HOOKS)/routed_repair.tcl)
 
 $(2)/5_route.odb: $(2)/5_route.stamp | $(2)/3_cts.odb
 	$$(call layout_stage,$(1),$(2),$(3),$(4),flow/route.tcl,5_route,CORNERS="$(REPAIR_CORNERS)")

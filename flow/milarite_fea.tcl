@@ -107,12 +107,13 @@ set scan_enable_fanout    64
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The core trunk stands 6 um below the partition row and the top's own
-# trunk 4 um below it. Their wires run on M6 and M7 at double width and
-# spacing, with a repeater every 160 um or less (specification, section
-# 7.1). The top's sinks are split into four regions along the strip, and
-# trees that come more than 40 ps ahead of the latest are delayed by
-# buffers to within 5 ps short of it (section 7.2).
+# The core trunk stands 6 um below the partition row, on M6 and M7 at
+# double width and spacing, with a repeater every 160 um or less
+# (specification, section 7.1). The top's own trunk starts at a buffer
+# beside the clock mux and runs 50 um up to the strip's centre line, to
+# four region points along it. At the clock-tree stage, trees that come
+# more than 40 ps ahead of the latest are delayed by buffers, and trees of
+# registers on paths between the levels more than 15 ps (section 7.2).
 set trunk_buffer          BUFx12f_ASAP7_75t_SL
 set trunk_drop            6.0
 set trunk_repeater_pitch  160.0
@@ -120,11 +121,12 @@ set trunk_layers          M6-M7
 set trunk_rule_width      {M6:M7 *2}
 set trunk_rule_spacing    {M6:M7 *2}
 set top_tap_buffer        BUFx12f_ASAP7_75t_SL
-set top_tap_drop          4.0
+set top_trunk_height      50.0
 set top_regions           4
 set top_gate_cell         ICGx8DC_ASAP7_75t_SL
 set top_balance_buffer    BUFx4f_ASAP7_75t_SL
 set top_balance_window    40.0
+set top_crossing_window   15.0
 set top_balance_raise     -5.0
 
 # Planned trees below the top's gates (planned_tree.tcl): top, mid and leaf
@@ -152,6 +154,27 @@ set cts_cluster_size      20
 # which already covers what a margin would; each fast-corner buffer costs
 # three times its delay on the setup side of the same path.
 set hold_margin           0
+
+# Leaves of the trees of registers on paths between the levels are brought
+# into the window of section 7.2 on the routed layout: the partition's
+# routed 413.4 ps less the 100 ps limit, plus 5 ps of margin and 15 ps for
+# the trunk's movement between routes, up to 5 ps short of the top's
+# 350 ps. Each step is a leaf cell and a delay cell ahead of it, with the
+# shift that the slow-corner tables give under the derate.
+set balance_window_low    333.4
+set balance_window_high   345.0
+set balance_rounds        3
+set balance_steps {
+  {BUFx12f_ASAP7_75t_SL  {}                    0.0}
+  {BUFx12f_ASAP7_75t_L   {}                    6.0}
+  {BUFx10_ASAP7_75t_SL   {}                    8.0}
+  {BUFx8_ASAP7_75t_SL    {}                   13.2}
+  {BUFx12f_ASAP7_75t_R   {}                   16.2}
+  {BUFx12f_ASAP7_75t_SL  BUFx4f_ASAP7_75t_SL  22.2}
+  {BUFx12f_ASAP7_75t_L   BUFx4f_ASAP7_75t_SL  28.2}
+  {BUFx12f_ASAP7_75t_R   BUFx4f_ASAP7_75t_SL  38.4}
+  {BUFx12f_ASAP7_75t_R   BUFx2_ASAP7_75t_R    56.9}
+}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -186,11 +186,10 @@ foreach pin $lane_pins net $leaf_nets {
 # ----------------------------------------------------------------------------
 
 # The top's own sinks are split by x into regions, whose centres the top
-# tap reaches over a balanced trunk of its own 4 um below the core trunk,
-# fed from the pin buffer's wire. Each region holds a copy of each region
-# gate with registers there, and a head buffer for its free registers,
-# which stands in for a gate's delay; the log banks take a gate copy of
-# their own. Below each, a planned tree of equal levels reaches the sinks.
+# trunk reaches. Each region holds a copy of each region gate with
+# registers there, and a head buffer for its free registers, which stands
+# in for a gate's delay; the log banks take a gate copy of their own.
+# Below each, a planned tree of equal levels reaches the sinks.
 source flow/planned_tree.tcl
 
 set top_gates {}
@@ -205,6 +204,37 @@ foreach iterm [$root_net getITerms] {
   } else {
     lappend top_free $iterm
   }
+}
+
+# Registers on paths between the levels: those that launch into a
+# partition input, and those that capture from a partition output. They
+# take trees of their own, which the balance holds near the late end, so
+# that the skew across levels stays inside its limit while the other top
+# registers may come early.
+set crossing [dict create]
+set lane_cells [get_cells -filter "ref_name == $partition_cell" *]
+proc crossing_mark {pin} {
+  global crossing
+  if {[catch {get_property $pin instance} inst] || $inst eq ""} {
+    return
+  }
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {$db_inst ne "NULL"} {
+    dict set crossing [$db_inst getName] 1
+  }
+}
+foreach path [find_timing_paths -path_delay max -to [get_pins -of_objects $lane_cells -filter "direction == input"] \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+  crossing_mark [get_property $path startpoint]
+}
+foreach path [find_timing_paths -path_delay max -through [get_pins -of_objects $lane_cells -filter "direction == output"] \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+  crossing_mark [get_property $path endpoint]
+}
+puts "trunk: [dict size $crossing] top cells on paths between the levels"
+proc sink_key {iterm key} {
+  global crossing
+  return [expr {[dict exists $crossing [[$iterm getInst] getName]] ? "${key}x" : $key}]
 }
 
 proc sink_x {iterm} {
@@ -240,25 +270,63 @@ for {set region 0} {$region < $top_regions} {incr region} {
   lappend region_x [expr {$low_x + ($region + 0.5) * $region_width}]
 }
 
-# Top trunk: tap, two halves, four region points
+# Top trunk: its own buffer beside the mux, a tap at the strip's middle
+# and a balanced tree of node pairs down to the region points, all on the
+# strip's centre line, so that no region tree climbs to the core trunk.
 set tap_master [[ord::get_db] findMaster $top_tap_buffer]
-set top_y  [expr {$trunk_y - round($top_tap_drop * $dbu)}]
-set half_x [list [expr {([lindex $region_x 0] + [lindex $region_x 1]) / 2}] \
-                 [expr {([lindex $region_x 2] + [lindex $region_x 3]) / 2}]]
-set tap_x  [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
-set tap_arrival [trunk_wire $block $tap_master clk_top_tap $tap_x $top_y $north_net]
-set half_nets [node_buffers $block $tap_master clk_top_tap $tap_x $top_y $tap_arrival 2]
+set top_y      [expr {[$core_box yMin] + round($top_trunk_height * $dbu)}]
+set tap_x      [expr {($low_x + $high_x) / 2}]
+lassign [new_stage $block $tap_master clk_top_pin [expr {[$mux_box xMin] - round(1.08 * $dbu)}] \
+  [$mux_box yMin] $root_net] top_pin_inst top_pin_net
+set tap_arrival [trunk_wire $block $tap_master clk_top_tap $tap_x $top_y $top_pin_net]
+
+# Node pairs level by level; the last level's buffers drive the region
+# points' gate copies and heads over their own branch wire.
+set nodes [list [list $tap_x $tap_arrival clk_top_tap $top_regions]]
 set region_nets {}
-foreach x $half_x half_net $half_nets index {0 1} {
-  set arrival [trunk_wire $block $tap_master clk_top_half_$index $x $top_y $half_net]
-  lappend region_nets {*}[node_buffers $block $tap_master clk_top_half_$index $x $top_y $arrival 2]
+while {[llength $nodes]} {
+  set next {}
+  foreach node $nodes {
+    lassign $node x arriving name count
+    set branches [node_buffers $block $tap_master $name $x $top_y $arriving 2]
+    set half [expr {$count / 2}]
+    foreach branch $branches side {-1 1} index {0 1} {
+      if {$half == 1} {
+        lappend region_nets $branch
+        continue
+      }
+      set child_x [expr {$x + $side * $half / 2.0 * $region_width}]
+      set child [trunk_wire $block $tap_master ${name}_$index $child_x $top_y $branch]
+      lappend next [list $child_x $child ${name}_$index $half]
+    }
+  }
+  set nodes $next
 }
 
-# Gate copies and head buffers at the region points
+# Gate copies and head buffers at the region points. The log banks' copy
+# stands under the banks instead, since their clock pins lie 84 um north
+# of the strip.
+proc copy_place {iterms x key} {
+  global region_y dbu
+  if {$key ne "banks"} {
+    return [list $x $region_y]
+  }
+  set xs {}
+  set low ""
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$low eq "" || [$box yMin] < $low} {
+      set low [$box yMin]
+    }
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {$low - round(3.0 * $dbu)}]
+}
+
 set tree_insts {}
 set tree_nets  {}
 set gate_master [[ord::get_db] findMaster $top_gate_cell]
-set region_y [expr {$top_y - round(2.0 * $dbu)}]
+set region_y [expr {$top_y + round(1.08 * $dbu)}]
 set heads {}
 foreach gate $top_gates {
   set gate_name [lindex [split [$gate getName] .] 0]
@@ -271,12 +339,12 @@ foreach gate $top_gates {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       dict lappend groups banks $iterm
     } else {
-      dict lappend groups [region_of [sink_x $iterm]] $iterm
+      dict lappend groups [sink_key $iterm [region_of [sink_x $iterm]]] $iterm
     }
   }
   set first 1
   foreach key [lsort [dict keys $groups]] {
-    set region [expr {$key eq "banks" ? $top_regions - 1 : $key}]
+    set region [expr {$key eq "banks" ? $top_regions - 1 : [string trimright $key x]}]
     set name ${gate_name}_$key
     if {$first} {
       set copy $gate
@@ -288,7 +356,8 @@ foreach gate $top_gates {
       }
     }
     $copy swapMaster $gate_master
-    tree_place $copy [expr {[lindex $region_x $region] + [llength $heads] % 3 * round(1.5 * $dbu)}] $region_y
+    lassign [copy_place [dict get $groups $key] [lindex $region_x $region] $key] copy_x copy_y
+    tree_place $copy [expr {$copy_x + [llength $heads] % 3 * round(1.5 * $dbu)}] $copy_y
     [$copy findITerm CLK] disconnect
     [$copy findITerm CLK] connect [lindex $region_nets $region]
     set net [odb::dbNet_create $block clk_gate_${name}_out]
@@ -306,17 +375,18 @@ foreach gate $top_gates {
 
 set free_groups [dict create]
 foreach iterm $top_free {
-  dict lappend free_groups [region_of [sink_x $iterm]] $iterm
+  dict lappend free_groups [sink_key $iterm [region_of [sink_x $iterm]]] $iterm
 }
 set head_master [[ord::get_db] findMaster $tree_free_head]
-foreach region [lsort [dict keys $free_groups]] {
-  lassign [tree_stage $head_master clk_top_free_$region \
+foreach key [lsort [dict keys $free_groups]] {
+  set region [string trimright $key x]
+  lassign [tree_stage $head_master clk_top_free_$key \
     [expr {[lindex $region_x $region] - round(3.0 * $dbu)}] $region_y [lindex $region_nets $region]] head net
-  foreach iterm [dict get $free_groups $region] {
+  foreach iterm [dict get $free_groups $key] {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend heads [list free_$region $head $net]
+  lappend heads [list free_$key $head $net]
 }
 
 foreach head $heads {
@@ -325,12 +395,12 @@ foreach head $heads {
 puts "trunk: top tap at [expr {$tap_x / double($dbu)}], regions at\
  [lmap x $region_x {format %.1f [expr {$x / double($dbu)}]}], [llength $heads] tree heads"
 
-# Trees with few sinks come early, and a top register that comes early
-# against the partitions' registers breaks the skew across levels on its
-# crossing paths. Each head whose earliest sink is more than
-# top_balance_window ahead of the latest sink as first built gets buffers
-# ahead of it, one at a time, on the placement estimate, as long as its
-# latest sink stays within that, raised by top_balance_raise.
+# Trees with few sinks come early. Each head whose earliest sink is more
+# than top_balance_window ahead of the latest sink as first built gets
+# buffers ahead of it, one at a time, on the placement estimate, as long as
+# its latest sink stays within that, raised by top_balance_raise. Trees of
+# registers on paths between the levels are held within
+# top_crossing_window instead.
 proc sink_span {net} {
   set span {}
   foreach iterm [$net getITerms] {
@@ -398,7 +468,6 @@ for {set round 0} {$round < 8} {incr round} {
   }
   if {!$round} {
     set ceiling [expr {[tcl::mathfunc::max {*}$latest] + $top_balance_raise}]
-    set target  [expr {$ceiling - $top_balance_window}]
   }
 
   # A buffer that took its tree past the latest tree as first built is
@@ -417,7 +486,8 @@ for {set round 0} {$round < 8} {incr round} {
       incr delays -1
       continue
     }
-    if {$early >= $target || [string match *banks $name] || [dict exists $last_delay $name] && \
+    set window [expr {[string match *x $name] ? $top_crossing_window : $top_balance_window}]
+    if {$early >= $ceiling - $window || [string match *banks $name] || [dict exists $last_delay $name] && \
         [dict get $last_delay $name] eq "done"} {
       continue
     }

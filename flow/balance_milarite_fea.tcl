@@ -1,0 +1,169 @@
+# ============================================================================
+# balance_milarite_fea.tcl : crossing leaves into their window, routed
+# ============================================================================
+
+# The placement estimate misjudges single trees by tens of ps, so the
+# registers on paths between the levels are brought into their window here,
+# on extracted wires. Each leaf of a crossing tree whose earliest register
+# comes before the window takes the first step of balance_steps (a slower
+# leaf cell, then a delay cell ahead of it) that reaches the window without
+# taking its latest register past the top end. Each round routes the
+# changes and extracts again.
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set route_args   [list -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top]
+
+proc leaf_span {leaf} {
+  set low ""
+  set high ""
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set time [get_property $pin arrival_max_rise]
+    set low  [expr {$low eq "" ? $time : min($low, $time)}]
+    set high [expr {$high eq "" ? $time : max($high, $time)}]
+  }
+  list $low $high
+}
+
+# Crossing leaves, named after their tree's head
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_tree_.+x_l\d+$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {![llength $leaves]} {
+  error "balance: no leaf of a crossing tree found"
+}
+
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing {*}$extract_args
+follow_edits
+
+proc step_shift {step} {
+  global balance_steps
+  return [lindex $balance_steps $step 2]
+}
+
+# Leaf cell and delay cell of a step; the delay cell is named after the leaf
+proc apply_step {leaf step} {
+  global balance_steps block dbu
+  lassign [lindex $balance_steps $step] leaf_master delay_master
+
+  # The tree is kept as built, so its marks are lifted for the edit
+  set input [$leaf findITerm A]
+  set held [list $leaf [$input getNet]]
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+  set name clk_balance_[$leaf getName]
+  set cell [$block findInst $name]
+  if {$cell ne "NULL"} {
+    $cell setDoNotTouch 0
+    [[$cell findITerm A] getNet] setDoNotTouch 0
+  }
+  if {$cell ne "NULL" && $delay_master eq ""} {
+    set feed [[$cell findITerm A] getNet]
+    set net [$input getNet]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  } elseif {$cell eq "NULL" && $delay_master ne ""} {
+    set feed [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+    lassign [$leaf getLocation] x y
+    $cell setLocation [expr {$x - round(1.0 * $dbu)}] $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+  } elseif {$cell ne "NULL"} {
+    $cell swapMaster [[ord::get_db] findMaster $delay_master]
+  }
+  set kept [list $leaf [$input getNet]]
+  set cell [$block findInst $name]
+  if {$cell ne "NULL"} {
+    lappend kept $cell [[$cell findITerm A] getNet]
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+}
+
+set steps  [llength $balance_steps]
+set chosen [dict create]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set changed 0
+  set below 0
+  set above 0
+  foreach leaf $leaves {
+    set name [$leaf getName]
+    lassign [leaf_span $leaf] early late
+    set step [expr {[dict exists $chosen $name] ? [dict get $chosen $name] : 0}]
+    incr below [expr {$early < $balance_window_low}]
+    incr above [expr {$late > $balance_window_high}]
+    if {$early >= $balance_window_low && $late <= $balance_window_high} {
+      continue
+    }
+
+    # The first step that brings the earliest register into the window,
+    # or the last one that keeps the latest inside it
+    set best $step
+    for {set next 0} {$next < $steps} {incr next} {
+      set shift [expr {[step_shift $next] - [step_shift $step]}]
+      if {$late + $shift > $balance_window_high} {
+        if {$next == 0} {
+          set best 0
+        }
+        break
+      }
+      set best $next
+      if {$early + $shift >= $balance_window_low} {
+        break
+      }
+    }
+    if {$best == $step} {
+      continue
+    }
+    apply_step $leaf $best
+    dict set chosen $name $best
+    incr changed
+  }
+  puts "balance: round $round, $below leaves early and $above late, $changed changed"
+  if {!$changed} {
+    break
+  }
+  set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
+  puts "balance: routed, $result"
+}
+global_route -end_incremental
+
+# The delay cells stay as placed
+foreach inst [$block getInsts] {
+  if {[string match clk_balance_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+
+# Spans as left
+set lows {}
+set highs {}
+foreach leaf $leaves {
+  lassign [leaf_span $leaf] early late
+  lappend lows $early
+  lappend highs $late
+}
+puts [format "balance: %d crossing leaves, registers at %.1f to %.1f ps, window %.1f to %.1f ps" \
+  [llength $leaves] [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] \
+  $balance_window_low $balance_window_high]
