@@ -440,18 +440,18 @@ the pin.
      - ``BUFx2`` RVT (outside)
      - at the pin
      - 31 ps
-   * - Clock mux
+   * - Clock mux, into the core and top pin buffers
      - ``AO22x2`` SLVT
      - at the pin
-     - 26 ps
-   * - Pin buffer to the root node and the top trunk
+     - 31 ps
+   * - Pin buffer to the root node
      - ``BUFx12f`` SLVT
      - 99 um M7, then 54 um M6
-     - 51 ps
+     - 46 ps
    * - Root node, one buffer a branch
      - ``BUFx12f`` SLVT
      - 100 um, M6
-     - 38 ps
+     - 36 ps
    * - Repeater
      - ``BUFx12f`` SLVT
      - 100 um, M6
@@ -467,7 +467,7 @@ the pin.
    * - Arrival at the partition pins
      -
      -
-     - 242 ps
+     - 240 ps
 
 The trunk wires run on M6 (east and west) and M7 (north) under a non-default
 rule of double width and double spacing. From the kit's layer values (M6
@@ -562,16 +562,26 @@ budget that the trunk of section 7.1 leaves for each region.
      - Budget
    * - Trunk at the eight core lane gates
      - within 25 ps
-     - 242 ps at the pins
+     - 252 ps at the pins (240 ps derived, with the derate)
    * - Partition registers and delay-line read ports
      - 595 ps, skew 100 ps across levels
-     - 242 ps plus the partition's own insertion P
+     - the trunk plus the partition's own insertion P
    * - Top registers and log-bank macros
      - 350 ps, skew 80 ps
-     - from 242 + P - 100 to 350 ps
+     - own trunk, 171 to 174 ps at the region points
    * - Lane port registers, partition lane registers, write ports
      - 595 ps, skew 100 ps
      - none from the core trunk
+
+Every figure of the table is a late arrival at SS with the derate. Routed,
+the trunk reaches the lane gates at 239.0 to 264.5 ps across runs U5 to U7
+(runs record cts_07), 12 ps over its derivation at the late end, and the
+partition's own P is 142.1 to 164.6 ps with the derate (release 1.2). The
+worst routed trunk and the worst P together give 429.1 ps, against the
+595 ps limit, and run U6 reads the partition registers at 379.2 to
+427.0 ps. The 12 ps by which the routed trunk exceeds its derivation comes
+from the capacitance of the signal wires routed beside it on M6, which
+differs from route to route (runs record cts_07, section 3).
 
 The partition's own insertion P is counted from its ``core_clk`` pin,
 driven as at the top by the trunk's pair-node ``BUFx12f``. Its core tree is
@@ -701,57 +711,181 @@ than the trunk does, so the partition's own sign-off reads the registers 31
 to 36 ps later than these figures.
 
 Every top register on a crossing path must stand within 100 ps of the
-partition registers, and every top register at 350 ps or earlier. The top's
-sinks therefore take a trunk and trees of their own, which are not balanced
-against the partitions.
+partition registers on its paths, and every top register and log bank at
+350 ps or earlier. The top's sinks therefore take a trunk and trees of
+their own, which are not balanced against the partitions.
 
-The top trunk leaves the pin buffer's wire 4 um below the core trunk and
-reaches, over a tap node and two half nodes of one buffer a branch, four
-region points along the strip, spaced evenly between the 2nd and 98th
-percentiles of the sinks' x positions. Each region point holds a copy of
-each region gate with registers in that region (``ICGx8DC`` in SLVT, with
-the original gate's enable and test enable), and a ``BUFx12f`` head for the
-region's free registers. The log banks take a gate copy of their own.
-Below each gate copy or head, a planned tree of equal levels reaches the
-sinks: leaves of 26 register loads (a log bank counting as 26), a mid level
-of up to eight leaves, and a top level only where a head would drive more
-than six mid buffers. Every net above the leaves, and the leaves of the log
-banks, whose clock pins stand 84 um from the nearest row, takes the wide
-rule on M5 and M6.
+The top trunk starts at a ``BUFx12f`` of its own beside the clock mux, so
+that it pays neither the pin buffer's wire to the strip's north side nor a
+node near the partition root. It rises 50 um to the strip's centre line and
+runs east to a tap at the middle of the sinks' span, with one repeater on
+the way, then over a tap node and two half nodes of one buffer a branch to
+four region points on the centre line. The region points stand 140.5 um
+apart, at the centres of four equal regions between the 2nd and 98th
+percentiles of the sinks' x positions. Each region point holds the copies of
+each region gate that have registers in that region (``ICGx8DC`` in SLVT,
+with the original gate's enable and test enable), and a ``BUFx12f`` head for
+the region's free registers. The registers on paths between the levels
+(those that launch into a partition input or capture from a partition
+output, 3,948 cells found by the timer) take copies and heads of their own,
+apart from the other registers of the region. The log banks take a gate copy
+of their own, which stands under the banks, 3 um below their row. Below each
+copy or head, a planned tree of equal levels reaches the sinks as in the
+partition: leaves of 26 register loads (a log bank counting as 26), a mid
+level of up to eight leaves, and a top level only where a head would drive
+more than six mid buffers. Every net above the leaves, and the leaves of the
+log banks, takes the wide rule on M5 and M6.
 
-A tree with few sinks comes up to 70 ps ahead of the largest ones. Each
-tree whose earliest sink comes more than 40 ps ahead of the latest sink
-first built is delayed by ``BUFx4f`` stages ahead of its head, one at a
-time on the placement estimate, as long as its latest sink stays 5 ps short
-of that. Each tree's estimate is first corrected by the difference that one
-global route of the planned trees gives against it. The estimate, corrected
-or not, misjudges single trees by up to about 50 ps against the routed and
-extracted layout (runs record cts_06), so the balance can raise the
-delayed trees to a late end that the routed trees never reach.
+The stages are given in the table below, as late arrivals at SS with the
+derate from the routed layout of run U6 (runs record cts_07, with its
+extracted parasitics). Each delay includes the wire into the next cell.
+The path is the one to the latest top register, through the crossing copy
+of the truth gate in region 1.
 
-With the derate and the tree builder's P, the partition registers came at
-about 410 to 440 ps, so a top register on a crossing path needed 310 to
-340 ps, and no top register may pass 350 ps. That window is narrower than
-the 20 to 35 ps spread inside the top's larger trees, so the two limits
-could not both hold, and the top kept its own limit and left the skew
-across levels over its limit by about 20 ps (runs record cts_05). The
-planned partition tree brings the partition's late end 26 ps earlier with
-the derate, which by the same count widens the window to about 35 ps.
-Routed against it (runs record cts_06, run T3), the partition registers
-come at 375.9 to 413.4 ps and the skew across levels at -46.0 to +65.1 ps
-at SS, which leaves 35 ps of margin against the 100 ps limit. The top's
-registers come at 334.1 to 373.5 ps, 23.5 ps over their limit, because the
-largest top trees reach about 373 ps with their long wires from the gate
-copies to the mid buffers, and the balance raises the others to them.
-Across routes of the same plan, the trunk's arrivals at the gates moved by
-up to 15 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 13 13
 
-Hold across levels follows from the same figures. A path into a partition
-launches at a top register and is captured at a partition port register
-up to 65 ps later at SS and 41 ps later at FF in run T3, so it needs that
-much more delay than a path inside one level, which the routed hold repair
-places at the top. A path out of a partition is captured up to 46 ps
-earlier at SS, which eases its hold and costs its setup that much.
+   * - Stage
+     - Cell
+     - Wire
+     - Delay
+     - Arrival
+   * - Pin and clock mux
+     - ``BUFx2`` RVT (outside), ``AO22x2`` SLVT
+     - at the pin
+     - 36.6
+     - 36.6
+   * - Top pin buffer to the repeater
+     - ``BUFx12f`` SLVT
+     - 93 um, M7 then M6
+     - 22.2
+     - 58.8
+   * - Repeater to the tap node
+     - ``BUFx12f`` SLVT
+     - 94 um, M6
+     - 31.7
+     - 90.5
+   * - Tap node, one buffer a branch
+     - ``BUFx12f`` SLVT
+     - 144 um, M6
+     - 34.7
+     - 125.2
+   * - Half node to the region point
+     - ``BUFx12f`` SLVT
+     - 75 um, M6, six loads
+     - 48.5
+     - 173.7
+   * - Two delay buffers of the balance
+     - ``BUFx4f`` SLVT
+     - at the gate copy
+     - 51.2
+     - 224.9
+   * - Gate copy to three mid buffers
+     - ``ICGx8DC`` SLVT
+     - 115 um net
+     - 25.2
+     - 250.1
+   * - Mid buffer to seven leaves
+     - ``BUFx16f`` SLVT
+     - 125 um net
+     - 34.5
+     - 284.6
+   * - Leaf buffer, one step slower in the routed balance
+     - ``BUFx12f`` RVT
+     - 81 um net, 27 registers
+     - 54.0
+     - 338.6
+   * - Register clock pin
+     -
+     -
+     - 4.2
+     - 342.8
+
+The four region points come at 171.0 to 173.7 ps. Below them, the deepest
+tree that the balance leaves undelayed (the truth gate's copy of region 1,
+626 registers) reaches its latest register 157 ps later, at 330.5 ps, and
+the log banks come at 331.2 to 335.4 ps. Eight region points of 70 um were
+also laid out (run U1). Their extra node level cost about 30 ps at the
+region points and gained less on the shorter wires below them.
+
+The window for the top registers on crossing paths follows from the
+partition registers on those paths. In run U6 at SS the partition registers
+that capture from the top come at 381.4 to 419.7 ps and those that launch
+into it at 383.3 to 412.7 ps. With 5 ps of margin and a further 15 ps for
+the trunk's movement between routes of one plan, a top register that
+launches into a partition must come at 339.7 ps or later, one that
+captures from a partition at 332.7 ps or later, and every top register at
+345 ps or earlier. The trees are balanced toward that window in two steps.
+At the clock-tree stage, ``BUFx4f`` delay buffers are placed ahead of each
+head whose earliest register comes more than 40 ps ahead of the latest
+register first built, or more than 15 ps for a crossing tree, on the
+placement estimate corrected by one global route. Because that estimate
+misjudges single trees by 18 to 41 ps, the crossing trees are then brought
+into the window on the routed layout. Each leaf of a crossing tree whose
+earliest register comes before 333.4 ps (the release 1.2 partition's
+413.4 ps less 80 ps) takes the first of a list of steps that reaches it
+without taking its latest register past 345 ps, in three rounds on
+extracted wires. The steps are a slower leaf cell (``BUFx12f`` in LVT or
+RVT, ``BUFx10`` or ``BUFx8``) and then a delay cell ahead of the leaf, from
+6 to 57 ps. In run U6 the crossing registers come at 331.7 to 342.8 ps and
+the other top registers at 290.3 to 330.5 ps. The skew across levels is
++83.9 ps into the partitions and -75.8 ps out of them at SS, and +70.7 and
+-60.7 ps at FF. The paths into the partitions therefore keep 16.1 ps of the
+20 ps that the margins ask for, and the paths out keep 24.2 ps. The core
+trunk's arrivals at the eight lane gates spread by 23.7 ps at SS, against
+6.5 to 25.0 ps across the routes of runs U1 to U7 (runs record cts_07,
+section 3).
+
+Skew across levels pairs the late arrivals at SS of the two registers of
+each path, with no common-path return, as the clock report reads them.
+
+Hold across levels is budgeted in the table below from flat timing of run
+U6, both levels with their extracted parasitics
+(``checks/flat/crossing_hold.tcl``). Each row is the worst hold path of its
+direction and corner, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Item
+     - Into a partition, SS
+     - Into a partition, FF
+     - Out of a partition, SS
+     - Out of a partition, FF
+   * - Launch clock, early
+     - 284.4
+     - 200.9
+     - 349.5
+     - 235.5
+   * - Clock-to-output and data path
+     - 306.5
+     - 153.5
+     - 108.3
+     - 78.9
+   * - Capture clock, late
+     - 404.0
+     - 281.7
+     - 337.2
+     - 230.9
+   * - Hold time and uncertainty
+     - -9.7
+     - 8.4
+     - 13.5
+     - 10.6
+   * - Slack
+     - 196.7
+     - 64.3
+     - 107.1
+     - 72.8
+
+The worst path into a partition runs from the truth share register
+``u_truth_dist.share_mask[135]`` to lane 7's interleaver, and the worst path
+out from a lane's entry port to the merge tree's first level. Paths into a
+partition are captured later than they are launched, so they take hold
+delay at the top, which the routed repair places with the other hold
+buffers in the strip.
 
 The top's port budgets (milarite-fea interface, section 2.2) count from the
 mean clock arrival of the top's own registers at each corner, on

@@ -163,16 +163,15 @@ def trunk(mux, pin_driver, buffer):
     """Stage table of the trunk on the floorplan of section 6.2.
 
     Every node holds one buffer for each branch, so a stage drives one
-    branch wire into the buffers at its far end; the pin buffer also drives
-    the top trunk's first repeater.
+    branch wire into the buffers at its far end; the mux also drives the
+    top trunk's own pin buffer.
     """
     # (name, cell, branches, load pin's cell); a branch is a list of
     # (layer, width factor, um) in series and the number of input pins at
     # its far end
     stages = [("pin, SDC driving cell", pin_driver, [([("M7", 1, 1)], 1)], mux),
-              ("clock mux", mux, [([("M7", 2, 1)], 1)], buffer),
-              ("pin buffer to the root node", buffer,
-               [([("M7", 2, 99), ("M6", 2, 54)], 2), ([("M7", 2, 95), ("M6", 2, 22)], 1)], buffer),
+              ("clock mux, core and top pin buffers", mux, [([("M7", 2, 1)], 2)], buffer),
+              ("pin buffer to the root node", buffer, [([("M7", 2, 99), ("M6", 2, 54)], 2)], buffer),
               ("root node, one branch", buffer, [([("M6", 2, 100)], 1)], buffer),
               ("repeater", buffer, [([("M6", 2, 100)], 2)], buffer),
               ("first-level node, one branch", buffer, [([("M6", 2, 100)], 2)], buffer),
