@@ -30,3 +30,11 @@ release_1_1,195a6dd,milarite_fea,6_final,0.0,0.0,-8.2,-7.4,7.4,15,0,100183,relea
 cts_06_R,none,fea_lane,6_final,9.0,0.0,8.7,38.9,14.0,0,0,7053,cts_06_partition_tree.rst,"build/attempts/R/fea_lane reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; layout not at a commit; sign-off figures from signoff --only slack,clocks,electrical"
 cts_06_T2,none,fea_lane,6_final,20.3,0.0,9.4,39.2,15.0,0,0,7059,cts_06_partition_tree.rst,"build/layout/fea_lane reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; layout not at a commit; sign-off figures from signoff --only slack,clocks,electrical"
 release_1_2,20e6cd4,fea_lane,6_final,20.3,0.0,9.4,39.2,15.0,0,0,7059,release_1_2.rst,"build/layout/fea_lane reports and logs of the release checkout; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; sign-off figures from that run's report.json"
+cts_07_U1,none,milarite_fea,6_final,0.0,0.0,4.0,not read,not read,15,0,100163,cts_07_top_trunk.rst,"the attempt's own layout folder, reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+cts_07_U2,none,milarite_fea,6_final,0.0,0.0,2.9,not read,not read,13,0,100351,cts_07_top_trunk.rst,"the attempt's own layout folder, reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+cts_07_U5,none,milarite_fea,6_final,0.0,0.0,4.3,not read,not read,15,0,100259,cts_07_top_trunk.rst,"the attempt's own layout folder, reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+cts_07_U6,none,milarite_fea,6_final,0.0,0.0,4.3,not read,not read,15,0,100295,cts_07_top_trunk.rst,"the attempt's own layout folder, reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+cts_07_U7,none,milarite_fea,6_final,0.0,0.0,3.6,not read,not read,18,0,100581,cts_07_top_trunk.rst,"the attempt's own layout folder, reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+cts_07_U8,none,milarite_fea,6_final,0.0,0.0,4.0,not read,not read,16,0,100112,cts_07_top_trunk.rst,"the attempt's own layout folder, reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+cts_07_U9,none,milarite_fea,6_final,0.0,0.0,3.3,not read,not read,12,0,100654,cts_07_top_trunk.rst,"the attempt's own layout folder, reports and logs; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; commit from the stage stamps' inputs"
+release_1_2,20e6cd4,milarite_fea,6_final,0.0,0.0,-1.7,-2.4,not read,25,0,99990,release_1_2.rst,"build/layout/milarite_fea reports and logs, layouts equal to the release checkout's; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; sign-off setup from the slack line of that run's log, whose verdict never came (runs/release_1_2.rst)"
