@@ -336,9 +336,10 @@ the change or the state of each.
      - The partition's core tree is now planned and 26 ps faster at its
        late end (runs record cts_06), which gives the skew across levels
        35 ps of margin in run T3; the top's own trees still reach 373.5 ps
-       there, 23.5 ps over the limit, so the margin on the top's insertion
-       is not met.
-     - open
+       there, 23.5 ps over the limit. The top's own trunk and the routed
+       balance of run U6 (runs record cts_07) bring them to 290.3 to
+       342.8 ps, inside the 5 ps margin.
+     - settled in run U6; the release's figures are in the README
    * - L2
      - The requirements give their targets with OCV, while section 7.2
        counted nominal arrivals (and T7 above had settled on that).
@@ -354,7 +355,8 @@ the change or the state of each.
      - medium
      - The budget is given once, as a window against the partition
        registers, and the clock report checks each crossing path.
-     - settled in text; limit open
+     - settled: the window of section 7.2 is met by the crossing trees of
+       run U6 (skew across levels +83.9 and -75.8 ps at SS)
    * - L4
      - The margins (gates within 25 ps, skew across levels within 100 ps)
        rest on one route and are no wider than the variation between
@@ -362,8 +364,11 @@ the change or the state of each.
      - medium
      - Guard bands, shown on three or more routes. Runs S1, S2 and T3 of
        cts_06 show the top's late end at 354.9, 397.5 and 373.5 ps with the
-       same plan, so no guard band holds for it yet.
-     - open
+       same plan, so no guard band holds for it yet. Runs U5 to U9 of
+       cts_07 give lane-gate spreads of 11.3 to 25.0 ps and top late ends
+       of 336.8 to 348.8 ps on closely related plans.
+     - open: the lane gates' 25 ps is no wider than the spread between
+       routes
    * - L5
      - Hold across levels is not budgeted: partition registers clock up to
        about 100 ps after the top's, so paths into the partitions need hold
@@ -371,9 +376,9 @@ the change or the state of each.
      - high
      - Section 7.2 gives the skew that hold must cover in each direction
        (into the partitions up to 65 ps at SS and 41 ps at FF in run T3);
-       the routed repair places that delay, and a budget table per
-       direction and corner is open (finding M6).
-     - settled in text; budget open
+       the routed repair places that delay. The budget table per
+       direction and corner is in section 7.2 (finding M6).
+     - settled
    * - L6
      - The scan clock's route from the west edge, the lane-clock muxes and
        lockup latches are not in sections 6.2 and 7.
@@ -459,8 +464,11 @@ from the requirements and the changed specification and no other file. Its findi
        points fed straight from the tap node, more region points to
        shorten the wires from the gate copies to the mid buffers, or a
        driver at the gate copy for those wires.
-     - open: the top trunk has no derived stage table; the top misses 350
-       ps by 23.5 ps in T3 (runs record cts_06)
+     - settled: the top trunk starts at its own buffer beside the mux and
+       reaches four region points on the strip's centre line at 171.0 to
+       173.7 ps; the specification, section 7.2, gives its stage table to
+       the latest register from the routed run U6, where the top's
+       registers come at 290.3 to 342.8 ps (runs record cts_07)
    * - M2
      - Section 7.2's statement of the 350 ps miss is not complete enough
        for a receiving team. Its cause is given only as long wires from
@@ -481,9 +489,11 @@ from the requirements and the changed specification and no other file. Its findi
        earliest and latest sink, and the log-bank clock pins. List each
        remedy that was tried together with its result, and list the
        remedies that were not tried.
-     - partly settled: runs record cts_06, section 5, names the tree and
-       its mid stage (83.5 ps) and lists the attempts and what was not
-       tried; the per-region table is open
+     - settled: runs record cts_07 gives, for each of the nine attempts,
+       the region points, the late end, the log banks and the skews, and
+       the specification, section 7.2, the stages, the deepest undelayed
+       tree and the log banks of run U6; a table of every region's trees
+       comes from ``checks/clock/top_tree_arrivals.tcl``
    * - M3
      - The plan does not show that the skew across levels and the top's
        limit can both hold. The window that the specification derives is
@@ -504,7 +514,13 @@ from the requirements and the changed specification and no other file. Its findi
        padding of the partition's early groups that hold the port
        registers, because padding them toward the late end moves the
        lower bound of the top's window up.
-     - open
+     - settled: the window is derived from the partition registers on
+       crossing paths only (381.4 to 419.7 ps into, 383.3 to 412.7 ps out
+       of the partitions in run U6), with both margins, in the
+       specification, section 7.2. The crossing registers take trees of
+       their own and a routed balance, and come at 331.7 to 342.8 ps, so
+       the paths into the partitions keep 16.1 ps of the 20 ps of margin.
+       The partition's padding of its early groups was kept.
    * - M4
      - The budget table in section 7.2 mixes two bases. It uses the
        trunk's 242 ps, which section 7.1 derives without the derate,
@@ -523,7 +539,11 @@ from the requirements and the changed specification and no other file. Its findi
        (267.1 ps) and the worst P (165 ps). Trace the difference between
        the trunk's derivation and the routed trunk, or carry it as a
        stated allowance.
-     - open
+     - settled: every figure of the budget table is now on the derated
+       basis, and the worst routed trunk (264.5 ps) and P (164.6 ps) give
+       429.1 ps (specification, section 7.2); the 12 ps of the routed trunk
+       over its derivation is traced to the capacitance of the signal wires
+       beside it (runs record cts_07, section 3)
    * - M5
      - The skew across levels is defined in section 7.2 as the capture
        arrival less the launch arrival, and the insertion is counted as
@@ -538,8 +558,9 @@ from the requirements and the changed specification and no other file. Its findi
      - Define the metric in one sentence, giving the arrival used at each
        end for setup and for hold and whether the common-path return is
        applied. Restate T3's -46.0 to +65.1 ps on that basis.
-     - open: the clock report pairs late arrivals at both ends, with no
-       common-path return
+     - settled: the specification, section 7.2, states that the skew
+       across levels pairs the late arrivals at SS at both ends, with no
+       common-path return, as the clock report reads them
    * - M6
      - Hold across levels is stated but not budgeted. The section gives
        only the skews (+65 ps at SS and +41 ps at FF into a partition).
@@ -559,8 +580,10 @@ from the requirements and the changed specification and no other file. Its findi
        wire, the required added delay and the margin. State the number
        and placement of the hold buffers in the strip, and recompute
        after the top's tree is fixed.
-     - open: hold across levels is met in the sign-off of each routed
-       top, with no budget table
+     - settled: the specification, section 7.2, gives the hold budget of
+       each direction at SS and FF from flat timing of run U6, with worst
+       slacks of +64.3 ps into and +72.8 ps out of the partitions at FF
+       (``checks/flat/crossing_hold.tcl``)
    * - M7
      - The enable paths of the top's region gate copies are not budgeted.
        Section 7.1's table covers only the partition's core lane gate,
