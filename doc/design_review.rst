@@ -642,3 +642,151 @@ from the requirements and the changed specification and no other file. Its findi
        taps of lanes 5 to 7 up to 33.6 ps short of setup, which the
        sign-off does not, and the lane stage table is not measured again
        on release 1.2
+
+7. Review of the top's own clock trunk
+======================================
+
+The plan of the specification, section 7.2, after the change to the top's
+own clock trunk was reviewed against the requirements and the changed
+specification alone. The review covered the top trunk's stage table, the
+window for the top registers on crossing paths, the routed balance, the
+skew pairing, the hold budget across levels and the port budgets. Its
+findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - N1
+     - The window for the crossing registers carries the allowance for
+       route movement at its lower end only. The top trunk now runs apart
+       from the core trunk, so the two trunks move independently between
+       routes, and it runs on the same M6 whose neighbouring signal wires
+       the specification gives as the cause of the core trunk's movement.
+       In run U6 the latest top register comes at 342.8 ps, which leaves
+       7.2 ps to the 350 ps limit. With the same 15 ps taken at the upper
+       end, every top register must come at 330 ps or earlier. That is
+       below both lower bounds (339.7 ps for launching registers and
+       332.7 ps for capturing registers), and no window remains. Even as
+       stated, the window for launching registers is 5.3 ps wide (339.7 to
+       345 ps), while the crossing registers of run U6 spread over 11.1 ps
+       (331.7 to 342.8 ps).
+     - high
+     - Widen the window from the partition side and apply a stated
+       movement allowance for each trunk at both ends. For example, the
+       partition registers on crossing paths can be left off the
+       partition's delay buffers, because the early groups that hold them
+       came up to 35 ps ahead of the farthest group. Each lane can also
+       take its own window from its own lane gate arrival, because the
+       lane gates spread by 23.7 ps in run U6.
+     - open
+   * - N2
+     - The routed balance aims at 333.4 ps, which is the release 1.2
+       partition's 413.4 ps less 80 ps. The window asks for 339.7 ps for
+       launching registers, because the partition registers of run U6
+       that capture from the top reach 419.7 ps, 6.3 ps later. The balance
+       also ends short of its own aim. After three rounds the earliest
+       crossing register comes at 331.7 ps, which is below 333.4 ps and
+       below the 332.7 ps bound for capturing registers. The skew into the
+       partitions is +83.9 ps and keeps 16.1 ps of the 20 ps margin. If
+       the core trunk then moves by the 15 ps that the window allows for,
+       the skew reaches 98.9 ps, which is 1.1 ps inside the 100 ps limit
+       against the planned 5 ps margin.
+     - medium
+     - Take the balance's aim from the window itself, on the partition
+       figures of the same route (339.7 ps for launching registers and
+       332.7 ps for capturing registers in run U6). Check each crossing
+       register against the bound of its own direction, and repeat the
+       check on the route that is signed off.
+     - open
+   * - N3
+     - The hold budget contradicts the stated result of the balance. The
+       worst hold path into a partition at SS launches from the truth
+       share register ``u_truth_dist.share_mask[135]`` with an early clock
+       of 284.4 ps. Under the 5% derate that is a late arrival of about
+       314.3 ps (284.4 times 1.05/0.95), which is 17.4 ps before the
+       earliest crossing register that the section reports (331.7 ps).
+       Paired with its late capture clock of 404.0 ps, the path's skew
+       across levels is about +89.7 ps. This is above the +83.9 ps given
+       as the worst into the partitions, and it keeps 10.3 ps of the 20 ps
+       margin. Either this register is not among the 3,948 balanced cells,
+       or the hold table and the skew figures come from different states
+       of run U6.
+     - medium
+     - Take the skew, the window check and the hold budget from one
+       database after the last balance round. Check that every truth share
+       register is in the crossing set, and restate the figures.
+     - open
+   * - N4
+     - The pin and the clock mux are common to both trunks, but the two
+       stage tables disagree on them by 28.5 ps. Section 7.1 derives 31 ps
+       for the pin and 31 ps for the mux, which is 65.1 ps with the
+       derate, while the routed table of section 7.2 gives 36.6 ps. If the
+       derivation is right, the latest top register comes at about
+       371.3 ps, which is 21.3 ps over the 350 ps limit. If the routed
+       figure is right, the core trunk below the mux reaches the lane
+       gates at up to 227.9 ps (264.5 ps less 36.6 ps) against 186.9 ps
+       derived (252 ps less 65.1 ps). That is 41.0 ps over its derivation,
+       not the 12 ps that the section traces to coupling from neighbouring
+       signal wires, and the route movement that the window allows for is
+       explained by that 12 ps. The top trunk's own stages are also faster
+       than the derivation's rates. The tap node drives 144 um in 34.7 ps,
+       while the least cost of 28 ps per 100 um gives 42.3 ps with the
+       derate.
+     - medium
+     - Read the pin and mux stage of both trunks from one timing report on
+       the routed database, and correct either the derivation of section
+       7.1 or the routed table of section 7.2. Then derive the core
+       trunk's excess over its derivation, and the route movement
+       allowance, from the stages below the mux.
+     - open
+   * - N5
+     - The port budgets take the reference register's late arrival for
+       setup and its early arrival for hold at outputs as well as inputs.
+       At an output the reference stands for the neighbour's capturing
+       clock, whose early arrival sets setup and whose late arrival sets
+       hold. Both output checks are therefore optimistic by the derate
+       spread of the reference's insertion, which is 0.1 of its nominal
+       arrival. With the reference anywhere among the top registers of run
+       U6 (290.3 to 342.8 ps late at SS), the record outputs are timed
+       27.6 to 32.6 ps too optimistically at SS in setup and in hold.
+     - medium
+     - At outputs, take the reference's early arrival for setup and its
+       late arrival for hold. Keep the input side as it stands.
+     - open
+   * - N6
+     - The trunk arrivals at the eight core lane gates must agree within
+       25 ps. Across the routes of runs U1 to U7 of one plan their spread
+       ranged from 6.5 to 25.0 ps, and run U6 reads 23.7 ps. One route
+       reached the limit, and run U6, on which the window and the budgets
+       rest, has 1.3 ps of margin, while the spread moves by 18.5 ps
+       between routes. The plan gives no step that holds the spread below
+       the limit on the next route.
+     - medium
+     - Keep signal wires off the tracks beside the trunk's M6 wires, by
+       shielding or a routing blockage along the non-default rule, because
+       the specification traces the route-to-route change to those wires.
+       Otherwise trim the pair node buffers for each lane after routing.
+       Plan the spread with a stated margin below 25 ps.
+     - open
+   * - N7
+     - The skew across levels is defined on every timing path between a
+       top register and a partition register, but the crossing set of
+       3,948 cells is not stated to include the scan connections. In shift
+       mode, chain 8+k runs from a share of the top's core registers into
+       the core chains of ``u_lane{k}``, so each of the eight chains holds
+       one path from a top register into a partition. If its last top
+       register sits in an undelayed tree at 290.3 ps and the chain's
+       first partition register comes at 427.0 ps, as the late end of run
+       U6 allows, the connection reads +136.7 ps, which is 36.7 ps over
+       the 100 ps limit. Its hold then needs at least 172.4 ps of
+       clock-to-output and wire delay at SS, before the hold time.
+     - low
+     - End each top share of chain 8+k on a register of a crossing tree,
+       and include shift mode when the crossing set is found.
+     - open
