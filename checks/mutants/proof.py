@@ -130,6 +130,7 @@ LEGAL_INPUTS = """
   logic [2:0] lane_reset_edges = 3'd0;
   logic       lane_unseen = 1'b0;
   logic [1:0] core_since_lane = 2'd0;
+  logic       lane_double = 1'b0;
   logic       core_rise;
   logic       lane_rise;
 
@@ -144,6 +145,7 @@ LEGAL_INPUTS = """
     lane_unseen     <= lane_rise || (lane_unseen && !core_rise);
 
     if (lane_rise) begin
+      lane_double     <= core_since_lane + 2'(core_rise) == 2'd2;
       core_since_lane <= 2'd0;
     end else if (core_rise && core_since_lane != 2'd3) begin
       core_since_lane <= core_since_lane + 2'd1;
@@ -173,9 +175,11 @@ LEGAL_INPUTS = """
   always @* if (lane_rst_n && !lane_rst_n_last) assume (lane_reset_edges == 3'd4);
 
   // core_clk runs at 1.06 times the lane clock: one or two core edges
-  // fall between two lane edges
+  // fall into each lane period, two only about once in 17 periods
   always @* assume (!(lane_rise && lane_unseen && !core_rise));
-  always @* assume (!(core_rise && !lane_rise && core_since_lane == 2'd2));
+  always @* assume (!(core_rise && core_since_lane == 2'd2));
+  always @* assume (!(lane_rise && lane_double && core_since_lane + 2'(core_rise) == 2'd2));
+  always @* assume (!(core_rise && !lane_rise && lane_double && core_since_lane == 2'd1));
 """
 
 MONITORS = """
