@@ -425,4 +425,8 @@ def prove(entry):
 
 
 results = [prove(entry) for entry in chosen]
-sys.exit(0 if all(results) else 1)
+failed = [str(entry["number"]) for entry, passed in zip(chosen, results) if not passed]
+if failed:
+    print(f"FAIL mutant-proofs: not proved: {', '.join(failed)}")
+    sys.exit(1)
+print(f"PASS mutant-proofs: {len(results)} of {len(results)} proved")
