@@ -159,9 +159,12 @@ the scratch copy carries them, as in the sign-off's partition check.
    * - 6
      - Capture, ``~start_pointer[7]`` inverted in ``start_overwritten``
      - a
-     - Open. abc pdr reached its limit of 300 s. The pointer lemmas that an
-       induction needs are not written.
-     - Undecided.
+     - Proved equivalent at the partition's ports by k-induction at depth 3
+       with 119 lemmas, each itself proved (``make mutant-proofs``,
+       ``checks/mutants/README.rst``), under the stated clock periods: at
+       most two core edges in a lane period, and never two such periods in
+       a row.
+     - Proved, 39 s alone and 76 s in the whole proof run.
    * - 8
      - Lane gate, test enable stuck at 1
      - c
@@ -399,10 +402,15 @@ that #15 changes a pin.
 
 The following items remain open:
 
-* #6, #21 and #109 of the partition are undecided, so ``make mutant-proofs``
-  fails. Its last run took 16 min 42 s: #17 passed in 18 s and #92 in 28 s,
-  #6 and #21 ended TIMEOUT after 304 and 389 s, and #109 stopped at the
-  register assertion on ``last_frame`` in step 1.
+* #21 and #109 of the partition are undecided, so ``make mutant-proofs``
+  fails. Its last run took 14 min 4 s and ended ``not proved: 21, 109``:
+  #6, #17 and #92 passed, #109 timed out at 332 s (an induction with 8
+  lemmas, which longer runs failed on states with no word start since
+  reset) and #21 after 386 s of abc pdr. The #6 proof rests on a clock rule
+  tighter than the one #17 and #92 were first proved under, and a deeper
+  search that would show its relational lemmas reachable did not finish.
+* The bound rules run in ``make bench-rules``, and ``make bench-rules-test``
+  shows them failing #21's copy.
 * #15, #21 and #98 are killed only by the bound rules, which run in the
   project's own simulation. The sign-off bench may not reach inside the
   design, so the sign-off's mutant check still counts them as survivors.
@@ -416,8 +424,6 @@ The following items remain open:
 * The bench checks the lane service order's pairs, neighbours and wait
   bound, but not which lane leads in the first cycle after a core reset,
   because record timing at the pins does not show the grant cycle.
-* The bound rules have no make target yet. They run by adding
-  ``tb/fea_lane_rules.sv`` to the file list, as in section 4.
 * The lane-0 stale start word case depends on the clocks' phase. The bench
   checks the packets' take cycles and that the enable is taken 603 to 643 ps
   ahead of a lane 0 edge (623 ps in the run, while leads of 31 and 33 words
