@@ -829,10 +829,16 @@ without taking its latest register past 345 ps, in three rounds on
 extracted wires. The steps are a slower leaf cell (``BUFx12f`` in LVT or
 RVT, ``BUFx10`` or ``BUFx8``) and then a delay cell ahead of the leaf, from
 6 to 57 ps. In run U6 the crossing registers come at 331.7 to 342.8 ps and
-the other top registers at 290.3 to 330.5 ps. The skew across levels is
-+83.9 ps into the partitions and -75.8 ps out of them at SS, and +70.7 and
--60.7 ps at FF. The paths into the partitions therefore keep 16.1 ps of the
-20 ps that the margins ask for, and the paths out keep 24.2 ps. The core
+the other top registers at 290.3 to 330.5 ps. On the worst path of each
+partition register the skew across levels is +83.9 ps into the partitions
+and -75.8 ps out of them at SS, and +70.7 and -60.7 ps at FF. Counted over
+every launching register of each end, it is +92.8 and -82.9 ps at SS: the
+configuration engine's packet registers, which launch into the partitions'
+register requests, were left in the local trees, because the crossing
+trees take only the worst launching register of each partition input and
+the worst capturing register of each output. The paths into the
+partitions therefore keep 7.2 ps to the limit, and less than the margins
+ask for. The core
 trunk's arrivals at the eight lane gates spread by 23.7 ps at SS, against
 6.5 to 25.0 ps across the routes of runs U1 to U7 (runs record cts_07,
 section 3).

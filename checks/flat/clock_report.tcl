@@ -100,8 +100,9 @@ proc crossing_skew {name launch capture limit} {
   set worst_path ""
   set low ""
   set high ""
+  # Every launching register of each end counts, not only the worst one
   foreach path_end [find_timing_paths -path_delay max -from $launch -to $capture \
-                      -group_path_count 1000000 -endpoint_path_count 1] {
+                      -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
     set from [clock_pin [get_property $path_end startpoint]]
     set to   [clock_pin [get_property $path_end endpoint]]
     set skew [expr {[get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]}]
