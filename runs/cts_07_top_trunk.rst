@@ -199,6 +199,14 @@ machine to the release run.
      - 24.3
      - -10.8
 
+The flat clock report first paired each partition register with the worst
+path into it only. Counted over every launching register of each end (up
+to 64 unique paths an end), U6 reads +92.8 ps into the partitions (from
+``u_config_engine.packet[63]`` to lane 4's ``reg_req_write_q``) and -82.9
+ps out of them, where the worst paths alone gave +83.9 and -75.8 ps. The
+configuration engine's request registers stand in a local tree, since the
+crossing classification took the same worst paths only.
+
 5. Not checked
 ==============
 
