@@ -207,6 +207,13 @@ ps out of them, where the worst paths alone gave +83.9 and -75.8 ps. The
 configuration engine's request registers stand in a local tree, since the
 crossing classification took the same worst paths only.
 
+The gate copies' enables were read on U6 with
+``checks/report/region_enables.tcl`` at SS: all 24 top gates take their
+enable through one gate from their register, the farthest copy (the log
+banks', now under the banks) stands 336 um from it with +63.9 ps of slack,
+and the nearest-to-failing region copy (``clk_gate_u_truth_gate_3``, 278
+um) has +112.0 ps.
+
 5. Not checked
 ==============
 
