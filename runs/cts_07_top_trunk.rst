@@ -217,6 +217,13 @@ um) has +112.0 ps.
 5. Not checked
 ==============
 
+The region points were measured on the routed layouts only. A derivation
+of the new trunk from the kit's tables and the wires' Elmore delays, in the
+manner of the core trunk's, put the late end about 60 ps over the routed
+figures, because it charges each cell with the whole lumped load of a long
+wire, so no derived column is given and the specification's stage table is
+the routed one.
+
 U1 to U9 were read with the flat clock report and the timer, not with the
 sign-off command, apart from a sign-off slack check of U6. No attempt
 changed the partition, whose routed layout of release 1.2 served all of
