@@ -146,6 +146,32 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
   puts "balance: routed, $result"
 }
+# The top keeps no port nets, so a repair at the clock-tree stage can take
+# an input port's buffer out and leave the port on logic (cmd_data[32] in
+# run U6, sign-off port_buffers). Each such port gets a buffer again.
+set clock_ports [lmap port [get_ports -quiet [lmap clock [all_clocks] {get_property $clock sources}]] {get_name $port}]
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+if {$port_buffers} {
+  set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
+  puts "balance: $port_buffers input ports buffered again, $result"
+}
 global_route -end_incremental
 
 # The delay cells stay as placed
