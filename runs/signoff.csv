@@ -2,19 +2,19 @@ name,figure,value
 fea_lane,bench_idle_end_ns,2242
 fea_lane,bench_idle_start_ns,162
 fea_lane,bench_throughput_pct,100
-fea_lane,cell_area_um2,5980.6
+fea_lane,cell_area_um2,6171.92
 fea_lane,core_area_um2,10307.9
 fea_lane,die_area_um2,10757.8
 fea_lane,excepted_endpoints,103
 fea_lane,exceptions,19
-fea_lane,hold_slack_ns,0.013662
+fea_lane,hold_slack_ns,0.014979
 fea_lane,max_delays_ns,1.6463
 fea_lane,period_ns,0.8
-fea_lane,power_mw,49.3541
-fea_lane,setup_slack_ns,0.052803
+fea_lane,power_mw,51.3218
+fea_lane,setup_slack_ns,0.039206
 fea_lane,synth_cells,30947
 fea_lane,timed_endpoints,34532
-fea_lane,wire_length_um,204622
+fea_lane,wire_length_um,212266
 milarite_fea,bench_idle_end_ns,2242
 milarite_fea,bench_idle_start_ns,162
 milarite_fea,bench_throughput_pct,100
