@@ -42,7 +42,7 @@ the table below.
      - 69 min
    * - Top sign-off (``-j 8``)
      - 07:19
-     - not ended at 10:40
+     - did not end: stopped with its session after 3 h 20 min (11,977 s), macros, routing and record not ended
 
 The routed top is the layout of run U6: its routed balance reported the
 same setup, hold and TNS figures in every round, to the last digit, and the
@@ -57,18 +57,24 @@ figures of release 1.2: setup +39.2 ps and hold +15.0 ps at the worst
 corner, 51.32 mW on the workload, cell area 6,171.9 um2. Its mutant check
 passed.
 
-The top had not ended when this record was written (10:40 UTC, 3 h 21 min
-into its run). Ended were: lock, size, design, structure, equiv, bench
-(22 of 22), rtl, coverage, gatesim, crossings, mutants (survivors #15, #92
-and #105; #3 is now caught by the ``backpressure`` run), power, placement,
-parasitics, slack (42 of 42, setup met, hold +7.9 ps on the same layout in
-run U6's check), corners, grid, drc, ir (1.15% worst drop) and lvs, all
-passed, and ``electrical``, which failed on one item: ``port_buffers``,
-``cmd_data[32]`` meets logic with no buffer. A repair at the clock-tree
-stage had taken that port's buffer out (the top keeps no port nets). Not
-ended: macros, exceptions, clocks, constrained, sdc, routing and record, so
-``runs/signoff.csv`` keeps the partition's renewed rows only. The top is
-therefore not signed off.
+The top's run did not end: the session that ran it stopped at 3 h 20 min
+into the run (11,977 s in the run's log), and the run ended with it. The
+log shows these results. Passed: lock, size, design, structure, equiv,
+bench (22 of 22), rtl, coverage, gatesim, crossings, mutants (survivors
+#15, #92 and #105; #3 is now caught by the ``backpressure`` run), power,
+placement, parasitics, slack (42 of 42, setup met, hold +7.9 ps on the same
+layout in run U6's check), corners, grid, drc, ir (1.15% worst drop), lvs,
+exceptions, constrained and sdc. Failed:
+
+- ``electrical``, one item: ``port_buffers``, ``cmd_data[32]`` meets logic
+  with no buffer. A repair at the clock-tree stage had taken that port's
+  buffer out (the top keeps no port nets).
+- ``clocks`` (at 11,969 s), two items: ``slew/func/TT`` and
+  ``slew/shift/TT``, 73.552 ps against at most 60 at
+  ``u_truth_dist.pin_data[22]$_DFF_P_/CLK``, 2 of 7,557 clock pins over.
+
+Not ended: macros, routing and record, so ``runs/signoff.csv`` keeps the
+partition's renewed rows only. The top is therefore not signed off.
 
 After the release, the routed balance stage restores the buffer of every
 input port that meets logic (51 ports, commit 8227a0e). On that layout (run
