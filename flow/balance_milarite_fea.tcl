@@ -30,6 +30,40 @@ proc leaf_span {leaf} {
   list $low $high
 }
 
+# Worst clock-pin slew of the registers (macros aside), over the corners loaded here (SS
+# and FF, so the slow corner's). Sign-off's limit is 60 ps at TT, which
+# this stage does not load; on run U11 every register's TT slew lay below
+# its SS slew, so the figure bounds it. Pins over balance_slew_aim are named.
+proc clock_pin_slew {label} {
+  global balance_slew_aim
+  set worst 0.0
+  set worst_pin ""
+  set over {}
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} {
+      continue
+    }
+    incr count
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $balance_slew_aim} {
+      lappend over [get_full_name $pin]
+    }
+  }
+  puts [format "balance: %s, clock-pin slew at most %.1f ps (SS, FF) at %s, %d of %d pins over %.1f" \
+    $label $worst $worst_pin [llength $over] $count $balance_slew_aim]
+  foreach pin [lrange $over 0 9] {
+    puts "balance:   over the aim: $pin"
+  }
+}
+
 # Crossing leaves, named after their tree's head
 set leaves {}
 foreach inst [$block getInsts] {
@@ -100,6 +134,7 @@ proc apply_step {leaf step} {
   }
 }
 
+clock_pin_slew "routed"
 set steps  [llength $balance_steps]
 set chosen [dict create]
 for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -145,6 +180,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
   puts "balance: routed, $result"
+  clock_pin_slew "round $round"
 }
 # The top keeps no port nets, so a repair at the clock-tree stage can take
 # an input port's buffer out and leave the port on logic (cmd_data[32] in
@@ -172,6 +208,7 @@ if {$port_buffers} {
   set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
   puts "balance: $port_buffers input ports buffered again, $result"
 }
+clock_pin_slew "balanced"
 global_route -end_incremental
 
 # The delay cells stay as placed

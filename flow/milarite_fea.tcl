@@ -141,6 +141,12 @@ set tree_leaf_fanout      8
 set tree_mid_fanout       3
 set tree_top_reach        0.3
 set tree_head_fanout      6
+# A leaf's sinks span at most 100 um (half perimeter). In run U11 the
+# truth gate's local leaf held 28 pin registers over 170 um, with 283 um of
+# wire, and its far registers' clock pins reached 69 ps at the typical
+# corner, over sign-off's 60 ps; leaves of 92 to 105 um stayed under 65 ps
+# at SS and 51 ps at TT.
+set tree_leaf_reach       100.0
 set tree_layers           M5-M6
 set tree_rule_width       {M5:M6 *2}
 set tree_rule_spacing     {M5:M6 *2}
@@ -164,6 +170,10 @@ set hold_margin           0
 set balance_window_low    333.4
 set balance_window_high   345.0
 set balance_rounds        3
+# Clock-pin slew reported by the balance stage at SS above this; sign-off
+# allows 60 ps at TT, and TT slews ran 0.77 to 0.86 of SS ones on the
+# longest leaves of run U11.
+set balance_slew_aim      68.0
 set balance_steps {
   {BUFx12f_ASAP7_75t_SL  {}                    0.0}
   {BUFx12f_ASAP7_75t_L   {}                    6.0}

@@ -73,6 +73,30 @@ proc tree_centre {items} {
        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
 }
 
+# A leaf group whose sinks span more than tree_leaf_reach (half perimeter
+# of their box, in um) is halved across its longer spread until each part
+# fits, so that no leaf wire runs far enough to slow its clock edges. With
+# the variable unset a group is kept as it is.
+proc tree_reach_groups {group} {
+  global tree_leaf_reach
+  if {![info exists tree_leaf_reach] || [llength $group] < 2} {
+    return [list $group]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$reach <= $tree_leaf_reach} {
+    return [list $group]
+  }
+  set groups {}
+  foreach part [tree_split $group {1 1}] {
+    lappend groups {*}[tree_reach_groups $part]
+  }
+  return $groups
+}
+
 proc tree_sinks {net macro_load} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -91,7 +115,8 @@ proc tree_sinks {net macro_load} {
 
 # Splits the sinks of head_net into equal leaves, the leaves into equal mid
 # groups and those into equal top groups. Leaf and mid buffers stand at
-# their sinks' centre; a top buffer stands on the way from the head to its
+# their sinks' centre, and a leaf group wider than tree_leaf_reach is
+# halved (tree_reach_groups); a top buffer stands on the way from the head to its
 # group's centre, at tree_top_reach of the distance. A head that can drive
 # all the mid buffers does so without a top level, and one that drives only
 # macros drives their leaves directly. The new cells and nets are added to the lists named by insts_var
@@ -164,7 +189,11 @@ proc planned_tree {name head head_net insts_var nets_var} {
       }
 
       set ones [lrepeat $mid_share 1]
-      foreach leaf_group [tree_split $mid_group $ones] {
+      set leaf_groups {}
+      foreach group [tree_split $mid_group $ones] {
+        lappend leaf_groups {*}[tree_reach_groups $group]
+      }
+      foreach leaf_group $leaf_groups {
         lassign [tree_centre $leaf_group] leaf_x leaf_y
         lassign [tree_stage [tree_master $tree_leaf_buffer] clk_tree_${name}_l$leaf_index $leaf_x $leaf_y $mid_net] \
           leaf_inst leaf_net
@@ -180,6 +209,6 @@ proc planned_tree {name head head_net insts_var nets_var} {
     }
   }
   puts [format "tree: %-10s %5d sinks, %d top, %d mid and %d leaf buffers, %.1f register loads a leaf" \
-    $name $count [expr {$skip_top ? 0 : $tops}] [expr {$skip_mid ? 0 : $mids}] $leaves \
-    [expr {$load / double($leaves)}]]
+    $name $count [expr {$skip_top ? 0 : $tops}] [expr {$skip_mid ? 0 : $mids}] $leaf_index \
+    [expr {$load / double($leaf_index)}]]
 }

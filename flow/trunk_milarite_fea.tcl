@@ -475,7 +475,7 @@ for {set round 0} {$round < 8} {incr round} {
   set added 0
   foreach head $heads time $latest early $earliest {
     lassign $head name inst net
-    if {[dict exists $last_delay $name] && $time > $ceiling} {
+    if {[dict exists $last_delay $name] && [dict get $last_delay $name] ne "done" && $time > $ceiling} {
       lassign [dict get $last_delay $name] delay_inst iterm feed
       set delay_net [$iterm getNet]
       $iterm disconnect
