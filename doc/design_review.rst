@@ -700,14 +700,21 @@ findings are listed in the table below.
        345 ps), while the crossing registers of run U6 spread over 11.1 ps
        (331.7 to 342.8 ps).
      - high
-     - Widen the window from the partition side and apply a stated
-       movement allowance for each trunk at both ends. For example, the
-       partition registers on crossing paths can be left off the
-       partition's delay buffers, because the early groups that hold them
-       came up to 35 ps ahead of the farthest group. Each lane can also
-       take its own window from its own lane gate arrival, because the
-       lane gates spread by 23.7 ps in run U6.
-     - open
+     - The window with both movement allowances is not kept. The path-by-path
+       skew limit of 100 ps governs instead, read on every route by the
+       flat clock report (up to 64 paths an end, both directions, SS and
+       FF) and by the sign-off's ``clocks`` check. On run U12 at SS the top
+       registers come at 284.7 to 343.5 ps (6.5 ps to the 350 ps limit),
+       the partition registers at 379.3 to 416.8 ps, and the skew across
+       levels is +87.2 ps into the partitions and -82.4 ps out (12.8 and
+       17.6 ps to the limit), at FF +64.7 and -65.2 ps. An ECO on the routed
+       database holds the clock trees when it edits signal nets only, and
+       the clock report is run again after it. An ECO that moves or resizes
+       a trunk or tree cell, or reroutes a clock net, reruns the routed
+       balance of the crossing leaves (``flow/balance_milarite_fea.tcl``)
+       and then the clock report, and it is not kept if either limit is
+       broken.
+     - accepted: margins of run U12 stated; to be read again on the released layout
    * - N2
      - The routed balance aims at 333.4 ps, which is the release 1.2
        partition's 413.4 ps less 80 ps. The window asks for 339.7 ps for
@@ -721,12 +728,14 @@ findings are listed in the table below.
        the skew reaches 98.9 ps, which is 1.1 ps inside the 100 ps limit
        against the planned 5 ps margin.
      - medium
-     - Take the balance's aim from the window itself, on the partition
-       figures of the same route (339.7 ps for launching registers and
-       332.7 ps for capturing registers in run U6). Check each crossing
-       register against the bound of its own direction, and repeat the
-       check on the route that is signed off.
-     - open
+     - Not changed in this round. The balance still aims at 333.4 ps for
+       every crossing leaf, with no direction of its own. On run U12 its
+       earliest crossing register ends at 326.7 ps, 6.7 ps under that aim
+       and 13.0 ps under the derived 339.7 ps, and the skew into the
+       partitions keeps 12.8 ps of the 20 ps of planned margin. A later
+       route or ECO reruns the balance with the same aim (N1), so the margin
+       is read again from the clock report and not carried forward.
+     - open: aim from the same route's partition figures not built; margins stated on run U12
    * - N3
      - The hold budget contradicts the stated result of the balance. The
        worst hold path into a partition at SS launches from the truth
@@ -741,10 +750,20 @@ findings are listed in the table below.
        or the hold table and the skew figures come from different states
        of run U6.
      - medium
-     - Take the skew, the window check and the hold budget from one
-       database after the last balance round. Check that every truth share
-       register is in the crossing set, and restate the figures.
-     - open
+     - On one database (run U12, the candidate for the next release), read
+       by ``checks/flat/clock_report.tcl`` and ``crossing_hold.tcl`` at SS
+       and FF. Every one of the 1,498 truth share registers is clocked
+       from a crossing tree (``u_truth_gate_0x`` 508, ``1x`` 531, ``2x`` 378,
+       ``3x`` 81). The worst hold path into a partition launches from the
+       configuration engine's ``packet[45]``, which is in a local tree, as
+       section 7.2 states. Its clock comes at 288.4 ps early and 333.1 ps
+       late at SS. The two differ by 1.155 and not by the derate's 1.105,
+       because the early arrival takes the minimum delays and slews of the
+       whole clock path, so the estimate of 314.3 ps does not hold. Skew
+       across levels on that database is +87.2 and -82.4 ps at SS (5,328
+       and 5,190 paths), +64.7 and -65.2 ps at FF. Hold slack is 168.3 ps
+       (SS) and 57.3 ps (FF) into the partitions, 103.0 and 71.6 ps out.
+     - settled on run U12; to be read again on the released layout
    * - N4
      - The pin and the clock mux are common to both trunks, but the two
        stage tables disagree on them by 28.5 ps. Section 7.1 derives 31 ps
@@ -762,12 +781,15 @@ findings are listed in the table below.
        while the least cost of 28 ps per 100 um gives 42.3 ps with the
        derate.
      - medium
-     - Read the pin and mux stage of both trunks from one timing report on
-       the routed database, and correct either the derivation of section
-       7.1 or the routed table of section 7.2. Then derive the core
-       trunk's excess over its derivation, and the route movement
-       allowance, from the stages below the mux.
-     - open
+     - Read from one timing report on the routed top of run U11 at SS. The
+       port drives the mux directly. The pin stage is 4.0 ps nominal (the
+       delay that the mux's 1.1 fF adds to the ``BUFx2``, because the input
+       delay holds the cell's own delay) and the mux 30.9 ps, 36.8 ps
+       derated, equal on both trunks. Section 7.2's routed 36.6 ps stands,
+       and section 7.1's pin row was wrong (31 ps). Section 7.1 now gives
+       4 ps and 213 ps at the pins, and the core trunk's excess below the
+       mux, 37.0 ps nominal at lane 4, is given stage by stage.
+     - settled: specification sections 7.1 and 7.2 corrected
    * - N5
      - The port budgets take the reference register's late arrival for
        setup and its early arrival for hold at outputs as well as inputs.
@@ -779,9 +801,22 @@ findings are listed in the table below.
        U6 (290.3 to 342.8 ps late at SS), the record outputs are timed
        27.6 to 32.6 ps too optimistically at SS in setup and in hold.
      - medium
-     - At outputs, take the reference's early arrival for setup and its
-       late arrival for hold. Keep the input side as it stands.
-     - open
+     - The sign-off's own reports hold no path to an output port, so the
+       treatment was read by recomputing its slacks on run U11 with its
+       reference pins. Its setup slacks at the record outputs match the
+       reference's late arrival, and its hold slacks the early one, with
+       no common-path return, within 0.1 to 2.2 ps at every corner. The
+       sign-off therefore does not take the early arrival for setup. The
+       optimism on the reference of run U11 is about 36 ps at SS (48.7 ps
+       of early-late spread less 12.7 ps of common path) and 24 ps at FF,
+       against the 27.6 to 32.6 ps estimated here. The output budget is the
+       sign-off's own definition, so a pending row (``tool:``) holds it.
+       The project's ``checks/report/port_slack.tcl`` times the outputs the
+       other way (early reference for setup, late for hold, with the
+       common-path return), so its record-output rows carry the spread
+       taken off. On run U12 they read +203.4 ps setup and +84.3 ps hold at
+       SS, +272.3 and +54.8 ps at FF.
+     - settled for the project's report; the sign-off's treatment stands as a pending tool row
    * - N6
      - The trunk arrivals at the eight core lane gates must agree within
        25 ps. Across the routes of runs U1 to U7 of one plan their spread
@@ -791,12 +826,15 @@ findings are listed in the table below.
        between routes. The plan gives no step that holds the spread below
        the limit on the next route.
      - medium
-     - Keep signal wires off the tracks beside the trunk's M6 wires, by
-       shielding or a routing blockage along the non-default rule, because
-       the specification traces the route-to-route change to those wires.
-       Otherwise trim the pair node buffers for each lane after routing.
-       Plan the spread with a stated margin below 25 ps.
-     - open
+     - On run U12 the trunk reaches the eight lane gates at 239.2 to
+       252.8 ps at SS (13.6 ps, 11.4 ps to the limit) and 175.8 to
+       186.1 ps at FF (10.3 ps). Across runs U1 to U12 the spread has
+       ranged from 6.5 to 25.0 ps. The clock report fails any route above
+       25 ps. A route or ECO whose spread comes within 5 ps of the limit
+       is to be trimmed at the pair-node buffers of the early lanes, by a
+       flavour swap of their ``BUFx12f`` (6 to 16 ps a step, as in the
+       routed balance), on the routed database. That trim is not built.
+     - partly settled: margin of run U12 stated; trim step not built
    * - N7
      - The skew across levels is defined on every timing path between a
        top register and a partition register, but the crossing set of
@@ -810,6 +848,14 @@ findings are listed in the table below.
        the 100 ps limit. Its hold then needs at least 172.4 ps of
        clock-to-output and wire delay at SS, before the hold time.
      - low
-     - End each top share of chain 8+k on a register of a crossing tree,
-       and include shift mode when the crossing set is found.
-     - open
+     - The premise does not hold in the stitched chains (runs U11, release
+       1.3). Chain 8+k enters ``u_lane{k}`` from its ``scan_in`` port
+       through buffers and leaves the partition's last core chain through
+       the lockup latch ``scan_lockup_{8+k}`` (``DLLx1``, open while the
+       clock is low) into the top's registers. No top register launches
+       into a partition in shift mode. In the release 1.3 sign-off's
+       shift-mode timing the partition-to-latch connections keep 77 to
+       150 ps of hold at FF (chain 15 worst, 89 ps at TT, 118 ps at SS) and
+       4.6 ps of setup, and the port entries 32 to 249 ps of hold at FF
+       (chain 8 worst).
+     - settled: no fix needed

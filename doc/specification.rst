@@ -426,7 +426,12 @@ partition pins directly. Each partition's core lane gate sits at its
 agree within 25 ps. The stages are given in the table below, with their
 lengths on the floorplan of section 6.2. The pin stage is the constraints'
 driving cell for every input (``BUFx2`` in RVT) into the mux, which stands at
-the pin.
+the pin. The timer charges that stage only with the delay that the pin's
+load adds to the driving cell, because the input delay already holds the
+cell's own delay. At the mux's 1.1 fF this is 4 ps at SS (23.2 ps at that
+load less 19.1 ps unloaded, from the ``BUFx2`` table), and the routed top of
+run U11 reads 4.0 ps nominal for the pin and 30.9 ps for the mux in one
+timing report.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +444,7 @@ the pin.
    * - Pin, from the driving cell
      - ``BUFx2`` RVT (outside)
      - at the pin
-     - 31 ps
+     - 4 ps
    * - Clock mux, into the core and top pin buffers
      - ``AO22x2`` SLVT
      - at the pin
@@ -467,7 +472,7 @@ the pin.
    * - Arrival at the partition pins
      -
      -
-     - 240 ps
+     - 213 ps
 
 The trunk wires run on M6 (east and west) and M7 (north) under a non-default
 rule of double width and double spacing. From the kit's layer values (M6
@@ -497,7 +502,14 @@ M6 and M7 of the derivation, so the 10 ps by which the estimate came under
 the derivation does not come from the wire values, and it was not traced
 further. The routed trunk of the release layouts reads 261.7 to 267.1 ps
 at the gates with the derate (release 1.1 run, and the run of 109a59b),
-which is about 249 to 254 ps nominal, 7 to 12 ps over the derivation.
+which is about 249 to 254 ps nominal, 36 to 41 ps over the derivation.
+In run U11 the latest gate (lane 4) is reached 215.0 ps nominal after the
+mux, against 178 ps derived. Read stage by stage from one timing report,
+the excess is 2.9 ps at the pin buffer, 5.1 ps at the root node, 9.7 ps at
+the repeater, 11.3 ps at the first-level node, 7.4 ps at the pair node and
+0.6 ps in the short wires, so it grows with each stage's wire and is not
+confined to one stage. The derivation's wire model is therefore about 20%
+optimistic on the routed trunk.
 
 The core lane gate's enable comes from a free-running register beside it,
 through at most three gates. The gate stands at the partition's
@@ -562,7 +574,7 @@ budget that the trunk of section 7.1 leaves for each region.
      - Budget
    * - Trunk at the eight core lane gates
      - within 25 ps
-     - 252 ps at the pins (240 ps derived, with the derate)
+     - 224 ps at the pins (213 ps derived, with the derate)
    * - Partition registers and delay-line read ports
      - 595 ps, skew 100 ps across levels
      - the trunk plus the partition's own insertion P
@@ -575,13 +587,15 @@ budget that the trunk of section 7.1 leaves for each region.
 
 Every figure of the table is a late arrival at SS with the derate. Routed,
 the trunk reaches the lane gates at 239.0 to 264.5 ps across runs U5 to U7
-(runs record cts_07), 12 ps over its derivation at the late end, and the
+(runs record cts_07), 41 ps over its derivation at the late end, and the
 partition's own P is 142.1 to 164.6 ps with the derate (release 1.2). The
 worst routed trunk and the worst P together give 429.1 ps, against the
 595 ps limit, and run U6 reads the partition registers at 379.2 to
-427.0 ps. The 12 ps by which the routed trunk exceeds its derivation comes
-from the capacitance of the signal wires routed beside it on M6, which
-differs from route to route (runs record cts_07, section 3).
+427.0 ps. The routed trunk's excess over its derivation is spread over
+every stage below the mux (section 7.1). Its change from route to route,
+which the window below allows 15 ps for, is the measured spread of runs U1
+to U7 at the gates (runs record cts_07, section 3), traced there to the
+signal wires routed beside the trunk on M6.
 
 The partition's own insertion P is counted from its ``core_clk`` pin,
 driven as at the top by the trunk's pair-node ``BUFx12f``. Its core tree is
