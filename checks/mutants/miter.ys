@@ -1,9 +1,8 @@
 # ============================================================================
-# miter.ys : both designs under the harness, on one global clock
+# miter.ys : the designs under the harness, on one global clock
 # ============================================================================
 
-read_rtlil @DIR@/gold.il
-read_rtlil @DIR@/gate.il
+@READ@
 read_verilog -formal -sv @DIR@/harness.sv
 hierarchy -top proof_harness
 proc

@@ -24,6 +24,8 @@ parser.add_argument("--number", type=int, action="append",
 parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build/proof_h", help="build folder")
 parser.add_argument("--engine", help="sby engine line instead of the mutant's own")
 parser.add_argument("--timeout", type=int, default=600, help="seconds for each proof (default 600)")
+parser.add_argument("--assume-premises", action="store_true",
+                    help="assume the premises without proving them; no mutant is then reported proved")
 parser.add_argument("--bmc", type=int, metavar="STEPS",
                     help="look for a difference within this many steps instead of proving (smtbmc yices)")
 args = parser.parse_args()
@@ -40,7 +42,9 @@ def fail_run(text):
 # ----------------------------------------------------------------------------
 
 try:
-    table = tomllib.loads(args.survivors.read_text())["mutant"]
+    loaded = tomllib.loads(args.survivors.read_text())
+    table = loaded["mutant"]
+    premises = {entry["name"]: entry for entry in loaded.get("premise", [])}
 except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
     fail_run(f"cannot read {args.survivors}: {error}")
 
@@ -212,29 +216,37 @@ def range_of(width):
     return f"[{width - 1}:0] " if width > 1 else ""
 
 
-def write_harness(entry, gold, gate, path):
+def write_harness(entry, gold, gate, path, assumed=()):
     shared = {port for port, value in gold.items() if value[0] == "input"}
-    gate_inputs = {port for port, value in gate.items() if value[0] == "input"}
+    gate_inputs = {port for port, value in gate.items() if value[0] == "input"} if gate else shared
     if shared != gate_inputs:
         raise RuntimeError(f"the designs differ in inputs: {sorted(shared ^ gate_inputs)}")
-    compared = sorted(port for port, (direction, _, kind, _) in gold.items() if direction == "output" and kind != "reg")
-    registers = sorted(port for port, value in gold.items() if value[3] and port in gate and gate[port][3])
+    compared = sorted(port for port, (direction, _, kind, _) in gold.items()
+                      if gate and direction == "output" and kind != "reg")
+    registers = sorted(port for port, value in gold.items() if gate and value[3] and port in gate and gate[port][3])
     differ = set(entry.get("differ", []))
     unknown = differ - set(registers)
     if unknown:
         raise RuntimeError(f"differ names no register of both designs: {sorted(unknown)}")
 
+    # NAME[*] stands for every word of a mapped memory, the highest first
     def expand(text):
         def signal(match):
-            side, port = match.group(1), match.group(2)
+            side, port, every = match.group(1), match.group(2), match.group(3)
             ports = gold if side == "gold" else gate
+            if every:
+                words = sorted((int(found.group(1)), name) for name in ports
+                               if (found := re.fullmatch(re.escape(port) + r"\[(\d+)\]", name)))
+                if not words or [index for index, _ in words] != list(range(len(words))):
+                    raise RuntimeError(f"lemma names no memory {side}.{port}")
+                return "{" + ", ".join(identifier(side + "_", name) for _, name in reversed(words)) + "}"
             select = ""
             if port not in ports and re.search(r"\[\d+\]$", port):
                 port, select = re.match(r"(.*)(\[\d+\])$", port).groups()
             if port not in ports:
                 raise RuntimeError(f"lemma names no signal {side}.{port}")
             return identifier(side + "_", port) + select
-        return re.sub(r"\b(gold|gate)\.([A-Za-z_]\w*(?:\.[A-Za-z_]\w*|\[\d+\])*)", signal, text)
+        return re.sub(r"\b(gold|gate)\.([A-Za-z_]\w*(?:\.[A-Za-z_]\w*|\[\d+\])*)(\[\*\])?", signal, text)
 
     lines = ["module proof_harness ("]
     lines.append(",\n".join(f"  input logic {range_of(gold[port][1])}{identifier('in_', port)}" for port in sorted(shared)))
@@ -245,18 +257,22 @@ def write_harness(entry, gold, gate, path):
             lines.append(f"  logic {range_of(gold[port][1])}{port};")
             lines.append(f"  assign {port} = {identifier('in_', port)};")
     lines.append("")
-    for side, ports in (("gold", gold), ("gate", gate)):
+    # Alone, the original's register outputs are kept, so that each still
+    # takes a free power-up value.
+    keep = "" if gate else "(* keep *) "
+    for side, ports in (("gold", gold), ("gate", gate or {})):
         for port, (direction, width, kind, _) in sorted(ports.items()):
             if direction == "output":
-                lines.append(f"  logic {range_of(width)}{identifier(side + '_', port)};")
+                lines.append(f"  {keep}logic {range_of(width)}{identifier(side + '_', port)};")
         connections = []
         for port, (direction, width, kind, _) in sorted(ports.items()):
             signal = identifier("in_", port) if direction == "input" else identifier(side + "_", port)
             connections.append(f"    .\\{port} ({signal})")
-        lines.append(f"  {side} u_{side} (")
-        lines.append(",\n".join(connections))
-        lines.append("  );")
-        lines.append("")
+        if ports:
+            lines.append(f"  {side} u_{side} (")
+            lines.append(",\n".join(connections))
+            lines.append("  );")
+            lines.append("")
 
     lines.append(LEGAL_INPUTS)
     lines.append(MONITORS)
@@ -269,9 +285,17 @@ def write_harness(entry, gold, gate, path):
         if port not in differ:
             lines.append(f"  always @* begin {identifier('same_', port)}: assert ({identifier('gold_', port)} == {identifier('gate_', port)}); end")
     lines.append("")
+    helpers = [premise["helpers"] for premise in assumed if premise.get("helpers")]
     if entry.get("helpers"):
+        helpers.append(entry["helpers"])
+    if helpers:
         lines.append("  // terms of the lemmas")
-        lines.append(expand(entry["helpers"]))
+        lines.extend(expand(text) for text in helpers)
+    for premise in assumed:
+        lines.append(f"  // premise {premise['name']}, proved on the original alone")
+        for lemma in premise["lemmas"]:
+            lines.append(f"  always @* assume ({expand(lemma)});")
+        lines.append("")
     lines.append("  // how the other registers relate")
     for index, lemma in enumerate(entry.get("lemmas", [])):
         lines.append(f"  always @* begin lemma_{index}: assert ({expand(lemma)}); end")
@@ -279,7 +303,7 @@ def write_harness(entry, gold, gate, path):
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
     only = sorted(set(port for port, value in gold.items() if value[3]) ^
-                  set(port for port, value in gate.items() if value[3]))
+                  set(port for port, value in (gate or gold).items() if value[3]))
     return compared, registers, only
 
 
@@ -376,6 +400,64 @@ prep -top proof_harness
 """
 
 
+# An entry may give a longer limit of its own under timeout.
+def run_sby(entry, folder, search, engine, depth):
+    limit = max(args.timeout, entry.get("timeout", 0))
+    (folder / "proof.sby").write_text(SBY.format(mode="bmc" if search else "prove", timeout=limit,
+                                                 engine=engine, depth=depth, model=folder / "model.il"))
+    with open(folder / "sby.log", "w") as handle:
+        subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
+    status_file = folder / "proof" / "status"
+    return status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+
+
+def failure(folder, verdict, found="a difference was found"):
+    failed = re.findall(r"failed assertion proof_harness\.(\S+) .* step (\d+)", (folder / "sby.log").read_text())
+    where = f" at {failed[0][0]}, step {failed[0][1]}" if failed else ""
+    return f"{found}{where}" if verdict == "FAIL" else f"no proof ({verdict})"
+
+
+# A premise is a set of lemmas about the original alone. It is proved once
+# and then assumed by every mutant that names it.
+proved_premises = {}
+
+
+def prove_premise(name):
+    if args.assume_premises and name in premises:
+        return True
+    if name in proved_premises:
+        return proved_premises[name]
+    if name not in premises:
+        print(f"FAIL premise {name}: not in {args.survivors}")
+        proved_premises[name] = False
+        return False
+    entry = premises[name]
+    folder = args.build / f"premise_{name}"
+    folder.mkdir(parents=True, exist_ok=True)
+    engine = entry.get("engine", "abc pdr")
+    started = time.monotonic()
+    try:
+        gold = build_design("gold", [str(ROOT / source) for source in sources], entry["cuts"], folder)
+        write_harness(entry, gold, None, folder / "harness.sv")
+        run_yosys("miter.ys", {"DIR": str(folder), "READ": f"read_rtlil {folder}/gold.il"}, folder / "miter.log")
+        share_powerup(gold, {}, folder)
+        run_yosys("model.ys", {"DIR": str(folder)}, folder / "model.log")
+        verdict = run_sby(entry, folder, None, engine, entry.get("depth", 20))
+    except (OSError, ValueError, RuntimeError) as error:
+        verdict = str(error)
+    seconds = time.monotonic() - started
+    passed = verdict == "PASS"
+    if passed:
+        print(f"PASS premise {name}: {len(entry['lemmas'])} lemmas hold in the original ({seconds:.0f} s, {engine})")
+    elif verdict in ("FAIL", "UNKNOWN", "TIMEOUT", "ERROR"):
+        detail = failure(folder, verdict, "a lemma fails")
+        print(f"FAIL premise {name}: {detail} ({seconds:.0f} s, {engine}); see {folder / 'sby.log'}")
+    else:
+        print(f"FAIL premise {name}: {verdict}")
+    proved_premises[name] = passed
+    return passed
+
+
 def prove(entry):
     number = entry["number"]
     folder = args.build / f"mutant_{number}"
@@ -386,39 +468,43 @@ def prove(entry):
     search = args.bmc or (entry.get("depth", 20) if entry.get("expect") == "difference" else None)
     engine = args.engine or ("smtbmc yices" if search else entry.get("engine", "abc pdr"))
     depth = search or entry.get("depth", 20)
+    assumed = [premises[name] for name in entry.get("premises", []) if prove_premise(name)]
+    if len(assumed) != len(entry.get("premises", [])):
+        print(f"FAIL mutant {number}: a premise is not proved")
+        if entry.get("open"):
+            print(f"  open: {entry['open']}")
+        return False
     started = time.monotonic()
     try:
         files = write_mutant(entry, folder / "gate_rtl")
         gold = build_design("gold", [str(ROOT / name) for name in sources], entry["cuts"], folder)
         gate = build_design("gate", files, entry["cuts"], folder)
-        compared, registers, only = write_harness(entry, gold, gate, folder / "harness.sv")
-        run_yosys("miter.ys", {"DIR": str(folder)}, folder / "miter.log")
+        compared, registers, only = write_harness(entry, gold, gate, folder / "harness.sv", assumed)
+        run_yosys("miter.ys", {"DIR": str(folder), "READ": f"read_rtlil {folder}/gold.il\nread_rtlil {folder}/gate.il"},
+                  folder / "miter.log")
         shared, _ = share_powerup(gold, gate, folder)
         run_yosys("model.ys", {"DIR": str(folder)}, folder / "model.log")
-        (folder / "proof.sby").write_text(SBY.format(mode="bmc" if search else "prove", timeout=args.timeout,
-                                                     engine=engine, depth=depth, model=folder / "model.il"))
-        with open(folder / "sby.log", "w") as handle:
-            subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
-        status_file = folder / "proof" / "status"
-        verdict = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+        verdict = run_sby(entry, folder, search, engine, depth)
     except (OSError, ValueError, RuntimeError) as error:
         print(f"FAIL mutant {number}: {error}")
         return False
     seconds = time.monotonic() - started
     summary = (f"{len(compared)} outputs and cut inputs compared, {shared} registers with one power-up "
                f"state in both, {seconds:.0f} s, {engine}")
+    if assumed:
+        summary += f"; premises {', '.join(premise['name'] for premise in assumed)}"
     if only:
         summary += f"; in one design only: {', '.join(only)}"
     if verdict == "PASS" and search:
         print(f"FAIL mutant {number}: no difference within {depth} steps, which proves nothing beyond them ({summary})")
         return False
+    if verdict == "PASS" and assumed and args.assume_premises:
+        print(f"FAIL mutant {number}: proved only with its premises assumed unproved ({summary})")
+        return False
     if verdict == "PASS":
         print(f"PASS mutant {number}: equivalent at the partition's ports ({summary})")
         return True
-    failed = re.findall(r"failed assertion proof_harness\.(\S+) .* step (\d+)", (folder / "sby.log").read_text())
-    where = f" at {failed[0][0]}, step {failed[0][1]}" if failed else ""
-    detail = f"a difference was found{where}" if verdict == "FAIL" else f"no proof ({verdict})"
-    print(f"FAIL mutant {number}: {detail} ({summary}); see {folder / 'sby.log'}")
+    print(f"FAIL mutant {number}: {failure(folder, verdict)} ({summary}); see {folder / 'sby.log'}")
     if entry.get("open"):
         print(f"  open: {entry['open']}")
     return False
