@@ -197,7 +197,8 @@ the scratch copy carries them, as in the sign-off's partition check.
      - Killed by the bound rule in ``workload``: "register file 1 read
        enable 1, the read side's 0" in every lane, 1.5 s. The sign-off bench
        cannot reach inside the design, so the sign-off's survivor stays, and
-       no output changes.
+       no output changes. Its equivalence proof is still open (section
+       3.1).
    * - 98
      - Register target, reset lost on the response delay
      - c
@@ -221,7 +222,7 @@ the scratch copy carries them, as in the sign-off's partition check.
        and, in the sign-off's simulator, from four random start states. The
        new part fails on a copy whose word position is not set by
        ``truth_start`` (from superframe 1 on, so not only after the reset),
-       0.3 s.
+       0.3 s. Its equivalence proof is still open (section 3.1).
 
 Mutant 109 stays unkilled because the word position matters only once the
 lane aligns, and every alignment after a core reset is a restart at a
@@ -229,6 +230,86 @@ lane aligns, and every alignment after a core reset is a restart at a
 the gearbox output is not valid, and the interleaver stores whole words. A
 core reset also clears ``LANE_ENABLE``, which stops the aligner until the
 lane is enabled again.
+
+3.1 Proofs of #21 and #109
+--------------------------
+
+#21 and #109 are of class a, so ``make mutant-proofs`` must prove them equal
+to the original at the partition's ports. Three attempts have been made on
+each, and they are given in the table below. The third attempts were single
+runs of ``checks/mutants/proof.py --number N`` on 24 December 2026, at most
+two solver processes at a time, beside a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 40 48
+
+   * - No.
+     - Try
+     - Method
+     - Result
+   * - 21
+     - 1
+     - Equivalence job of the synthesis flow against the original RTL,
+       register files compared at their pins
+     - Different at the read enable pin of ``u_regfile1``, which is the
+       mutant's edit and not a port of the partition.
+   * - 21
+     - 2
+     - abc pdr on both designs, with the interleaver, gearbox and encoders
+       cut
+     - No answer after 1,886 s (limit 1,800 s), and TIMEOUT after 386 s in
+       the earlier full proof run of 14 min 4 s.
+   * - 21
+     - 3
+     - Split in two. The premise ``held_word``, proved on the original
+       alone by abc pdr, says that the lane never writes the entry behind
+       the macro output between its read and the end of its use. With it
+       assumed and the crossing cut, k-induction at depth 2 with 12 lemmas
+       follows the word through the unpacker's buffers to the compare and
+       the entry builders.
+     - Premise: no answer at the limit of 600 s (603 s, frame 18).
+       Read side with the premise assumed: no answer at the limit of 420 s
+       (503 s in all), still in step 1 of the base case.
+   * - 109
+     - 1
+     - Proof with the report cut
+     - Stopped in step 1 at the report's inputs, where the error words
+       differ while no valid bit is set. That is no difference at a port.
+   * - 109
+     - 2
+     - k-induction at depth 3 with 8 lemmas, each differing register tied
+       to the valid bit of its stage
+     - Inductions failed after 22 and 18 min on states with equal phases
+       but no word start since the reset, and TIMEOUT after 332 s in the
+       earlier full proof run.
+   * - 109
+     - 3
+     - k-induction at depth 2 with 13 lemmas. A flag of the harness, set by
+       a word start and cleared by a core reset, stands for the word
+       positions being tied, and the interleaver's word gate register and
+       latch are tied to the core gate's.
+     - Base case passed in 12 min 14 s. The induction had no answer at the
+       limit of 1,200 s (TIMEOUT, 1,233 s in all).
+
+The first run of the third #109 attempt passed its base case in 10 min 5 s
+and failed its induction after 9 min 4 s on the power-up lemma. The harness
+counted core edges in two bits and stopped at 2, so an induction state of 3
+wrapped to 0. The count now stops below 3 and a lemma bounds it. The second
+run is the one in the table. Each step of its model asks the solver to show
+the interleaver, gearbox and both encoders of one design equal to those of
+the other, which is where the time goes.
+
+The premise of #21 is a property of the original alone, on a model of 799
+cells with the delay line, the truth path, the compare and the report cut.
+abc pdr still found no invariant for the crossing within the limit. The
+lemmas of #6 hold the synchronized write pointer within three samples of the
+lane's, and would be the start of an induction for the premise. The read
+side was run with the premise assumed and not proved
+(``proof.py --assume-premises``), which can never pass the check. Its model
+holds the 384 entries of the three register files in both designs, 93,414
+cells in all. A first run failed in step 0 on a lemma about the power-up
+valid bits, which now holds only after the first gated core edge.
 
 4. Scratch-copy runs
 ====================
@@ -402,13 +483,17 @@ that #15 changes a pin.
 
 The following items remain open:
 
-* #21 and #109 of the partition are undecided, so ``make mutant-proofs``
-  fails. Its last run took 14 min 4 s and ended ``not proved: 21, 109``:
-  #6, #17 and #92 passed, #109 timed out at 332 s (an induction with 8
-  lemmas, which longer runs failed on states with no word start since
-  reset) and #21 after 386 s of abc pdr. The #6 proof rests on a clock rule
-  tighter than the one #17 and #92 were first proved under, and a deeper
-  search that would show its relational lemmas reachable did not finish.
+* #21 and #109 of the partition are undecided after three attempts each
+  (section 3.1), so ``make mutant-proofs`` fails. Its last run took 12 min
+  35 s with the lemmas and settings of 14da952 and ended ``not proved: 21,
+  109``. #6, #17 and #92 passed in 67, 30 and 23 s. The premise of #21 ended with TIMEOUT
+  after 303 s, which fails #21 without its own proof, and #109 ended with
+  TIMEOUT after 329 s. Their best figures are those of section 3.1: for #21
+  no answer on either half, and for #109 a passed base case with an
+  induction still open after 1,200 s. ``make mutant-proofs-test`` passed in
+  6 s. The #6 proof rests on a clock rule tighter than the one #17 and #92
+  were first proved under, and a deeper search that would show its
+  relational lemmas reachable did not finish.
 * The bound rules run in ``make bench-rules``, and ``make bench-rules-test``
   shows them failing #21's copy.
 * #15, #21 and #98 are killed only by the bound rules, which run in the
