@@ -146,6 +146,9 @@ both checks:
 A whole top sign-off of U12 was started after these and had not ended when
 this record was written.
 
+The routed top of U12 is drawn in ``runs/cts_08_u12_route.png`` (the
+flow's picture stage).
+
 5. Not checked
 ==============
 

@@ -40,3 +40,4 @@ cts_07_U9,none,milarite_fea,6_final,0.0,0.0,3.3,not read,not read,12,0,100654,ct
 release_1_2,20e6cd4,milarite_fea,6_final,0.0,0.0,-1.7,-2.4,not read,25,0,99990,release_1_2.rst,"build/layout/milarite_fea reports and logs, layouts equal to the release checkout's; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; sign-off setup from the slack line of that run's log, whose verdict never came (runs/release_1_2.rst)"
 release_1_3,ffcdd7c,fea_lane,6_final,20.3,0.0,9.4,39.2,15.0,0,0,7059,release_1_3.rst,"build/layout/fea_lane reports and logs of the release 1.3 checkout; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; sign-off setup and hold from that run's report (SIGNOFF PASS)"
 cts_07_U11,8227a0e,milarite_fea,6_final,0.0,0.0,4.3,0.0,7.9,15,0,100297,cts_08_clock_slew.rst,"U6 with input port buffers restored after the routed balance; flow WNS and TNS over the clocks, worst of SS and FF; sign-off setup and hold from signoff --only electrical,slack; overflow is the global route's before detailed routing"
+cts_08_U12,d429c30,milarite_fea,6_final,0.0,0.0,3.6,6.1,8.1,16,0,100142,cts_08_clock_slew.rst,"the attempt's own layout folder, laid out before the balance's slew report left macros out; flow WNS and TNS over the clocks, worst of SS and FF; sign-off setup and hold from signoff --only clocks,electrical,slack; overflow is the global route's before detailed routing"
