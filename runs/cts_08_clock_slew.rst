@@ -134,7 +134,14 @@ its pending row, which must now be removed:
            fail pending/*: nothing fails under the pending row milarite_fea:electrical: remove the row
    PASS  slack        42 of 42 items passed, 3266 s
 
-Its ``clocks`` check had not ended when this record was written. On run
+``clocks`` likewise passed every design item, the TT slew among them:
+
+.. code-block:: text
+
+   FAIL  clocks       34 of 35 items passed, 8363 s
+           fail pending/*: nothing fails under the pending row milarite_fea:clocks: remove the row
+
+Both pending rows are removed. On run
 U11 (same placement, the release's trees) ``--only macros,routing`` passed
 both checks:
 
@@ -143,8 +150,13 @@ both checks:
    PASS  macros       11 of 11 items passed, 2606 s
    PASS  routing      5 of 5 items passed, 3948 s
 
-A whole top sign-off of U12 was started after these and had not ended when
-this record was written.
+A whole top sign-off of U12 was started at 15:13 UTC with eight jobs,
+beside the runs above. At 17:25 it had passed lock, size, structure,
+design, equiv, rtl, bench (22 of 22), coverage, gatesim, crossings,
+mutants, grid, lvs, placement and power, and was still running its DRC
+windows, so drc, ir, parasitics, corners, the timing checks, routing,
+levels and record had no result from it when this record was written. Its
+copy of the pending list still held the two rows removed above.
 
 The routed top of U12 is drawn in ``runs/cts_08_u12_route.png`` (the
 flow's picture stage).
