@@ -153,9 +153,11 @@ both checks:
 A whole top sign-off of U12 was started at 15:13 UTC with eight jobs,
 beside the runs above. At 17:25 it had passed lock, size, structure,
 design, equiv, rtl, bench (22 of 22), coverage, gatesim, crossings,
-mutants, grid, lvs, placement and power, and was still running its DRC
-windows, so drc, ir, parasitics, corners, the timing checks, routing,
-levels and record had no result from it when this record was written. Its
+mutants, grid, lvs, placement, power, parasitics, slack (42 of 42) and
+corners, and ``electrical`` failed only on its copy of the pending row.
+It was still running its DRC windows, so drc, ir, clocks, sdc,
+constrained, exceptions, macros, routing, levels and record had no result
+from it when this record was written. Its
 copy of the pending list still held the two rows removed above.
 
 The routed top of U12 is drawn in ``runs/cts_08_u12_route.png`` (the
