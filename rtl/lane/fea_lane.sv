@@ -88,6 +88,9 @@ module fea_lane #(
   // alignment
   logic         read_restart;
   logic         read_follow;
+  logic         read_handoff;
+  logic [7:0]   read_handoff_words;
+  logic         codeword_last;
   logic         read_halt;
   logic [7:0]   read_start;
   logic         underflow;
@@ -355,11 +358,14 @@ module fea_lane #(
     .overflow        (overflow),
     .read_restart    (read_restart),
     .read_follow     (read_follow),
+    .read_handoff       (read_handoff),
+    .read_handoff_words (read_handoff_words),
     .read_halt       (read_halt),
     .read_start      (read_start),
     .codeword_valid  (codeword_valid),
     .codeword_start  (codeword_start),
     .codeword_first  (codeword_first),
+    .codeword_last   (codeword_last),
     .compare_halt    (compare_halt),
     .aligned         (aligned),
     .align_event     (align_event),
@@ -373,9 +379,12 @@ module fea_lane #(
     .start_pointer  (read_start),
     .restart        (read_restart),
     .follow         (read_follow),
+    .handoff        (read_handoff),
+    .handoff_words  (read_handoff_words),
     .halt           (read_halt),
     .codeword_valid (codeword_valid),
     .codeword_phase (codeword_phase),
+    .codeword_last  (codeword_last),
     .read_enable    (read_enable),
     .read_addr      (read_addr),
     .status_addr    (status_addr),

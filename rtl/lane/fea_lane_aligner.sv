@@ -23,12 +23,15 @@ module fea_lane_aligner (
   input  logic       overflow,
   output logic       read_restart,
   output logic       read_follow,
+  output logic       read_handoff,
+  output logic [7:0] read_handoff_words,
   output logic       read_halt,
   output logic [7:0] read_start,
 
   output logic [1:0] codeword_valid,
   output logic       codeword_start,
   output logic       codeword_first,
+  output logic       codeword_last,
   output logic       compare_halt,
 
   output logic       aligned,
@@ -41,6 +44,10 @@ module fea_lane_aligner (
   // leads from about 15 to 116 words align.
   localparam logic [7:0] HELD_LEAST = 8'd12;
   localparam logic [7:0] HELD_MOST  = 8'd114;
+
+  // A realignment hands the read side over only once a follow has moved it
+  // to the current superframe, which takes at most three raw words.
+  localparam logic [7:0] HANDOFF_LEAST = 8'd8;
 
   logic [1:0] run_count;
   logic       settled;
@@ -67,6 +74,10 @@ module fea_lane_aligner (
   logic       accept;
   logic       follow;
   logic       restart;
+  logic       handoff;
+  logic       old_in_flight;
+  logic [7:0] live_words;
+  logic [1:0] live_remainder;
   logic       same_stream;
   logic       word_live;
   logic       flush;
@@ -80,6 +91,8 @@ module fea_lane_aligner (
   logic [1:0] partial_valid;
   logic       partial_start;
   logic       partial_first;
+  logic       payload_last;
+  logic       partial_last;
 
   // ==========================================================================
   // Warm-up
@@ -185,12 +198,42 @@ module fea_lane_aligner (
   assign restart     = accept && !follow;
   assign same_stream = follow && read_start == frame_pointer + 8'd136;
   assign word_live   = accept || (word_valid && aligned && !word_start && !overrun && !fault && !stop);
-  assign flush       = stop || fault || restart;
 
-  assign read_restart = restart;
-  assign read_follow  = follow;
-  assign read_halt    = stop || fault;
-  assign compare_halt = stop || fault;
+  // Any other start lets the codewords completed while aligned reach the
+  // compare register. The read side ends the old stream after the raw words
+  // that they need, and only a stop or a fault flushes the pipeline.
+  assign old_in_flight = packed_active || payload_valid[0] || partial_valid[0];
+  assign handoff       = restart && !fault && old_in_flight && live_words >= HANDOFF_LEAST;
+  assign flush         = stop || fault || (restart && !handoff);
+
+  assign read_restart       = restart && !handoff;
+  assign read_follow        = follow;
+  assign read_handoff       = handoff;
+  assign read_handoff_words = live_words;
+  assign read_halt          = stop || fault;
+  assign compare_halt       = stop || fault;
+
+  // raw words read by the codewords of the live words
+  // Codeword 3q sits in word 2q, 3q+1 ends in word 2q+1 and 3q+2 fills it,
+  // so a word grows the count by one or two codewords.
+  always_ff @(posedge clk) begin
+    if (reset || stop) begin
+      live_words     <= 8'd0;
+      live_remainder <= 2'd0;
+    end else if (accept) begin
+      live_words     <= 8'd1;
+      live_remainder <= 2'd1;
+    end else if (word_live) begin
+      case ({next_pair, live_remainder})
+        3'b0_00: {live_words, live_remainder} <= {live_words + 8'd1, 2'd1};
+        3'b0_01: {live_words, live_remainder} <= {live_words + 8'd1, 2'd2};
+        3'b0_10: {live_words, live_remainder} <= {live_words,        2'd0};
+        3'b1_00: {live_words, live_remainder} <= {live_words + 8'd2, 2'd2};
+        3'b1_01: {live_words, live_remainder} <= {live_words + 8'd1, 2'd0};
+        default: {live_words, live_remainder} <= {live_words + 8'd1, 2'd1};
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || stop) begin
@@ -240,6 +283,17 @@ module fea_lane_aligner (
       payload_valid  <= {packed_active && gearbox_pair, packed_active};
       partial_valid  <= payload_valid;
       codeword_valid <= partial_valid;
+    end
+
+    // marks the stage of the youngest word of a stream handed over
+    if (reset || flush) begin
+      payload_last  <= 1'b0;
+      partial_last  <= 1'b0;
+      codeword_last <= 1'b0;
+    end else begin
+      payload_last  <= handoff && packed_active;
+      partial_last  <= payload_last || (handoff && !packed_active && payload_valid[0]);
+      codeword_last <= partial_last || (handoff && !packed_active && !payload_valid[0] && partial_valid[0]);
     end
   end
 

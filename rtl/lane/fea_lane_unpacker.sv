@@ -10,10 +10,13 @@ module fea_lane_unpacker (
   input  logic [7:0]   start_pointer,
   input  logic         restart,
   input  logic         follow,
+  input  logic         handoff,
+  input  logic [7:0]   handoff_words,
   input  logic         halt,
 
   input  logic [1:0]   codeword_valid,
   input  logic [1:0]   codeword_phase,
+  input  logic         codeword_last,
 
   output logic         read_enable,
   output logic [6:0]   read_addr,
@@ -43,6 +46,13 @@ module fea_lane_unpacker (
   logic [7:0]   restart_pointer;
   logic [7:0]   read_pointer;
   logic [7:0]   frame_count;
+  logic [7:0]   frame_end;
+  logic         frame_tag;
+  logic         request_tag;
+  logic         macro_tag;
+  logic         buffer_tag0;
+  logic         buffer_tag1;
+  logic         drop_tag;
   logic         pending_valid;
   logic [7:0]   pending_pointer;
   logic         macro_valid;
@@ -59,6 +69,10 @@ module fea_lane_unpacker (
   logic [1:0]   queue_length;
   logic [1:0]   words_needed;
   logic [1:0]   pops;
+  logic [1:0]   old_words;
+  logic [1:0]   taken;
+  logic         head_tag;
+  logic         next_tag;
   logic [1:0]   remaining;
   logic         next_macro_valid;
   logic [1:0]   next_buffer_count;
@@ -79,6 +93,11 @@ module fea_lane_unpacker (
   assign next_status = buffer_count == 2'd2 ? buffer_status1 : read_status;
 
   assign queue_length = buffer_count + {1'b0, macro_valid};
+
+  // Each word carries the tag of the superframe read that fetched it, so
+  // that words read ahead of a realignment can be told from the new ones.
+  assign head_tag = buffer_count != 2'd0 ? buffer_tag0 : macro_tag;
+  assign next_tag = buffer_count == 2'd2 ? buffer_tag1 : macro_tag;
 
   // ==========================================================================
   // Codeword select
@@ -132,7 +151,26 @@ module fea_lane_unpacker (
 
   assign underflow = codeword_valid[0] && queue_length < words_needed;
 
-  assign remaining = queue_length - pops;
+  // The last codeword of a stream handed over takes every word of that
+  // stream along, read ahead or not.
+  always_comb begin
+    old_words = 2'd0;
+
+    if (buffer_count != 2'd0 && buffer_tag0 == drop_tag) begin
+      old_words = old_words + 2'd1;
+    end
+
+    if (buffer_count == 2'd2 && buffer_tag1 == drop_tag) begin
+      old_words = old_words + 2'd1;
+    end
+
+    if (macro_valid && macro_tag == drop_tag) begin
+      old_words = old_words + 2'd1;
+    end
+  end
+
+  assign taken     = codeword_last ? old_words : pops;
+  assign remaining = queue_length - taken;
 
   // a read at this edge replaces the macro output, so its word moves down
   always_comb begin
@@ -140,30 +178,36 @@ module fea_lane_unpacker (
       next_macro_valid  = 1'b1;
       next_buffer_count = remaining;
     end else begin
-      next_macro_valid  = macro_valid && pops < queue_length;
+      next_macro_valid  = macro_valid && taken < queue_length;
       next_buffer_count = remaining - {1'b0, next_macro_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    case (pops)
+    case (taken)
       2'd0: begin
         buffer_word0   <= head_word;
         buffer_status0 <= head_status;
+        buffer_tag0    <= head_tag;
         buffer_word1   <= next_word;
         buffer_status1 <= next_status;
+        buffer_tag1    <= next_tag;
       end
       2'd1: begin
         buffer_word0   <= next_word;
         buffer_status0 <= next_status;
+        buffer_tag0    <= next_tag;
         buffer_word1   <= read_data;
         buffer_status1 <= read_status;
+        buffer_tag1    <= macro_tag;
       end
       default: begin
         buffer_word0   <= read_data;
         buffer_status0 <= read_status;
+        buffer_tag0    <= macro_tag;
         buffer_word1   <= read_data;
         buffer_status1 <= read_status;
+        buffer_tag1    <= macro_tag;
       end
     endcase
   end
@@ -173,8 +217,9 @@ module fea_lane_unpacker (
   // ==========================================================================
 
   // Each superframe is read as exactly 136 words from its start, then the
-  // next start taken by the aligner is used.
-  assign frame_open     = frame_count != FRAME_WORDS;
+  // next start taken by the aligner is used. A realignment ends the frame
+  // early, after the words that its compared codewords need.
+  assign frame_open     = frame_count < frame_end;
   assign source_pointer = frame_open ? read_pointer : pending_pointer;
 
   assign issue = reading
@@ -200,6 +245,7 @@ module fea_lane_unpacker (
     if (reset || (halt_late && !restart_any)) begin
       reading       <= 1'b0;
       read_enable   <= 1'b0;
+      frame_tag     <= 1'b0;
       pending_valid <= 1'b0;
       macro_valid   <= 1'b0;
       buffer_count  <= 2'd0;
@@ -210,6 +256,8 @@ module fea_lane_unpacker (
       status_addr   <= restart_pointer[6:0];
       read_pointer  <= restart_pointer + 8'd1;
       frame_count   <= 8'd1;
+      frame_end     <= FRAME_WORDS;
+      request_tag   <= frame_tag;
       pending_valid <= 1'b0;
       macro_valid   <= 1'b0;
       buffer_count  <= 2'd0;
@@ -223,14 +271,35 @@ module fea_lane_unpacker (
         status_addr  <= source_pointer[6:0];
         read_pointer <= source_pointer + 8'd1;
         frame_count  <= frame_open ? frame_count + 8'd1 : 8'd1;
+        request_tag  <= frame_open ? frame_tag : !frame_tag;
       end
 
-      if (follow) begin
+      if (issue && !frame_open) begin
+        frame_tag <= !frame_tag;
+        frame_end <= FRAME_WORDS;
+      end else if (handoff) begin
+        frame_end <= handoff_words;
+      end
+
+      if (follow || handoff) begin
         pending_valid   <= 1'b1;
         pending_pointer <= start_pointer;
       end else if (issue && !frame_open) begin
         pending_valid <= 1'b0;
       end
+    end
+  end
+
+  // tag of the word at the register files' outputs, and of the stream left
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      macro_tag <= request_tag;
+    end
+
+    if (reset) begin
+      drop_tag <= 1'b0;
+    end else if (handoff) begin
+      drop_tag <= frame_tag;
     end
   end
 
