@@ -29,6 +29,7 @@ module fea_lane #(
   output logic [95:0]  entry_data,
   output logic [1:0]   entry_valid,
   input  logic         entry_ready,
+  output logic [1:0]   entry_next,
   output logic         lane_active,
 
   input  logic         scan_en,
@@ -467,6 +468,7 @@ module fea_lane #(
     .entry_data          (entry_data),
     .entry_valid         (entry_valid),
     .entry_ready         (entry_ready),
+    .entry_next          (entry_next),
     .report_busy         (report_busy),
     .report_gate_request (report_gate_request)
   );

@@ -41,6 +41,7 @@ module fea_lane_report #(
   output logic [95:0]  entry_data,
   output logic [1:0]   entry_valid,
   input  logic         entry_ready,
+  output logic [1:0]   entry_next,
 
   // gate control
   output logic         report_busy,
@@ -129,6 +130,7 @@ module fea_lane_report #(
   logic [1:0]  fifo_valid;
   logic [95:0] fifo_data;
   logic        fifo_ready;
+  logic [1:0]  fifo_next_valid;
   logic        fifo_busy;
   logic [1:0]  sent_entries;
   logic        port_busy;
@@ -146,20 +148,23 @@ module fea_lane_report #(
     .read_valid      (fifo_valid),
     .read_data       (fifo_data),
     .read_ready      (fifo_ready),
+    .next_read_valid (fifo_next_valid),
     .busy            (fifo_busy)
   );
 
   fea_report_entry_port u_port (
-    .clk          (core_clk_gated),
-    .reset        (core_reset),
-    .push_valid   (fifo_valid),
-    .push_data    (fifo_data),
-    .push_ready   (fifo_ready),
-    .entry_data   (entry_data),
-    .entry_valid  (entry_valid),
-    .entry_ready  (entry_ready),
-    .sent_entries (sent_entries),
-    .busy         (port_busy)
+    .clk             (core_clk_gated),
+    .reset           (core_reset),
+    .push_valid      (fifo_valid),
+    .push_data       (fifo_data),
+    .push_ready      (fifo_ready),
+    .push_next_valid (fifo_next_valid),
+    .entry_data      (entry_data),
+    .entry_valid     (entry_valid),
+    .entry_ready     (entry_ready),
+    .entry_next      (entry_next),
+    .sent_entries    (sent_entries),
+    .busy            (port_busy)
   );
 
   // ==========================================================================

@@ -19,6 +19,7 @@ module fea_report_entry_fifo (
   output logic [1:0]   read_valid,
   output logic [95:0]  read_data,
   input  logic         read_ready,
+  output logic [1:0]   next_read_valid,
 
   output logic         busy
 );
@@ -136,6 +137,7 @@ module fea_report_entry_fifo (
   logic [47:0] even_entry;
   logic [47:0] odd_entry;
   logic [1:0]  taken;
+  logic [5:0]  next_fill;
 
   assign even_row   = read_pointer[4:1] + 4'(read_pointer[0]);
   assign odd_row    = read_pointer[4:1];
@@ -145,6 +147,9 @@ module fea_report_entry_fifo (
   assign read_valid = {fill >= 6'd2, fill != 6'd0};
   assign read_data  = read_pointer[0] ? {even_entry, odd_entry} : {odd_entry, even_entry};
   assign taken      = read_ready ? 2'(read_valid[0]) + 2'(read_valid[1]) : 2'd0;
+  assign next_fill  = fill + 6'(written) - 6'(taken);
+
+  assign next_read_valid = {next_fill >= 6'd2, next_fill != 6'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -154,7 +159,7 @@ module fea_report_entry_fifo (
     end else begin
       write_pointer <= write_pointer + 5'(written);
       read_pointer  <= read_pointer + 5'(taken);
-      fill          <= fill + 6'(written) - 6'(taken);
+      fill          <= next_fill;
     end
   end
 

@@ -9,10 +9,12 @@ module fea_report_entry_port (
   input  logic [1:0]  push_valid,
   input  logic [95:0] push_data,
   output logic        push_ready,
+  input  logic [1:0]  push_next_valid,
 
   output logic [95:0] entry_data,
   output logic [1:0]  entry_valid,
   input  logic        entry_ready,
+  output logic [1:0]  entry_next,
 
   output logic [1:0]  sent_entries,
   output logic        busy
@@ -26,6 +28,7 @@ module fea_report_entry_port (
   logic [95:0] skid_data;
   logic        port_free;
   logic        push;
+  logic [1:0]  skid_next;
 
   assign push_ready = ~skid_valid[0];
   assign push       = push_valid[0] & push_ready;
@@ -56,6 +59,31 @@ module fea_report_entry_port (
       end
     end else if (push) begin
       skid_data <= push_data;
+    end
+  end
+
+  // ==========================================================================
+  // Slots after a take
+  // ==========================================================================
+
+  // The merge grant is registered, so it judges a port whose slots move in
+  // this cycle by what the port will hold next: the skid register if full,
+  // else the FIFO's next head.
+  always_comb begin
+    if (port_free) begin
+      skid_next = 2'b00;
+    end else if (push) begin
+      skid_next = push_valid;
+    end else begin
+      skid_next = skid_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_next <= 2'b00;
+    end else begin
+      entry_next <= skid_next[0] ? skid_next : push_next_valid;
     end
   end
 

@@ -6,11 +6,13 @@ module fea_merge_grant (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [7:0][1:0] entry_valid,
+  input  logic [7:0][1:0] entry_next,
   input  logic            room,
   output logic [7:0]      entry_ready
 );
 
   logic [2:0]      first_lane;
+  logic [7:0]      moving;
   logic [7:0]      single;
   logic [7:0]      pair;
   logic [7:0][7:0] ahead;
@@ -22,12 +24,21 @@ module fea_merge_grant (
   logic [7:0]      pair_grant;
 
   // entries each lane can move next cycle
-  // A lane that moves two entries now shows its next slots only afterwards, so
-  // it is counted as a pair. A lane that moves a single entry has most likely
-  // emptied its FIFO, so it waits a cycle until its next slots are seen.
+  // A port whose two entries move now is judged by the slots it holds next,
+  // which the lane sends ahead. A lane that moves a single entry has most
+  // likely emptied its FIFO, so it waits a cycle until its next slots are seen.
   for (genvar lane = 0; lane < 8; lane++) begin : g_demand
-    assign pair[lane]   = entry_valid[lane][1];
-    assign single[lane] = entry_valid[lane][0] && !entry_valid[lane][1] && !entry_ready[lane];
+    assign moving[lane] = entry_ready[lane] && entry_valid[lane][0];
+
+    always_comb begin
+      if (moving[lane] && entry_valid[lane][1]) begin
+        pair[lane]   = entry_next[lane][1];
+        single[lane] = entry_next[lane][0] && !entry_next[lane][1];
+      end else begin
+        pair[lane]   = entry_valid[lane][1];
+        single[lane] = entry_valid[lane][0] && !entry_valid[lane][1] && !moving[lane];
+      end
+    end
   end
 
   // lanes served no later in the rotating order

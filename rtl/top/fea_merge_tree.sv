@@ -8,6 +8,7 @@ module fea_merge_tree (
   input  logic [7:0][95:0] entry_data,
   input  logic [7:0][1:0]  entry_valid,
   output logic [7:0]       entry_ready,
+  input  logic [7:0][1:0]  entry_next,
   input  logic             room,
   output logic [255:0]     record_data,
   output logic             record_valid,
@@ -30,6 +31,7 @@ module fea_merge_tree (
     .clk         (clk),
     .rst_n       (rst_n),
     .entry_valid (entry_valid),
+    .entry_next  (entry_next),
     .room        (room),
     .entry_ready (entry_ready)
   );

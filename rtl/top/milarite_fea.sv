@@ -90,6 +90,7 @@ module milarite_fea (
   logic [7:0][95:0]  entry_data;
   logic [7:0][1:0]   entry_valid;
   logic [7:0]        entry_ready;
+  logic [7:0][1:0]   entry_next;
   logic [255:0]      record_data;
   logic              record_valid;
   logic              room;
@@ -207,6 +208,7 @@ module milarite_fea (
     .entry_data   (entry_data),
     .entry_valid  (entry_valid),
     .entry_ready  (entry_ready),
+    .entry_next   (entry_next),
     .room         (room),
     .record_data  (record_data),
     .record_valid (record_valid),
@@ -314,6 +316,7 @@ module milarite_fea (
     .entry_data    (entry_data[0]),
     .entry_valid   (entry_valid[0]),
     .entry_ready   (entry_ready[0]),
+    .entry_next    (entry_next[0]),
     .lane_active   (lane_active[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -342,6 +345,7 @@ module milarite_fea (
     .entry_data    (entry_data[1]),
     .entry_valid   (entry_valid[1]),
     .entry_ready   (entry_ready[1]),
+    .entry_next    (entry_next[1]),
     .lane_active   (lane_active[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -370,6 +374,7 @@ module milarite_fea (
     .entry_data    (entry_data[2]),
     .entry_valid   (entry_valid[2]),
     .entry_ready   (entry_ready[2]),
+    .entry_next    (entry_next[2]),
     .lane_active   (lane_active[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -398,6 +403,7 @@ module milarite_fea (
     .entry_data    (entry_data[3]),
     .entry_valid   (entry_valid[3]),
     .entry_ready   (entry_ready[3]),
+    .entry_next    (entry_next[3]),
     .lane_active   (lane_active[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -426,6 +432,7 @@ module milarite_fea (
     .entry_data    (entry_data[4]),
     .entry_valid   (entry_valid[4]),
     .entry_ready   (entry_ready[4]),
+    .entry_next    (entry_next[4]),
     .lane_active   (lane_active[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -454,6 +461,7 @@ module milarite_fea (
     .entry_data    (entry_data[5]),
     .entry_valid   (entry_valid[5]),
     .entry_ready   (entry_ready[5]),
+    .entry_next    (entry_next[5]),
     .lane_active   (lane_active[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -482,6 +490,7 @@ module milarite_fea (
     .entry_data    (entry_data[6]),
     .entry_valid   (entry_valid[6]),
     .entry_ready   (entry_ready[6]),
+    .entry_next    (entry_next[6]),
     .lane_active   (lane_active[6]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -510,6 +519,7 @@ module milarite_fea (
     .entry_data    (entry_data[7]),
     .entry_valid   (entry_valid[7]),
     .entry_ready   (entry_ready[7]),
+    .entry_next    (entry_next[7]),
     .lane_active   (lane_active[7]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
