@@ -89,7 +89,7 @@ set_input_delay {*}$core_outside -min   0.0 $core_inputs
 # and the response mux, which gather all eight partitions.
 set core_outputs [get_ports {
   reg_rsp_valid reg_rsp_rdata[*]
-  entry_data[*] entry_valid[*]
+  entry_data[*] entry_valid[*] entry_next[*]
   lane_active
 }]
 set_output_delay {*}$core_outside -max 580.0 $core_outputs

@@ -64,7 +64,7 @@ set_input_delay {*}$scan_outside -min    0.0 $data_inputs
 set data_outputs [get_ports {
   scan_out[*]
   reg_rsp_valid reg_rsp_rdata[*]
-  entry_data[*] entry_valid[*]
+  entry_data[*] entry_valid[*] entry_next[*]
   lane_active
 }]
 set_output_delay {*}$scan_outside -max 2000.0 $data_outputs
