@@ -304,6 +304,11 @@ below.
      - 1
      - ``core_clk``
      - The merge tree takes every valid slot
+   * - ``entry_next[1:0]``
+     - out
+     - 2
+     - ``core_clk``
+     - Slot valid bits after a transfer in this cycle
    * - ``lane_active``
      - out
      - 1
@@ -336,14 +341,16 @@ issues the next request only after the read return of the last one.
 clear to a lane with its gate closed included. The request is registered at
 the partition's pins.
 
-A core reset cancels a request in flight. A request whose response is not yet
-given when ``core_rst_n`` is asserted gets none, ``reg_rsp_valid`` stays low
-while ``core_rst_n`` is low, and the next pulse answers the first request made
-after the reset. A request presented during the reset or in the 4 cycles after
+A core reset cancels a request in flight. ``reg_rsp_valid`` falls at the
+first ``core_clk`` edge after ``core_rst_n`` is asserted and stays low during
+the reset. A response not yet presented when ``core_rst_n`` is asserted is not
+given, and the next pulse answers the first request made after the reset. A request presented during the reset or in the 4 cycles after
 it may be lost, and the configuration engine sends none then.
 
 The entry port moves both valid slots in one transfer. Slot 0 holds the
-lane's older entry. ``entry_data`` carries no lane number: the first merge
+lane's older entry. ``entry_next`` gives the slots that the port will hold
+after a transfer in the current cycle, so that the registered merge grant can
+judge a port whose entries are moving. ``entry_data`` carries no lane number: the first merge
 node adds it (section 5.3).
 
 4. Lane words
@@ -513,7 +520,11 @@ and the lanes are served in the order of section 5.7. A lane's extension
 entries can be separated from their head entry by other lanes' entries.
 
 No entry is lost while ``rec_ready`` is high, at raw bit error rates up to
-2e-3 on every lane. A lane alone also loses no entry while ``rec_ready`` is
+2e-3 on every lane. The rate is taken over each superframe of each lane, at
+most 52 bit errors in its 26,112 compared bits, placed at random as single
+bits or runs. Outcomes and correction flags are free in the codewords with
+bit errors, and up to 6% of the codewords without bit errors may give a class
+entry (correction flags, or an outcome other than clean). A lane alone also loses no entry while ``rec_ready`` is
 high and the other lanes produce none, whatever the placement of its errored
 codewords, as long as each gives one entry. When the capture buffer holds ``rec_ready`` low, the log
 banks fill, the merge tree stops and the lane entry FIFOs fill. Entries are
@@ -546,7 +557,7 @@ the table below; all other bits are 0.
    * - 33 to 32
      - Status: 0 done, 1 unknown target, 2 unknown opcode
    * - 31 to 0
-     - Read data for a read, 0 otherwise
+     - Read data for a read with status 0, 0 otherwise
 
 5.6 Output order
 ----------------
@@ -577,6 +588,9 @@ room, the lanes are taken in rotating order from the lead lane, as follows:
   is passed over as a single in the cycle in which a single entry of it is
   being moved, because its next slots are not yet seen.
 
+A lane whose two entries are being moved is judged by ``entry_next``, the
+slots that its port will then hold.
+
 In a cycle without room no lane is served. Two rules follow, which the
 capture side can rely on:
 
@@ -588,6 +602,11 @@ capture side can rely on:
   therefore waits at most eight cycles with room between two grants, and a
   lane that offers two entries in every cycle is never left out of more than
   six records in a row.
+
+These bounds hold while the log banks have room. A turn that falls in a cycle
+without room is lost, so each stretch of cycles without room can add one
+turn: eight cycles with room to a lane's wait and six records to the records
+that leave it out.
 
 6. Configuration packets
 ========================
@@ -664,7 +683,8 @@ The top registers are listed in the table below.
      - ``LANE_ENABLE``
      - RW
      - 0
-     - Bit ``k`` enables lane ``k``
+     - Bit ``k`` enables lane ``k``. Bits 31 to 8 read 0, and writes to them
+       are ignored
    * - 0x02
      - ``STATUS``
      - RO
@@ -675,9 +695,9 @@ The top registers are listed in the table below.
      - ``RECORDS_SENT``
      - RO
      - 0
-     - Entry records taken on ``rec_*``, 48 bits. A transfer is counted in
-       the cycle after it, and a read samples the register two cycles after
-       its packet is taken, so a record taken with the packet is included
+     - Entry records taken on ``rec_*``, 48 bits. A read includes every
+       transfer up to the ``core_clk`` edge after the one at which its packet
+       is taken
 
 7.2 Lane registers (targets 0 to 7)
 -----------------------------------
@@ -781,7 +801,10 @@ The outcomes where requests meet are given in the table below.
      - The high half returns the snapshot taken before the clear.
    * - ``CONTROL`` clear while a burst run is open
      - The run is counted after the clear, when it ends. Codewords still in
-       the pipeline at the clear are counted after it.
+       the pipeline at the clear are counted after it. A codeword's burst runs
+       reach ``HIST`` one cycle after its other counts, and an alignment is
+       counted in ``ALIGN_COUNT`` five cycles before its first codeword is
+       counted, so a clear can fall between them.
    * - Response and entry record ready in one cycle
      - The response goes first, behind at most two entry records already in
        the output stage.
@@ -794,9 +817,13 @@ The outcomes where requests meet are given in the table below.
    * - ``LANE_ENABLE`` write and ``core_rst_n`` asserted
      - The reset wins; no packet is taken while ``core_rst_n`` is low.
    * - Lane disabled with entries in flight
-     - Comparison stops at once. Entries already produced are delivered, and
-       the partition's core gate closes only when its pipeline and entry FIFO
-       are empty.
+     - Comparison stops at once. The last codewords compared are those
+       completed by the truth word presented 2 cycles before the cycle in
+       which the disabling packet is taken. A ``truth_start`` presented from
+       1 cycle before to 2 cycles after that cycle may be taken or not, and
+       none of its codewords is compared. Entries already produced are
+       delivered, and the partition's core gate closes only when its pipeline
+       and entry FIFO are empty.
 
 8. Resets
 =========
@@ -823,7 +850,11 @@ in the table below.
    * - ``lane_rst_n{k}``
      - Stops lane ``k``'s writes to its delay line and holds its write
        pointer. The core side drops lane ``k``'s alignment and forgets its
-       stored superframe start, without counting. Counters keep their
+       stored superframe start, without counting. The last codewords compared
+       are those completed by the truth word presented 6 or 5 cycles before
+       the ``core_clk`` cycle in which ``lane_rst_n{k}`` is asserted, as its
+       synchronizer resolves, and a ``truth_start`` presented from 5 cycles
+       to 1 cycle before that cycle may be taken or not. Counters keep their
        values. Raw words are ignored during the reset and for up to 4 lane
        cycles after it ends. After the reset the lane aligns again at the
        first superframe start written after it.

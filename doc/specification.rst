@@ -206,13 +206,22 @@ the truth codewords. The lane is then aligned. If the stored start is invalid,
 the lane is unaligned and compares nothing until a later ``truth_start`` finds
 a valid one. An aligned lane realigns at every ``truth_start``. A superframe
 holds exactly 144 valid truth words, so a 145th word without ``truth_start``
-drops alignment. While aligned,
-the read side drops alignment when a word that it needs has not been written,
-or when so many words are held that unread words would be overwritten.
+drops alignment. The codewords completed while aligned are still compared at
+a realignment. After a superframe of more than 144 valid words the
+interleaver holds symbols of the extra words, so the results of the codewords
+that the next superframe's first 12 valid words complete are not specified.
 
-The lead of a lane is counted in non-idle lane words, from its start word at
-``lane_raw`` to the lane cycle in which the matching ``truth_start`` is at the
-truth pins, modulo 136. A lane aligns for every lead from 16 to 100 words. It
+While aligned, the read side drops alignment when a word that it needs has not
+been written, or when more than 118 words are unread, as the core side counts
+them from its synchronized copy of the write pointer. A raw word is needed in
+the cycle in which the codeword that it ends is compared, 7 core cycles after
+the truth word that completes that codeword is presented at the truth pins.
+
+The lead of a lane is the number of non-idle words presented at ``lane_raw``
+from its start word on, the start word included, before the last
+``lane_clk`` edge at or before the ``core_clk`` edge after which the matching
+``truth_start`` is presented, modulo 136. A lane aligns for every lead from 16
+to 100 words. It
 never aligns for a lead from 0 to 12, or from 119 to 135, and then counts
 nothing. Leads of 13 to 15 and 101 to 118 depend on the phase of the lane
 clock against the core clock, and are left open. A superframe start is only taken if it was written after the lane's
@@ -246,7 +255,9 @@ that is presented 40 or more cycles after the packet that enables the lane
 is taken and whose raw start word is presented 20 or more lane cycles after
 that packet. Where truth pauses, the rule on fresh truth above decides. It never begins at a ``truth_start``
 presented fewer than 15 cycles after the packet, nor at one whose start word
-was presented before the packet.
+was presented before the packet. At the pins of ``fea_lane`` the same rules
+hold, counted from the first ``core_clk`` edge at which ``lane_enable`` is
+sampled high.
 
 When a lane is disabled, comparison stops at once. Entries already produced
 are delivered, and the partition's core gate closes only when its pipeline and
@@ -289,8 +300,8 @@ compared codewords, in codeword order and bit 0 first, across codewords and
 cycles. A burst run is a maximal sequence of consecutive error bits in that
 stream, of length ``L``. It is counted in bin ``min(L, HIST_BINS) - 1`` when it
 ends, at the first compared bit that is not an error. A run that is still open
-when comparison stops, by loss of alignment, a lane reset or a disable, is
-not counted.
+when comparison stops, by loss of alignment, a lane reset, a disable or a
+realignment to a different start, is not counted.
 
 3.9 Entries and the entry FIFO
 ------------------------------
