@@ -159,6 +159,31 @@ $(LANE_DIR)/views/fea_lane_%.lib: $(LANE_DIR)/views.stamp | $(LANE_DIR)/6_final.
 	$(call layout_stage,fea_lane,$(LANE_DIR),$(LANE_NETLIST),$(LANE_SDC),flow/abstract.tcl,views_$*,CORNER=$*)
 
 # ----------------------------------------------------------------------------
+# Top views for the hand-off
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS     := $(TOP_DIR)/views/milarite_fea.lef $(foreach corner,$(CORNERS),$(TOP_DIR)/views/milarite_fea_$(corner).lib)
+TOP_VIEWS_SDC := $(TOP_DIR)/views/milarite_fea_views.sdc
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/6_final.stamp FORCE
+	$(call layout_stamp,$(TOP_DIR)/6_final.stamp flow/abstract.tcl)
+
+# The top's constraints set the port drivers unconditionally, so the views
+# read the final SDC with its set_driving_cell lines taken out.
+$(TOP_VIEWS_SDC): $(TOP_DIR)/views.stamp | $(TOP_DIR)/6_final.def
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(TOP_DIR)/6_final.sdc > $@
+
+$(TOP_DIR)/views/milarite_fea_SS.lib $(TOP_DIR)/views/milarite_fea.lef &: $(TOP_VIEWS_SDC)
+	$(call layout_stage,milarite_fea,$(TOP_DIR),$(TOP_NETLIST),$(TOP_VIEWS_SDC),flow/abstract.tcl,views_SS,CORNER=SS)
+
+$(TOP_DIR)/views/milarite_fea_%.lib: $(TOP_VIEWS_SDC)
+	$(call layout_stage,milarite_fea,$(TOP_DIR),$(TOP_NETLIST),$(TOP_VIEWS_SDC),flow/abstract.tcl,views_$*,CORNER=$*)
+
+# ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
 
