@@ -7,7 +7,34 @@ HANDOFF_DIR  ?= $(LAYOUT_DIR)/handoff
 HANDOFF_TEST ?= $(BUILD)/handoff_test
 RCX_RULES    := $(KIT)/rcx_patterns.rules
 
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-files handoff-test
+
+# ----------------------------------------------------------------------------
+# Shift mode resolved
+# ----------------------------------------------------------------------------
+
+# Each level's shift constraints are read on its routed database and
+# written out, so that the helper they source is resolved as in the
+# functional 6_final.sdc. A written file that still sources one fails.
+SHIFT_SDC := $(LANE_DIR)/6_final_shift.sdc $(TOP_DIR)/6_final_shift.sdc
+
+# shift_sdc DESIGN DIR NETLIST
+define shift_sdc
+
+$(2)/6_final_shift.stamp: $(2)/6_final.stamp FORCE
+	$$(call layout_stamp,$(2)/6_final.stamp flow/shift_sdc.tcl)
+
+$(2)/6_final_shift.sdc: $(2)/6_final_shift.stamp | $(2)/6_final.def
+	$$(call layout_stage,$(1),$(2),$(3),constraints/$(1)_shift.sdc,flow/shift_sdc.tcl,6_final_shift,CORNERS="$(REPAIR_CORNERS)")
+	@python3 flow/manifest.py resolved $$@
+
+endef
+
+$(eval $(call shift_sdc,fea_lane,$(LANE_DIR),$(LANE_NETLIST)))
+$(eval $(call shift_sdc,milarite_fea,$(TOP_DIR),$(TOP_NETLIST)))
+
+# The views and resolved constraints that the hand-off adds to the layouts
+handoff-files: $(TOP_VIEWS) $(SHIFT_SDC)
 
 # ----------------------------------------------------------------------------
 # Contents

@@ -7,6 +7,7 @@ import argparse
 import hashlib
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -89,7 +90,7 @@ def commit_ranges(commits):
 STAGE_OF = {
     "6_final.def": "6_final", "6_final.odb": "6_final", "6_final.v": "6_final",
     "6_final_pg.v": "6_final", "6_final.spef": "6_final", "6_final.sdc": "6_final",
-    "6_final.gds": "6_gds",
+    "6_final.gds": "6_gds", "6_final_shift.sdc": "6_final_shift",
 }
 
 
@@ -224,6 +225,25 @@ class Provenance:
 
 
 # ----------------------------------------------------------------------------
+# Resolved constraints
+# ----------------------------------------------------------------------------
+
+def unresolved(path):
+    """Lines of a written SDC that still source a file or name /opt."""
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        return [f"{path} cannot be read: {error}"]
+    problems = []
+    for number, line in enumerate(lines, 1):
+        if re.search(r"(^|[;{\[])\s*source\s", line):
+            problems.append(f"{path} line {number} sources a file, so it is not resolved")
+        elif "/opt/" in line:
+            problems.append(f"{path} line {number} names a path under /opt, so it is not resolved")
+    return problems
+
+
+# ----------------------------------------------------------------------------
 # Entries
 # ----------------------------------------------------------------------------
 
@@ -307,6 +327,15 @@ def check(args):
     for source in missing:
         print(f"FAIL handoff: input {source} is missing or empty")
     if missing:
+        return 1
+
+    # The written SDCs must stand alone, with every helper resolved
+    problems = [problem for _, source in entries
+                if source.endswith(".sdc") and kind_of(args.layout, None, source) == "layout"
+                for problem in unresolved(source)]
+    for problem in problems:
+        print(f"FAIL handoff: {problem}")
+    if problems:
         return 1
 
     failed = False
@@ -410,9 +439,18 @@ def write(args):
     return 0
 
 
+def resolved(args):
+    problems = [problem for path in args.files for problem in unresolved(path)]
+    for problem in problems:
+        print(f"FAIL resolved SDC: {problem}")
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off inputs of a layout folder and write its manifest.")
     commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("resolved", help="fail where a written SDC sources a file or names /opt")
+    command.add_argument("files", nargs="+", metavar="SDC")
     for name in ("check", "write"):
         command = commands.add_parser(name)
         command.add_argument("--layout", required=True, help="layout folder, e.g. build/layout")
@@ -422,6 +460,8 @@ def main():
             command.add_argument("--out", required=True, help="hand-off folder")
             command.add_argument("--note", action="append", help="line added to the manifest's header")
     args = parser.parse_args()
+    if args.command == "resolved":
+        return resolved(args)
     try:
         return check(args) if args.command == "check" else write(args)
     except (HandoffError, OSError) as error:
