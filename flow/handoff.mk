@@ -43,11 +43,10 @@ handoff-files: $(TOP_VIEWS) $(SHIFT_SDC)
 # DESTINATION=SOURCE, the destination inside the hand-off folder
 handoff_level = $(1)/$(1).def=$(2)/6_final.def $(1)/$(1).odb=$(2)/6_final.odb $(1)/$(1).gds=$(2)/6_final.gds \
   $(1)/$(1).v=$(2)/6_final.v $(1)/$(1)_pg.v=$(2)/6_final_pg.v $(1)/$(1).spef=$(2)/6_final.spef \
-  $(1)/$(1).sdc=$(2)/6_final.sdc
+  $(1)/$(1).sdc=$(2)/6_final.sdc $(1)/$(1)_shift.sdc=$(2)/6_final_shift.sdc \
+  $(1)/$(1).lef=$(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(1)/$(1)_$(corner).lib=$(2)/views/$(1)_$(corner).lib)
 
-HANDOFF_LAYOUT := $(call handoff_level,fea_lane,$(LANE_DIR)) $(call handoff_level,milarite_fea,$(TOP_DIR)) \
-  fea_lane/fea_lane.lef=$(LANE_DIR)/views/fea_lane.lef \
-  $(foreach corner,$(CORNERS),fea_lane/fea_lane_$(corner).lib=$(LANE_DIR)/views/fea_lane_$(corner).lib)
+HANDOFF_LAYOUT := $(call handoff_level,fea_lane,$(LANE_DIR)) $(call handoff_level,milarite_fea,$(TOP_DIR))
 
 HANDOFF_SDC := fea_derates.sdc fea_lane_func.sdc fea_lane_shift.sdc milarite_fea_func.sdc milarite_fea_shift.sdc
 HANDOFF_REPOSITORY := $(foreach file,$(HANDOFF_SDC),constraints/$(file)=constraints/$(file)) \
@@ -62,10 +61,10 @@ HANDOFF_ENTRIES := $(HANDOFF_LAYOUT) $(HANDOFF_REPOSITORY) $(HANDOFF_REPORTS)
 # Lines for the manifest's header
 HANDOFF_NOTES := \
   --note "SPEF: one per level. The kit's extraction rules hold one RC model, so SS, TT and FF read the same parasitics." \
-  --note "SDC: the mode files source fea_derates.sdc beside them and /opt/signoff/sdc.tcl, which is not in the hand-off." \
-  --note "SDC: <level>.sdc is the functional mode as the final stage wrote it, with every helper resolved." \
-  --note "ODB: the router's own databases; other tools read the DEF." \
-  --note "Not made by the flow: LEF and Liberty views of the top."
+  --note "SDC: <level>.sdc (functional) and <level>_shift.sdc (scan shift) are resolved. Each is written from the routed database and sources no file." \
+  --note "SDC: the mode files under constraints/ are their inputs. They source fea_derates.sdc beside them and /opt/signoff/sdc.tcl, which is not in the hand-off." \
+  --note "LEF and Liberty: each level's Liberty views are written one corner a session, from constraints without set_driving_cell." \
+  --note "ODB: the router's own databases; other tools read the DEF."
 
 # ----------------------------------------------------------------------------
 # Hand-off
