@@ -427,10 +427,10 @@ def write(args):
     ]
     for note in args.note or []:
         lines.append(f"# {note}")
-    lines += ["#", "# " + "  ".join(["file".ljust(34), "bytes".rjust(11), "sha256".ljust(64), "stage".ljust(10),
+    lines += ["#", "# " + "  ".join(["file".ljust(34), "bytes".rjust(11), "sha256".ljust(64), "stage".ljust(13),
                                       "commit".ljust(18), "source"])]
     for destination, size, digest, stage, commit, source in rows:
-        lines.append("  ".join([destination.ljust(36), str(size).rjust(11), digest, stage.ljust(10),
+        lines.append("  ".join([destination.ljust(36), str(size).rjust(11), digest, stage.ljust(13),
                                 commit.ljust(18), source]))
     (out / "MANIFEST").write_text("\n".join(lines) + "\n")
     (out / "SHA256SUMS").write_text("".join(f"{digest}  {destination}\n"
