@@ -29,7 +29,7 @@ the table below.
      - The partition, and the top merged with the partitions and the SRAM
        macros
    * - LEF and Liberty
-     - The partition's abstract, and its timing views at SS, TT and FF,
+     - The abstract of each level, and its timing views at SS, TT and FF,
        each written in a session of its own from constraints without a
        driving cell
    * - Netlists
@@ -38,18 +38,20 @@ the table below.
      - The extracted parasitics of each level; the kit's extraction rules
        hold one RC model, so one file serves SS, TT and FF
    * - SDC
-     - The constraints of each level by mode (``func``, ``shift``) and the
-       flow's final SDC
+     - The constraints of each level by mode (``func``, ``shift``), and each
+       mode resolved on the routed level (``<level>.sdc`` and
+       ``<level>_shift.sdc``)
    * - Pin order
      - ``pins/milarite_fea.pins``, the order of every pin along its edge
    * - Clock plan
      - ``runs/clock_report.rst`` and the picture of the clock structure
 
-The flow makes no LEF or Liberty view of the top itself; the chip's timing
-is to be read flat from the two netlists and their parasitics, as the
-project's own flat timing does. The mode constraints source the sign-off
-command's helper for port budgets at the clock's mean arrival, which is not
-in the folder.
+The top's timing views leave out path exceptions with ``-through`` or
+``-to``, so they can be tighter than the design. The chip's timing is best
+read flat from the two netlists and their parasitics, as the project's own
+flat timing does. The mode constraints source the sign-off command's helper
+for port budgets at the clock's mean arrival, which is not in the folder; the
+resolved files hold those budgets as plain delays.
 
 2. Pins
 =======
