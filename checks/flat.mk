@@ -8,8 +8,9 @@ FLAT_ENV     = LANE_NETLIST=$(LANE_DIR)/6_final.v LANE_SPEF=$(LANE_DIR)/6_final.
                TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef REPORT_DIR=$(FLAT_DIR)
 FLAT_MODES  := func shift
 FLAT_CORNERS := SS FF
-BAD_CLOCK   := tests/cases/clock_report_late_gate.tcl
-BAD_TIMING  := tests/cases/flat_timing_slow_command.tcl
+BAD_GATE       := tests/cases/clock_report_late_gate.tcl
+BAD_WRITE_PORT := tests/cases/clock_report_open_write_port.tcl
+BAD_TIMING     := tests/cases/flat_timing_slow_command.tcl
 
 .PHONY: clock-report clock-report-test flat-timing flat-timing-test
 
@@ -40,28 +41,33 @@ flat-timing-%: $(FLAT_INPUTS)
 	$(call flat_session,checks/flat/flat_timing.tcl,timing_$*,CORNER=$(lastword $(subst -, ,$*)) \
 	  TOP_SDC=constraints/milarite_fea_$(firstword $(subst -, ,$*)).sdc)
 
-# The report must fail when one lane gate's clock comes late
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# bad_case NAME,SCRIPT,LOG,ENV,CASE,PATTERN: shell text that passes when the
+# session fails on the bad input with a line that matches the pattern
+bad_case = { $(4) CASE=$(5) $(FLAT_ENV) $(PNR) -threads $(THREADS) -exit -no_init $(2) > $(FLAT_DIR)/$(3).log 2>&1 \
+    && status=0 || status=$$?; \
+  grep -E '^FAIL ' $(FLAT_DIR)/$(3).log || true; \
+  if [ $$status -ne 0 ] && grep -qE '$(6)' $(FLAT_DIR)/$(3).log; then echo "$(1): bad input $(5) detected"; \
+  else echo "$(1): bad input $(5) NOT detected"; false; fi; }
+
+CLOCK_BAD_ENV  := CORNER=SS TOP_SDC=constraints/milarite_fea_func.sdc
+TIMING_BAD_ENV := TOP_SDC=constraints/milarite_fea_func.sdc
+
+# The report must fail when one lane gate's clock comes late, and when a
+# lane region is left with fewer than three write ports
 clock-report-test: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
-	@CORNER=SS TOP_SDC=constraints/milarite_fea_func.sdc CASE=$(BAD_CLOCK) $(FLAT_ENV) \
-	  $(PNR) -threads $(THREADS) -exit -no_init checks/flat/clock_report.tcl > $(FLAT_DIR)/clock_bad.log 2>&1 \
-	  && status=0 || status=$$?; \
-	  grep -E '^FAIL ' $(FLAT_DIR)/clock_bad.log || true; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL core trunk at the lane gates' $(FLAT_DIR)/clock_bad.log; then \
-	    echo "clock report: bad input $(BAD_CLOCK) detected"; \
-	  else \
-	    echo "clock report: bad input $(BAD_CLOCK) NOT detected"; exit 1; \
-	  fi
+	@failed=0; \
+	  $(call bad_case,clock report,checks/flat/clock_report.tcl,clock_bad,$(CLOCK_BAD_ENV),$(BAD_GATE),^FAIL core trunk at the lane gates) || failed=1; \
+	  $(call bad_case,clock report,checks/flat/clock_report.tcl,clock_bad_write_port,$(CLOCK_BAD_ENV),$(BAD_WRITE_PORT),^FAIL lane_clk5 region +2 write ports) || failed=1; \
+	  exit $$failed
 
 # Flat timing must fail when the command input's path misses at FF
 flat-timing-test: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
-	@CORNER=FF TOP_SDC=constraints/milarite_fea_func.sdc CASE=$(BAD_TIMING) $(FLAT_ENV) \
-	  $(PNR) -threads $(THREADS) -exit -no_init checks/flat/flat_timing.tcl > $(FLAT_DIR)/timing_bad.log 2>&1 \
-	  && status=0 || status=$$?; \
-	  grep -E '^FAIL ' $(FLAT_DIR)/timing_bad.log || true; \
-	  if [ $$status -ne 0 ] && grep -qE '^FAIL setup core_clk .* cmd_valid -> ' $(FLAT_DIR)/timing_bad.log; then \
-	    echo "flat timing: bad input $(BAD_TIMING) detected"; \
-	  else \
-	    echo "flat timing: bad input $(BAD_TIMING) NOT detected"; exit 1; \
-	  fi
+	@failed=0; \
+	  $(call bad_case,flat timing,checks/flat/flat_timing.tcl,timing_bad,CORNER=FF $(TIMING_BAD_ENV),$(BAD_TIMING),^FAIL setup core_clk .* cmd_valid -> ) || failed=1; \
+	  exit $$failed

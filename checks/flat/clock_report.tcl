@@ -134,10 +134,40 @@ set partition_cells [lmap pin $partition_registers {get_property $pin instance}]
 crossing_skew "core, top to partition paths"  $top_cells $partition_cells 100
 crossing_skew "core, partition to top paths"  $partition_cells $top_cells 100
 
+# Write ports of the delay line's register files. Their Liberty has no arc
+# out of wclk, so the timer does not count them among the registers, and
+# they are found by master and by the clock that reaches them instead.
+set regfile_cells [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+
+proc write_ports {lane clock} {
+  global regfile_cells
+  set ports {}
+  foreach cell $regfile_cells {
+    if {![string match u_lane$lane/* [get_full_name $cell]]} {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "name == wclk"]
+    if {$clock in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+      lappend ports $pin
+    }
+  }
+  return $ports
+}
+
+set ports_per_lane 3
 foreach lane {0 1 2 3 4 5 6 7} {
-  set sinks [all_registers -clock lane_clk$lane -clock_pins -edge_triggered]
-  region "lane_clk$lane sinks and write ports" $sinks 595 100
-  region "lane_clk$lane raw port registers" [get_pins "g_lane\\\[$lane\\\].u_port.raw_q*/CLK"] "" ""
+  set clock lane_clk$lane
+  set sinks [all_registers -clock $clock -clock_pins -edge_triggered]
+  set ports [write_ports $lane $clock]
+  if {[llength $ports] < $ports_per_lane} {
+    incr failures
+    puts [format "FAIL %-34s %6d write ports (at least %d)" "$clock region" [llength $ports] $ports_per_lane]
+  }
+  region "$clock sinks and write ports" [concat $sinks $ports] 595 100
+  if {[llength $ports]} {
+    region "$clock write ports" $ports "" ""
+  }
+  region "$clock raw port registers" [get_pins "g_lane\\\[$lane\\\].u_port.raw_q*/CLK"] "" ""
 }
 
 # The trunk's arrivals at the partitions' lane gates
