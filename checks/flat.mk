@@ -11,6 +11,7 @@ FLAT_CORNERS := SS FF
 BAD_GATE       := tests/cases/clock_report_late_gate.tcl
 BAD_WRITE_PORT := tests/cases/clock_report_open_write_port.tcl
 BAD_TIMING     := tests/cases/flat_timing_slow_command.tcl
+BAD_DERATE     := tests/cases/flat_timing_regfile_derate.tcl
 
 .PHONY: clock-report clock-report-test flat-timing flat-timing-test
 
@@ -65,9 +66,11 @@ clock-report-test: $(FLAT_INPUTS)
 	  $(call bad_case,clock report,checks/flat/clock_report.tcl,clock_bad_write_port,$(CLOCK_BAD_ENV),$(BAD_WRITE_PORT),^FAIL lane_clk5 region +2 write ports) || failed=1; \
 	  exit $$failed
 
-# Flat timing must fail when the command input's path misses at FF
+# Flat timing must fail when the command input's path misses at FF, and
+# when a register file is left at the design's 5% derate
 flat-timing-test: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	  $(call bad_case,flat timing,checks/flat/flat_timing.tcl,timing_bad,CORNER=FF $(TIMING_BAD_ENV),$(BAD_TIMING),^FAIL setup core_clk .* cmd_valid -> ) || failed=1; \
+	  $(call bad_case,flat timing,checks/flat/flat_timing.tcl,timing_bad_derate,CORNER=SS $(TIMING_BAD_ENV),$(BAD_DERATE),^FAIL derate +u_lane5/u_delay_line.u_regfile2.u_macro ) || failed=1; \
 	  exit $$failed

@@ -41,6 +41,21 @@ if {[llength [get_clocks -quiet scan_clk]]} {
   }
 }
 
+# Macros with a typical view only take 10% on their cell delays, as the
+# sign-off asks. The top's constraints set it for the log banks alone, and
+# the register files' 10% stands only in the partition's constraints, which
+# this session does not read.
+set typical_macros {}
+foreach lib $macro_libs {
+  if {![string match *@CORNER@* $lib]} {
+    lappend typical_macros [file rootname [file tail $lib]]
+  }
+}
+foreach master $typical_macros {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
+  set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$master]
+}
+
 read_spef $::env(TOP_SPEF)
 foreach lane {0 1 2 3 4 5 6 7} {
   if {![llength [get_cells u_lane$lane/*]]} {
