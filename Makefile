@@ -213,6 +213,7 @@ OWN_CHECKS := clock-report clock-report-test flat-timing flat-timing-test \
               spec-checks spec-checks-test
 OWN_CHECKS += s3-carry s3-carry-test mutant-proofs mutant-proofs-test
 OWN_CHECKS += bench-rules bench-rules-test
+OWN_CHECKS += port-slack port-slack-test
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 # A level that is not signed off must not stop the rest: each part runs,

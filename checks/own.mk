@@ -261,3 +261,51 @@ idle-ratio-test:
 	@python3 checks/power/idle_ratio.py --limit $(POWER_LIMIT) $(POWER_CASE) \
 	  > $(OWN_BUILD)/idle_ratio_test.log 2>&1 && status=0 || status=$$?; \
 	  $(call expect_failure,idle-ratio,$(OWN_BUILD)/idle_ratio_test.log,$$status,is 21.1%)
+
+# ----------------------------------------------------------------------------
+# Port slack
+# ----------------------------------------------------------------------------
+
+# The top's layout at its final stage, each corner in a session of its own.
+# The check stands in for the sign-off's timing of the record outputs.
+PORT_DIR     := $(OWN_BUILD)/port_slack
+PORT_MODE    := func
+PORT_CORNERS := SS TT FF
+PORT_DEF     ?= $(OWN_LAYOUT)/$(TOP_LEVEL)/6_final.def
+PORT_SPEF    ?= $(OWN_LAYOUT)/$(TOP_LEVEL)/6_final.spef
+PORT_SLOW    := tests/cases/port_slack_slow_record_output.tcl
+PORT_UNTIMED := tests/cases/port_slack_untimed_output.tcl
+
+# port_session CORNER,LOG,CASE: sets status to the session's exit status
+# and shows its result lines
+port_session = mkdir -p $(PORT_DIR); \
+  for file in $(PORT_DEF) $(PORT_SPEF); do test -s $$file || { echo "FAIL port-slack: $$file is missing or empty"; exit 1; }; done; \
+  MODE=$(PORT_MODE) CORNER=$(1) DEF=$(PORT_DEF) SPEF=$(PORT_SPEF) LAYOUT_BUILD=$(OWN_LAYOUT) REPORT_DIR=$(PORT_DIR) \
+  $(if $(3),CASE=$(3)) timeout $(OWN_TIMEOUT) $(PNR) -threads $(THREADS) -exit -no_init checks/report/port_slack.tcl \
+  > $(PORT_DIR)/$(2).log 2>&1 && status=0 || status=$$?; \
+  grep -E '^(PASS|FAIL|reference) |^port slack: ' $(PORT_DIR)/$(2).log || true
+
+# port_case CASE,LOG,PATTERN: passes when the session fails on the case with
+# a line that matches the pattern
+port_case = $(call port_session,SS,$(2),$(1)); \
+  if [ $$status -ne 0 ] && grep -Eq '$(3)' $(PORT_DIR)/$(2).log; then echo "PASS port-slack-test: bad input $(1) rejected"; \
+  else echo "FAIL port-slack-test: bad input $(1) not rejected"; false; fi
+
+.PHONY: port-slack port-slack-test
+
+# Every corner runs even when an earlier one fails; the target fails after
+port-slack:
+	@failed=0; for corner in $(PORT_CORNERS); do \
+	  echo "port slack: $(PORT_MODE) at $$corner -> $(PORT_DIR)/$(PORT_MODE)_$$corner.log"; \
+	  $(call port_session,$$corner,$(PORT_MODE)_$$corner,); \
+	  if [ $$status -ne 0 ] || ! grep -q '^port slack: PASS' $(PORT_DIR)/$(PORT_MODE)_$$corner.log; then \
+	    tail -3 $(PORT_DIR)/$(PORT_MODE)_$$corner.log; failed=1; fi; \
+	done; exit $$failed
+
+# A record output's path made 400 ps slow must miss setup, and an output
+# that no timed path reaches must fail its section
+port-slack-test:
+	@failed=0; \
+	  { $(call port_case,$(PORT_SLOW),test_slow_output,^FAIL rec_valid +setup +-[0-9.]+ ps); } || failed=1; \
+	  { $(call port_case,$(PORT_UNTIMED),test_untimed_output,^FAIL cmd_ready +(setup|hold) +no timed path); } || failed=1; \
+	  exit $$failed
