@@ -15,7 +15,8 @@ set failures 0
 
 # The derates are read back from the constraints that the session holds,
 # after the case. For each kind of delay an instance's factor wins over its
-# library cell's, and that over the design's.
+# library cell's, and that over the design's. The router writes a factor of
+# exactly 1 too, which OpenSTA's write_sdc leaves out.
 set written $::env(REPORT_DIR)/derates_[pid].sdc
 write_sdc -digits 6 $written
 set channel [open $written]
