@@ -811,11 +811,13 @@ findings are listed in the table below.
        of early-late spread less 12.7 ps of common path) and 24 ps at FF,
        against the 27.6 to 32.6 ps estimated here. The output budget is the
        sign-off's own definition, so a pending row (``tool:``) holds it.
-       The project's ``checks/report/port_slack.tcl`` times the outputs the
-       other way (early reference for setup, late for hold, with the
-       common-path return), so its record-output rows carry the spread
-       taken off. On run U12 they read +203.4 ps setup and +84.3 ps hold at
-       SS, +272.3 and +54.8 ps at FF.
+       The project's ``make port-slack`` times the outputs the other way
+       (early reference for setup, late for hold, with the common-path
+       return), picks its reference after reading the parasitics as the
+       sign-off does, and fails below 0 ps, so it stands in for the
+       record outputs. On the layouts of commit db51a66 it reads +200.9 ps
+       of setup and +82.8 ps of hold at SS on ``rec_data``, the worst
+       output.
      - settled for the project's report; the sign-off's treatment stands as a pending tool row
    * - N6
      - The trunk arrivals at the eight core lane gates must agree within
