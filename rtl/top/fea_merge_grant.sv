@@ -12,7 +12,7 @@ module fea_merge_grant (
 );
 
   logic [2:0]      first_lane;
-  logic [7:0]      moving;
+  logic [7:0]      free;
   logic [7:0]      single;
   logic [7:0]      pair;
   logic [7:0][7:0] ahead;
@@ -24,19 +24,19 @@ module fea_merge_grant (
   logic [7:0]      pair_grant;
 
   // entries each lane can move next cycle
-  // A port whose two entries move now is judged by the slots it holds next,
-  // which the lane sends ahead. A lane that moves a single entry has most
-  // likely emptied its FIFO, so it waits a cycle until its next slots are seen.
+  // The grant is registered, so a port that is empty or whose entries move
+  // now is judged by the slots that it will hold next, which the lane sends
+  // ahead. Any other port keeps its slots until it is served.
   for (genvar lane = 0; lane < 8; lane++) begin : g_demand
-    assign moving[lane] = entry_ready[lane] && entry_valid[lane][0];
+    assign free[lane] = !entry_valid[lane][0] || entry_ready[lane];
 
     always_comb begin
-      if (moving[lane] && entry_valid[lane][1]) begin
+      if (free[lane]) begin
         pair[lane]   = entry_next[lane][1];
         single[lane] = entry_next[lane][0] && !entry_next[lane][1];
       end else begin
         pair[lane]   = entry_valid[lane][1];
-        single[lane] = entry_valid[lane][0] && !entry_valid[lane][1] && !moving[lane];
+        single[lane] = entry_valid[lane][0] && !entry_valid[lane][1];
       end
     end
   end
