@@ -349,8 +349,8 @@ it may be lost, and the configuration engine sends none then.
 
 The entry port moves both valid slots in one transfer. Slot 0 holds the
 lane's older entry. ``entry_next`` gives the slots that the port will hold
-after a transfer in the current cycle, so that the registered merge grant can
-judge a port whose entries are moving. ``entry_data`` carries no lane number: the first merge
+after a transfer in the current cycle, or in the next cycle if it is empty,
+so that the registered merge grant can judge a port whose slots change. ``entry_data`` carries no lane number: the first merge
 node adds it (section 5.3).
 
 4. Lane words
@@ -584,12 +584,11 @@ every core cycle, whether or not the log banks have room. In a cycle with
 room, the lanes are taken in rotating order from the lead lane, as follows:
 
 * Lanes that offer two entries are served first, two of them at most.
-* Lanes that offer one entry then fill the record up to five entries. A lane
-  is passed over as a single in the cycle in which a single entry of it is
-  being moved, because its next slots are not yet seen.
+* Lanes that offer one entry then fill the record up to five entries.
 
-A lane whose two entries are being moved is judged by ``entry_next``, the
-slots that its port will then hold.
+The grant is registered, so a lane's offer is the slots that its port will
+hold in the cycle of the transfer. A port that is empty, or whose entries
+are being moved, is judged by ``entry_next``.
 
 In a cycle without room no lane is served. Two rules follow, which the
 capture side can rely on:
@@ -597,11 +596,10 @@ capture side can rely on:
 * While two or more lanes offer two entries each, every record carries two
   entries from each of exactly two of them, the first two in the rotating
   order.
-* The lead lane is served whenever it offers entries, unless a single entry
-  of it is being moved in that cycle. A lane that keeps offering entries
-  therefore waits at most eight cycles with room between two grants, and a
-  lane that offers two entries in every cycle is never left out of more than
-  six records in a row.
+* The lead lane is served whenever it offers entries. A lane that keeps
+  offering entries therefore waits at most eight cycles with room between
+  two grants, and a lane that offers two entries in every cycle is never
+  left out of more than six records in a row.
 
 These bounds hold while the log banks have room. A turn that falls in a cycle
 without room is lost, so each stretch of cycles without room can add one
