@@ -81,7 +81,8 @@
       "+test=registers",
       "+test=idle",
       "+test=commands",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=long_superframe"
     ]
   },
   "spec": "doc/specification.rst",

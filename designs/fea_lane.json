@@ -65,7 +65,8 @@
       "+test=enable_cycle",
       "+test=lead",
       "+test=registers",
-      "+test=idle"
+      "+test=idle",
+      "+test=long_superframe"
     ]
   },
   "spec": "doc/specification.rst",

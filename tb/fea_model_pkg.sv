@@ -262,14 +262,40 @@ package fea_model_pkg;
   // Truth stream and lane shares
   // ==========================================================================
 
-  // Valid truth words in the order presented, at 144*superframe + word
+  // Valid truth words in the order presented. A superframe normally starts
+  // at word 144*superframe, and later when an earlier one ran long.
   class fea_truth_stream;
     truth_data_t data [$];
     truth_mask_t mask [$];
+    int          first [$];
 
     function void add(truth_data_t word_data, truth_mask_t word_mask);
       data.push_back(word_data);
       mask.push_back(word_mask);
+    endfunction
+
+    function void begin_superframe();
+      first.push_back(data.size());
+    endfunction
+
+    function int first_word(int superframe);
+      return superframe < first.size() ? first[superframe] : SF_TRUTH_WORDS * superframe;
+    endfunction
+
+    // Stream word that feeds interleaved symbol k of a superframe: share
+    // symbol i of word c comes from 4*((c+i) mod 4) valid words earlier
+    function int source_word(int superframe, int symbol, output int share);
+      int word;
+      word  = symbol / SHARE_SYMBOLS;
+      share = symbol % SHARE_SYMBOLS;
+      return first_word(superframe) + word - 4 * ((word + share) % 4);
+    endfunction
+
+    function logic [9:0] superframe_symbol(int lane, int superframe, int symbol, output bit flag);
+      int word;
+      int share;
+      word = source_word(superframe, symbol, share);
+      return lane_symbol(lane, longint'(SHARE_SYMBOLS) * word + share, flag);
     endfunction
 
     // Lane stream symbol n (counted from the first valid word), with its flag
@@ -427,12 +453,10 @@ package fea_model_pkg;
       payload_t payload;
       logic [9:0] symbol;
       bit flag;
-      longint first;
-      first = longint'(SF_SYMBOLS) * superframe;
       for (int m = 0; m < SF_CODEWORDS; m++) begin
         flags[m] = 0;
         for (int t = 0; t < 12; t++) begin
-          symbol = stream.interleaved_symbol(lane, first + 12 * m + t, flag);
+          symbol = stream.superframe_symbol(lane, superframe, 12 * m + t, flag);
           payload[10 * t +: 10] = symbol;
           flags[m] += int'(flag);
         end

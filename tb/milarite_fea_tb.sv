@@ -111,6 +111,7 @@ module milarite_fea_tb;
   localparam int     GRANT_FIRST    = 13;
   localparam int     GRANT_WAIT     = 6;
   localparam int     RESPONSE_WAIT  = 60;
+  localparam int     LONG_PAUSE     = 80;
 
   string          test_name;
   longint         seed;
@@ -142,6 +143,7 @@ module milarite_fea_tb;
   longint             sf_pin [];
   int                 gap_word [];
   int                 gap_length [];
+  int                 extra_words [];
   bit                 start_dropped [];
   longint             lane_start [];
   int                 slip [];
@@ -181,9 +183,14 @@ module milarite_fea_tb;
     return sf_pin[superframe];
   endfunction
 
+  // Valid truth words of a superframe, more than 144 where it runs long
+  function automatic int words_in(int superframe);
+    return SF_TRUTH_WORDS + extra_words[superframe];
+  endfunction
+
   // Core cycles from a superframe's truth_start to the next one
   function automatic longint span(int superframe);
-    return longint'(SF_TRUTH_WORDS + gap_length[superframe]);
+    return longint'(words_in(superframe) + gap_length[superframe]);
   endfunction
 
   // ==========================================================================
@@ -596,15 +603,15 @@ module milarite_fea_tb;
       end
     end
     if (truth_sf < num_sf && sf_pin[truth_sf] >= 0 && cycle >= sf_pin[truth_sf] && !in_gap) begin
-      if (word_index >= SF_TRUTH_WORDS) begin
+      if (word_index >= words_in(truth_sf)) begin
         fatal($sformatf("bench: truth of superframe %0d overrun", truth_sf));
       end
-      stream_index = SF_TRUTH_WORDS * truth_sf + int'(word_index);
+      stream_index = stream.first_word(truth_sf) + int'(word_index);
       truth_data   = stream.data[stream_index];
       truth_mask   = stream.mask[stream_index];
       truth_valid = 1'b1;
       truth_start = (word_index == 0) && !start_dropped[truth_sf];
-      if (word_index == SF_TRUTH_WORDS - 1) begin
+      if (word_index == words_in(truth_sf) - 1) begin
         truth_sf = truth_sf + 1;
       end
     end else begin
@@ -890,15 +897,11 @@ module milarite_fea_tb;
 
   // Flags of a quiet superframe are cleared from 12 words ahead of it, so
   // that no interleaved symbol of that superframe carries a flag.
-  function automatic bit flags_quiet(int lane, int word);
-    int superframe;
-    int position;
-    superframe = word / SF_TRUTH_WORDS;
-    position   = word % SF_TRUTH_WORDS;
+  function automatic bit flags_quiet(int lane, int superframe, int position);
     if (kind_quiet(kind_of(lane, superframe))) begin
       return 1'b1;
     end
-    return position >= SF_TRUTH_WORDS - 12 && kind_quiet(kind_of(lane, superframe + 1));
+    return position >= words_in(superframe) - 12 && kind_quiet(kind_of(lane, superframe + 1));
   endfunction
 
   function automatic int run_length();
@@ -982,16 +985,14 @@ module milarite_fea_tb;
   // Exactly count of the twelve symbols of codeword m carry a flag, each
   // set in the truth word that feeds it through the interleaver
   function automatic void plant_flags(int lane, int superframe, int m, int count);
-    longint n;
-    longint source;
-    int     word;
-    int     share;
+    int          word;
+    int          share;
+    truth_mask_t mask;
     for (int t = 0; t < 12; t++) begin
-      n      = longint'(SF_SYMBOLS) * superframe + 12 * m + t;
-      source = n - BRANCH_STEP * (n % 4);
-      word   = int'(source / SHARE_SYMBOLS);
-      share  = int'(source % SHARE_SYMBOLS);
-      stream.mask[word][8 * share + lane] = t < count;
+      word                   = stream.source_word(superframe, 12 * m + t, share);
+      mask                   = stream.mask[word];
+      mask[8 * share + lane] = t < count;
+      stream.mask[word]      = mask;
     end
   endfunction
 
@@ -1048,6 +1049,15 @@ module milarite_fea_tb;
       frame.error[202] = 128'h1 << 64;
     end
 
+    // One error in every codeword of lane 0. The error of codeword 203 stays
+    // off bit 127, which a long superframe clears to keep its runs closed.
+    if (test_name == "long_superframe" && lane == 0) begin
+      for (int m = 0; m < SF_CODEWORDS; m++) begin
+        frame.error[m]   = codeword_t'(1) << traffic_random.below(m == SF_CODEWORDS - 1 ? CODEWORD_BITS - 1 : CODEWORD_BITS);
+        frame.outcome[m] = traffic_random.below(3);
+      end
+    end
+
     // one to three errors in every codeword, so each gives one head entry
     if (test_name == "lead" && lane == LONE_LANE && superframe > LEAD_NO_START) begin
       for (int m = 0; m < SF_CODEWORDS; m++) begin
@@ -1064,7 +1074,8 @@ module milarite_fea_tb;
     fea_lane_frame frame;
     stream = new();
     for (int superframe = 0; superframe < num_sf; superframe++) begin
-      for (int word = 0; word < SF_TRUTH_WORDS; word++) begin
+      stream.begin_superframe();
+      for (int word = 0; word < words_in(superframe); word++) begin
         for (int part = 0; part < 43; part++) begin
           value = traffic_random.next();
           if (part < 42) begin
@@ -1080,7 +1091,7 @@ module milarite_fea_tb;
           end
         end
         for (int lane = 0; lane < LANES; lane++) begin
-          if (flags_quiet(lane, SF_TRUTH_WORDS * superframe + word)) begin
+          if (flags_quiet(lane, superframe, word)) begin
             for (int share = 0; share < SHARE_SYMBOLS; share++) begin
               mask[8 * share + lane] = 1'b0;
             end
@@ -1099,7 +1110,8 @@ module milarite_fea_tb;
           add_noise(frame);
           apply_special(frame);
         end
-        if (kind_of(lane, superframe + 1) == KIND_CUT || kind_of(lane, superframe + 1) == KIND_CLEAR) begin
+        if (kind_of(lane, superframe + 1) == KIND_CUT || kind_of(lane, superframe + 1) == KIND_CLEAR
+            || extra_words[superframe] > 0) begin
           frame.error[SF_CODEWORDS - 1][CODEWORD_BITS - 1] = 1'b0;
         end
         frame.pack();
@@ -1161,6 +1173,12 @@ module milarite_fea_tb;
           end
           board[lane].add_frame(frame, sf_number);
           sf_number++;
+        end
+
+        // a 145th valid word ends alignment once the superframe is compared
+        if (extra_words[superframe] > 0 && aligned) begin
+          expected[lane].stop();
+          aligned = 1'b0;
         end
         if (superframe == reset_superframe) begin
           expected[lane].clear();
@@ -2181,6 +2199,45 @@ module milarite_fea_tb;
   endtask
 
   // ==========================================================================
+  // Long superframes
+  // ==========================================================================
+
+  // A read of a lane's STATUS in the truth pause behind a superframe, taken
+  // and answered inside the pause
+  task automatic check_pause_status(input int superframe, input bit aligned);
+    logic [31:0] data;
+    longint      take;
+    wait_edge(pin(superframe) + words_in(superframe) + 20);
+    for (int lane = 0; lane < LANES; lane += 4) begin
+      command(new_packet(OPCODE_READ, 4'(lane), LANE_STATUS, 32'h0), data, take);
+      if (response_edge >= pin(superframe + 1)) begin
+        fatal($sformatf("bench timing: STATUS read of lane %0d answered at cycle %0d, after the pause", lane, response_edge));
+      end
+      if (data[2:0] !== {2'b11, aligned}) begin
+        fail($sformatf("lane %0d STATUS %h in the pause after %0d truth words, expected bits 2..0 = 11%b",
+                       lane, data, words_in(superframe), aligned));
+      end
+    end
+  endtask
+
+  // Superframes of 145 to 147 valid truth words. Codewords 201 to 203 are
+  // completed by words 142 and 143, while the lane is still aligned, so all
+  // 204 are compared before the 145th word ends alignment. The next
+  // truth_start realigns with superframe number 0. Lane 0 alone gives an
+  // entry for every codeword, so none may be lost.
+  task automatic run_long_superframe();
+    schedule_run(0, num_sf, FIRST_PIN);
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+    check_pause_status(7, 1'b1);
+    check_pause_status(8, 1'b0);
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+    note($sformatf("lane 0: %0d entries received, ALIGN_COUNT %0d", board[0].sent, expected[0].align_count));
+  endtask
+
+  // ==========================================================================
   // Command channel runs
   // ==========================================================================
 
@@ -2416,6 +2473,7 @@ module milarite_fea_tb;
       "idle"         : num_sf = 19;
       "commands"     : num_sf = 1;
       "scan_clock"   : num_sf = 3;
+      "long_superframe" : num_sf = 10;
       default        : begin
         $display("Unknown run +test=%s", test_name);
         failures++;
@@ -2427,6 +2485,7 @@ module milarite_fea_tb;
     sf_pin        = new[num_sf];
     gap_word      = new[num_sf];
     gap_length    = new[num_sf];
+    extra_words   = new[num_sf];
     start_dropped = new[num_sf];
     lane_start    = new[LANES * num_sf];
     slip          = new[LANES * num_sf];
@@ -2442,6 +2501,7 @@ module milarite_fea_tb;
       sf_pin[superframe]        = -1;
       gap_word[superframe]      = -1;
       gap_length[superframe]    = 0;
+      extra_words[superframe]   = 0;
       start_dropped[superframe] = 1'b0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2562,6 +2622,20 @@ module milarite_fea_tb;
           set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
         end
       end
+      "long_superframe" : begin
+        error_bits = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lead[lane] = 20 + 10 * lane;
+          set_kind(lane, 1, num_sf - 1, lane == 0 ? KIND_COMPARE : KIND_QUIET);
+        end
+
+        // one to three extra words back to back, then an idle cycle ahead
+        // of the extra words and one behind them, then pauses behind 144
+        // and 145 words
+        extra_words = '{0, 0, 1, 2, 3, 2, 2, 0, 1, 0};
+        gap_word    = '{-1, -1, -1, -1, -1, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 2, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 1, -1};
+        gap_length  = '{0, 0, 0, 0, 0, 1, 1, LONG_PAUSE, LONG_PAUSE, 0};
+      end
       default : ;
     endcase
   endtask
@@ -2679,6 +2753,7 @@ module milarite_fea_tb;
       "idle"         : run_idle();
       "commands"     : run_commands();
       "scan_clock"   : run_scan_clock();
+      "long_superframe" : run_long_superframe();
       default        : ;
     endcase
     end_run();
