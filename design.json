@@ -82,7 +82,8 @@
       "+test=idle",
       "+test=commands",
       "+test=scan_clock",
-      "+test=long_superframe"
+      "+test=long_superframe",
+      "+test=pair_grant"
     ]
   },
   "spec": "doc/specification.rst",

@@ -425,6 +425,52 @@ package fea_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Lane service order
+  // ==========================================================================
+
+  // Judges the lanes of one record, taken in a cycle with the given lead
+  // lane, against interface 5.7. The lanes of offer_two are known to offer
+  // two entries. A lane with two entries in the record offered two as well,
+  // and any other lane may have offered two unseen, so the two lanes that
+  // send pairs must lead the rotating order among these two groups. A lane
+  // that offers two never fills the record as a single. Returns "" when the
+  // record keeps the order.
+  function automatic string grant_problem(int lead, logic [LANES-1:0] offer_two, int count [LANES]);
+    int pairs [$];
+    int first [$];
+    int lane;
+    for (int step = 0; step < LANES; step++) begin
+      lane = (lead + step) % LANES;
+      if (count[lane] > 2) begin
+        return $sformatf("lane %0d sends %0d entries", lane, count[lane]);
+      end
+      if (count[lane] == 1 && offer_two[lane]) begin
+        return $sformatf("lane %0d offers two entries and sends one", lane);
+      end
+      if (count[lane] == 2) begin
+        pairs.push_back(lane);
+      end
+      if ((count[lane] == 2 || offer_two[lane]) && first.size() < 2) begin
+        first.push_back(lane);
+      end
+    end
+    if (pairs.size() == 0) begin
+      return "no lane sends two entries";
+    end
+    if (pairs.size() == 1) begin
+      return $sformatf("only lane %0d sends two entries", pairs[0]);
+    end
+    if (pairs.size() != 2) begin
+      return $sformatf("%0d lanes send two entries", pairs.size());
+    end
+    if (pairs[0] != first[0] || pairs[1] != first[1]) begin
+      return $sformatf("lanes %0d and %0d send two entries where lanes %0d and %0d lead the order from lane %0d",
+                       pairs[0], pairs[1], first[0], first[1], lead);
+    end
+    return "";
+  endfunction
+
+  // ==========================================================================
   // One superframe of one lane
   // ==========================================================================
 

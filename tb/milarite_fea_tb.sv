@@ -112,6 +112,8 @@ module milarite_fea_tb;
   localparam int     GRANT_WAIT     = 6;
   localparam int     RESPONSE_WAIT  = 60;
   localparam int     LONG_PAUSE     = 80;
+  localparam int     PAIR_SECOND    = 5;
+  localparam int     PAIR_RECORDS   = 280;
 
   string          test_name;
   longint         seed;
@@ -762,6 +764,101 @@ module milarite_fea_tb;
     end
   endfunction
 
+  // The lead seen at rec_* is the grant's lead shifted by the delay from
+  // the grant to the pins. No document fixes that delay, and it grows by a
+  // cycle wherever the log banks leave a gap in the records. Each run of
+  // records taken in consecutive cycles is therefore judged at each of the
+  // eight lead phases, and the phase that fits it best counts.
+  longint      pair_from [2];
+  longint      pair_until [2];
+  logic [7:0]  pair_offers [2];
+  int          pair_records [2];
+  int          pair_broken [2];
+  string       pair_first [2];
+  int          pair_window;
+  longint      pair_last;
+  int          pair_phase_broken [LANES];
+  string       pair_phase_first [LANES];
+
+  function automatic string lanes_text(logic [7:0] mask);
+    string text;
+    text = "";
+    for (int index = 0; index < LANES; index++) begin
+      if (mask[index]) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d", index)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string lane_counts_text(int count [LANES]);
+    string text;
+    text = "";
+    for (int index = 0; index < LANES; index++) begin
+      if (count[index] != 0) begin
+        text = {text, $sformatf(" %0d:%0d", index, count[index])};
+      end
+    end
+    return text;
+  endfunction
+
+  // ends the current run of consecutive records
+  function automatic void pair_close();
+    int best;
+    if (pair_window >= 0) begin
+      best = 0;
+      for (int phase = 1; phase < LANES; phase++) begin
+        if (pair_phase_broken[phase] < pair_phase_broken[best]) begin
+          best = phase;
+        end
+      end
+      pair_broken[pair_window] += pair_phase_broken[best];
+      if (pair_first[pair_window] == "" && pair_phase_broken[best] != 0) begin
+        pair_first[pair_window] = pair_phase_first[best];
+      end
+    end
+    pair_window = -1;
+    for (int phase = 0; phase < LANES; phase++) begin
+      pair_phase_broken[phase] = 0;
+      pair_phase_first[phase]  = "";
+    end
+  endfunction
+
+  function automatic void pair_rules(longint cycle, int full, int lane [SLOTS]);
+    int    window;
+    int    count [LANES];
+    string problem;
+    window = -1;
+    for (int index = 0; index < 2; index++) begin
+      if (cycle >= pair_from[index] && cycle < pair_until[index]) begin
+        window = index;
+      end
+    end
+    if (window != pair_window || cycle != pair_last + 1) begin
+      pair_close();
+    end
+    pair_last = cycle;
+    if (window < 0) begin
+      return;
+    end
+    pair_window = window;
+    count = '{default: 0};
+    for (int slot = 0; slot < full; slot++) begin
+      count[lane[slot]]++;
+    end
+    pair_records[window]++;
+    for (int phase = 0; phase < LANES; phase++) begin
+      problem = grant_problem(int'((cycle + phase) % LANES), pair_offers[window], count);
+      if (problem != "") begin
+        pair_phase_broken[phase]++;
+        if (pair_phase_first[phase] == "") begin
+          pair_phase_first[phase] = $sformatf("record at cycle %0d with lanes%s: %s", cycle,
+                                              lane_counts_text(count), problem);
+        end
+      end
+    end
+  endfunction
+
   function automatic void take_entry_record(longint cycle, record_t record);
     int     full;
     int     lane [SLOTS];
@@ -773,6 +870,7 @@ module milarite_fea_tb;
       return;
     end
     grant_rules(cycle, full, lane);
+    pair_rules(cycle, full, lane);
     for (int slot = 0; slot < full; slot++) begin
       if (!board[lane[slot]].accept(entry[slot])) begin
         fail($sformatf("entry stream: %s (record slot %0d)", board[lane[slot]].problem, slot));
@@ -1004,6 +1102,20 @@ module milarite_fea_tb;
     end
   endfunction
 
+  function automatic bit pair_saturated(int lane, int superframe);
+    if (superframe >= 1 && superframe < PAIR_SECOND - 1) begin
+      return lane == 4 || lane == 6;
+    end
+    return superframe >= PAIR_SECOND && (lane == 1 || lane == 4 || lane == 6);
+  endfunction
+
+  function automatic bit pair_sparse(int lane, int superframe);
+    if (superframe >= 1 && superframe < PAIR_SECOND - 1) begin
+      return lane == 5;
+    end
+    return superframe >= PAIR_SECOND && !pair_saturated(lane, superframe);
+  endfunction
+
   function automatic void apply_special(fea_lane_frame frame);
     int lane;
     int superframe;
@@ -1055,6 +1167,23 @@ module milarite_fea_tb;
       for (int m = 0; m < SF_CODEWORDS; m++) begin
         frame.error[m]   = codeword_t'(1) << traffic_random.below(m == SF_CODEWORDS - 1 ? CODEWORD_BITS - 1 : CODEWORD_BITS);
         frame.outcome[m] = traffic_random.below(3);
+      end
+    end
+
+    // Saturated lanes give four entries from every codeword. Sparse lanes
+    // give one entry from one codeword in five, drawn at random, so that two
+    // of their entries at times arrive together. The others give none.
+    if (test_name == "pair_grant") begin
+      for (int m = 0; m < SF_CODEWORDS; m++) begin
+        frame.error[m]   = '0;
+        frame.outcome[m] = OUTCOME_CLEAN;
+        if (pair_saturated(lane, superframe)) begin
+          frame.error[m]   = random_mask(4 + traffic_random.below(9));
+          frame.outcome[m] = traffic_random.below(3);
+        end else if (pair_sparse(lane, superframe) && traffic_random.below(5) == 0) begin
+          frame.error[m]   = random_mask(1);
+          frame.outcome[m] = traffic_random.below(2);
+        end
       end
     end
 
@@ -2199,7 +2328,7 @@ module milarite_fea_tb;
   endtask
 
   // ==========================================================================
-  // Long superframes
+  // Long superframes and the merge grant
   // ==========================================================================
 
   // A read of a lane's STATUS in the truth pause behind a superframe, taken
@@ -2235,6 +2364,38 @@ module milarite_fea_tb;
     wait_drained();
     final_checks();
     note($sformatf("lane 0: %0d entries received, ALIGN_COUNT %0d", board[0].sent, expected[0].align_count));
+  endtask
+
+  // Records taken while lanes 4 and 6, and later lanes 1, 4 and 6, offer
+  // two entries in every cycle. Each must carry two entries from each of
+  // the first two lanes in rotating order that offer two.
+  task automatic run_pair_grant();
+    schedule_run(0, num_sf, FIRST_PIN);
+    pair_from[0]   = pin(1) + 100;
+    pair_until[0]  = pin(PAIR_SECOND - 2) + SF_TRUTH_WORDS;
+    pair_offers[0] = 8'b0101_0000;
+    pair_from[1]   = pin(PAIR_SECOND) + 100;
+    pair_until[1]  = pin(num_sf - 1) + SF_TRUTH_WORDS;
+    pair_offers[1] = 8'b0101_0010;
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+
+    pair_close();
+    for (int window = 0; window < 2; window++) begin
+      note($sformatf("merge grant: %0d records while lanes %s offer two entries, %0d break the service order",
+                     pair_records[window], lanes_text(pair_offers[window]), pair_broken[window]));
+      if (pair_records[window] < PAIR_RECORDS) begin
+        fail($sformatf("bench: %0d records judged while lanes %s offer two entries, fewer than %0d",
+                       pair_records[window], lanes_text(pair_offers[window]), PAIR_RECORDS));
+      end
+      if (pair_broken[window] != 0) begin
+        fail($sformatf("merge grant: %0d of %0d records break the lane service order while lanes %s offer two entries, first %s",
+                       pair_broken[window], pair_records[window], lanes_text(pair_offers[window]), pair_first[window]));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2474,6 +2635,7 @@ module milarite_fea_tb;
       "commands"     : num_sf = 1;
       "scan_clock"   : num_sf = 3;
       "long_superframe" : num_sf = 10;
+      "pair_grant"   : num_sf = 8;
       default        : begin
         $display("Unknown run +test=%s", test_name);
         failures++;
@@ -2636,6 +2798,14 @@ module milarite_fea_tb;
         gap_word    = '{-1, -1, -1, -1, -1, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 2, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 1, -1};
         gap_length  = '{0, 0, 0, 0, 0, 1, 1, LONG_PAUSE, LONG_PAUSE, 0};
       end
+      "pair_grant" : begin
+        drops_allowed = 1'b1;
+        error_bits    = 0;
+        flag_ppm      = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+        end
+      end
       default : ;
     endcase
   endtask
@@ -2691,6 +2861,18 @@ module milarite_fea_tb;
     grant_three_until    = -1;
     grant_judged         = '{0, 0};
     grant_steps          = 0;
+    pair_from            = '{-1, -1};
+    pair_until           = '{-1, -1};
+    pair_offers          = '{8'h00, 8'h00};
+    pair_records         = '{0, 0};
+    pair_broken          = '{0, 0};
+    pair_first           = '{"", ""};
+    pair_window          = -1;
+    pair_last            = -1;
+    for (int phase = 0; phase < LANES; phase++) begin
+      pair_phase_broken[phase] = 0;
+      pair_phase_first[phase]  = "";
+    end
     monitor_on           = 1'b0;
     failures             = 0;
     for (int code = 0; code < 16; code++) begin
@@ -2754,6 +2936,7 @@ module milarite_fea_tb;
       "commands"     : run_commands();
       "scan_clock"   : run_scan_clock();
       "long_superframe" : run_long_superframe();
+      "pair_grant"   : run_pair_grant();
       default        : ;
     endcase
     end_run();
