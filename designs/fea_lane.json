@@ -66,6 +66,7 @@
       "+test=lead",
       "+test=registers",
       "+test=idle",
+      "+test=commands",
       "+test=long_superframe"
     ]
   },

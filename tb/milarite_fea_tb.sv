@@ -2469,7 +2469,8 @@ module milarite_fea_tb;
   // A core reset after a packet's transfer, before its response is taken.
   // The next packet goes on the pins in the cycle after the transfer and is
   // held through the reset.
-  task automatic reset_in_packet(input int delay, input bit hold_response, input bit lane_request = 1'b0);
+  task automatic reset_in_packet(input int delay, input bit hold_response, input bit lane_request = 1'b0,
+                                 input int lane = 3);
     longint cleared;
     longint wanted;
     longint take;
@@ -2484,8 +2485,8 @@ module milarite_fea_tb;
     end
     burst_follow = 1'b0;
     if (lane_request) begin
-      offered = {offered, " while its lane request was in flight"};
-      burst_packets.push_back(new_packet(OPCODE_READ, 4'd3, LANE_ALIGN_COUNT, 32'h0));
+      offered = {offered, $sformatf(" while its request to lane %0d was in flight", lane)};
+      burst_packets.push_back(new_packet(OPCODE_READ, 4'(lane), LANE_ALIGN_COUNT, 32'h0));
     end else begin
       burst_packets.push_back(new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, 32'(8'h5A + 8'(delay))));
     end
@@ -2567,6 +2568,16 @@ module milarite_fea_tb;
     reset_in_packet(2, 1'b1);
     reset_in_packet(6, 1'b0, 1'b1);
 
+    // A lane read's return is on the register bus in the cycle ahead of the
+    // tenth edge after the packet's transfer (the lane samples the request
+    // at the fourth). The reset falls in that cycle, and on lane 0 also one
+    // cycle to either side of it. The return's register resets only at the
+    // first edge of the reset, so it is still high there.
+    reset_in_packet(10, 1'b0, 1'b1, 3);
+    for (int delay = 9; delay <= 11; delay++) begin
+      reset_in_packet(delay, 1'b0, 1'b1, 0);
+    end
+
     packet_after_reset();
     run_burst(16, "after the core resets");
 
@@ -2579,8 +2590,8 @@ module milarite_fea_tb;
     wait_edge(core_edge + 2);
     note($sformatf("%0d transfers, %0d responses, %0d packets cleared by core resets",
                    rule_transfers, rule_responses, rule_cleared));
-    if (rule_cleared != 4 || rule_transfers != rule_responses + rule_cleared) begin
-      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 4 resets",
+    if (rule_cleared != 8 || rule_transfers != rule_responses + rule_cleared) begin
+      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 8 resets",
                      rule_transfers, rule_responses, rule_cleared));
     end
   endtask
