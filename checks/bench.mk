@@ -28,6 +28,12 @@ BENCH_RULES_MUTANT      := 21
 BENCH_RULES_MUTANT_RUN  := workload
 BENCH_RULES_MUTANT_FAIL := u_read_rules: register file 1 read enable 1,
 
+# Bad input of the register port rule: a read return held high for a second
+# edge of a core reset. The same return falling at the first edge must pass.
+BENCH_RULES_CASE      := tests/cases/register_response_held_in_reset.sv
+BENCH_RULES_CASE_TOP  := register_response_held_in_reset
+BENCH_RULES_CASE_FAIL := reg_rsp_valid high while core_rst_n is low
+
 .PHONY: bench-rules bench-rules-test
 
 # rules_runs FILE_LIST,FOLDER,RUNS: each run with its log in FOLDER and one
@@ -77,7 +83,7 @@ bench-rules:
 
 # The copy's run must fail on the rule itself, not on a build error
 bench-rules-test:
-	@$(call rules_inputs,tb/mutant_copy.py $(BENCH_RULES_FILE))
+	@$(call rules_inputs,tb/mutant_copy.py $(BENCH_RULES_FILE) $(BENCH_RULES_CASE))
 	@folder=$(BENCH_RULES_BUILD)/mutant_$(BENCH_RULES_MUTANT); mkdir -p $$folder; \
 	  python3 tb/mutant_copy.py $(BENCH_RULES_MUTANT) $(BENCH_RULES_FILE) --out $$folder/copy \
 	  > $$folder/copy.log 2>&1 || { cat $$folder/copy.log; echo "FAIL bench-rules-test: no copy of mutant $(BENCH_RULES_MUTANT)"; exit 1; }; \
@@ -86,5 +92,20 @@ bench-rules-test:
 	  > $$folder/result.log 2>&1 && status=0 || status=$$?; \
 	  grep -E '^(PASS|FAIL)' $$folder/result.log || true; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL bench-rules $(BENCH_RULES_MUTANT_RUN): .*$(BENCH_RULES_MUTANT_FAIL)' $$folder/result.log; then \
-	    echo "PASS bench-rules-test: bad input rejected"; \
-	  else echo "FAIL bench-rules-test: bad input not rejected"; exit 1; fi
+	    echo "PASS bench-rules-test: mutant $(BENCH_RULES_MUTANT) rejected"; \
+	  else echo "FAIL bench-rules-test: mutant $(BENCH_RULES_MUTANT) not rejected"; exit 1; fi
+	@folder=$(BENCH_RULES_BUILD)/case; mkdir -p $$folder; \
+	  printf '%s\n' $(BENCH_RULES_FILE) $(BENCH_RULES_CASE) > $$folder/case.f; \
+	  for held in 0 1; do \
+	    timeout $(BENCH_RULES_TIMEOUT) $(call simulate_rtl,$(BENCH_RULES_CASE_TOP),$$folder/case.f) +held=$$held \
+	      > $$folder/held_$$held.log 2>&1 && status=0 || status=$$?; \
+	    grep -q '^CASE END held=' $$folder/held_$$held.log || { echo "FAIL bench-rules-test: case run held=$$held broke off, exit $$status"; exit 1; }; \
+	    errors=$$(grep -c '^ERROR: ' $$folder/held_$$held.log || true); \
+	    if [ $$held -eq 0 ] && { [ $$status -ne 0 ] || [ $$errors -ne 0 ]; }; then \
+	      echo "FAIL bench-rules-test: return falling at the first reset edge rejected, $$(grep -m1 '^ERROR: ' $$folder/held_$$held.log)"; exit 1; \
+	    fi; \
+	    if [ $$held -eq 1 ] && { [ $$status -eq 0 ] || ! grep -q '^ERROR: .*$(BENCH_RULES_CASE_FAIL)' $$folder/held_$$held.log; }; then \
+	      echo "FAIL bench-rules-test: return held into the reset not rejected"; exit 1; \
+	    fi; \
+	  done; \
+	  echo "PASS bench-rules-test: $(notdir $(BENCH_RULES_CASE)) rejected, $$(grep -m1 '^ERROR: ' $$folder/held_1.log | sed -E 's|^ERROR: ([^ ]*/)?||')"

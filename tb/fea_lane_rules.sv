@@ -10,9 +10,12 @@
 // Register bus response
 // ============================================================================
 
-// A request gets its response exactly six cycles later. A core reset cancels
-// every request in flight, and no response is given while the reset is held
-// or in the four cycles after it, while its synchronizer still holds it.
+// A request gets its response exactly six cycles later. The response leaves
+// a register with a synchronous reset, so a response due at the first edge
+// after core_rst_n is asserted still stands at that edge. From the next edge
+// on, no response is given while the reset is held or in the four cycles
+// after it, while its synchronizer still holds it, and every other request
+// in flight is cancelled.
 module fea_register_port_rules (
   input logic core_clk,
   input logic core_rst_n,
@@ -23,27 +26,37 @@ module fea_register_port_rules (
   localparam int RESET_TAIL      = 4;
 
   logic [RESPONSE_CYCLES-1:0] in_flight;
+  bit                         in_reset;
   int                         since_reset;
   int                         cancelled;
   int                         responses;
+  int                         reset_responses;
 
   initial begin
-    in_flight   = '0;
-    since_reset = 0;
-    cancelled   = 0;
-    responses   = 0;
+    in_flight       = '0;
+    in_reset        = 1'b0;
+    since_reset     = 0;
+    cancelled       = 0;
+    responses       = 0;
+    reset_responses = 0;
   end
 
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1) begin
-      if (in_flight != '0) begin
-        cancelled = cancelled + $countones(in_flight);
+      if (!in_reset) begin
+        assert (reg_rsp_valid !== 1'b1 || in_flight[RESPONSE_CYCLES-1])
+          else $error("%m: reg_rsp_valid high at the first edge of a core reset, no response was due");
+        reset_responses = reset_responses + int'(reg_rsp_valid === 1'b1);
+        cancelled       = cancelled + $countones(in_flight) - int'(reg_rsp_valid === 1'b1);
+      end else begin
+        assert (reg_rsp_valid !== 1'b1)
+          else $error("%m: reg_rsp_valid high while core_rst_n is low");
       end
-      assert (reg_rsp_valid !== 1'b1)
-        else $error("%m: reg_rsp_valid high while core_rst_n is low");
+      in_reset    = 1'b1;
       in_flight   = '0;
       since_reset = 0;
     end else begin
+      in_reset    = 1'b0;
       since_reset = since_reset < RESET_TAIL ? since_reset + 1 : since_reset;
       assert (reg_rsp_valid === in_flight[RESPONSE_CYCLES-1])
         else $error("%m: reg_rsp_valid %b, a response %s due", reg_rsp_valid,
@@ -54,8 +67,9 @@ module fea_register_port_rules (
   end
 
   final begin
-    if (cancelled != 0) begin
-      $display("%m: %0d register requests cancelled by a core reset, %0d responses", cancelled, responses);
+    if (cancelled != 0 || reset_responses != 0) begin
+      $display("%m: %0d register requests cancelled by a core reset, %0d answered at its first edge, %0d responses",
+               cancelled, reset_responses, responses);
     end
   end
 endmodule
