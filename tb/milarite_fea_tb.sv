@@ -1094,6 +1094,36 @@ module milarite_fea_tb;
     end
   endfunction
 
+  // The codewords that the first 12 words after a long superframe complete
+  // have results that are left open, because the interleaver then holds
+  // symbols of the extra words. Every valid word from 16 ahead of the next
+  // truth_start to 11 behind it is therefore made the same word, so those
+  // codewords come out the same whichever of these words feed them.
+  function automatic void even_out_long_ends();
+    int          next;
+    int          owner;
+    truth_mask_t mask;
+    for (int superframe = 0; superframe + 1 < num_sf; superframe++) begin
+      if (extra_words[superframe] == 0) begin
+        continue;
+      end
+      next = stream.first_word(superframe + 1);
+      for (int word = next - 15; word < next + 12; word++) begin
+        owner             = word < next ? superframe : superframe + 1;
+        stream.data[word] = stream.data[next - 16];
+        mask              = stream.mask[next - 16];
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (flags_quiet(lane, owner, word - stream.first_word(owner))) begin
+            for (int share = 0; share < SHARE_SYMBOLS; share++) begin
+              mask[8 * share + lane] = 1'b0;
+            end
+          end
+        end
+        stream.mask[word] = mask;
+      end
+    end
+  endfunction
+
   function automatic void plant_special_flags();
     if (test_name == "workload") begin
       for (int m = 60; m <= 63; m++) begin
@@ -1229,6 +1259,7 @@ module milarite_fea_tb;
         stream.add(data, mask);
       end
     end
+    even_out_long_ends();
     plant_special_flags();
     frames = new[LANES * num_sf];
     for (int lane = 0; lane < LANES; lane++) begin
