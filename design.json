@@ -81,7 +81,9 @@
       "+test=registers",
       "+test=idle",
       "+test=commands",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=long_superframe",
+      "+test=pair_grant"
     ]
   },
   "spec": "doc/specification.rst",

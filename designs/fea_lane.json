@@ -65,7 +65,9 @@
       "+test=enable_cycle",
       "+test=lead",
       "+test=registers",
-      "+test=idle"
+      "+test=idle",
+      "+test=commands",
+      "+test=long_superframe"
     ]
   },
   "spec": "doc/specification.rst",

@@ -111,6 +111,9 @@ module milarite_fea_tb;
   localparam int     GRANT_FIRST    = 13;
   localparam int     GRANT_WAIT     = 6;
   localparam int     RESPONSE_WAIT  = 60;
+  localparam int     LONG_PAUSE     = 80;
+  localparam int     PAIR_SECOND    = 5;
+  localparam int     PAIR_RECORDS   = 280;
 
   string          test_name;
   longint         seed;
@@ -142,6 +145,7 @@ module milarite_fea_tb;
   longint             sf_pin [];
   int                 gap_word [];
   int                 gap_length [];
+  int                 extra_words [];
   bit                 start_dropped [];
   longint             lane_start [];
   int                 slip [];
@@ -181,9 +185,14 @@ module milarite_fea_tb;
     return sf_pin[superframe];
   endfunction
 
+  // Valid truth words of a superframe, more than 144 where it runs long
+  function automatic int words_in(int superframe);
+    return SF_TRUTH_WORDS + extra_words[superframe];
+  endfunction
+
   // Core cycles from a superframe's truth_start to the next one
   function automatic longint span(int superframe);
-    return longint'(SF_TRUTH_WORDS + gap_length[superframe]);
+    return longint'(words_in(superframe) + gap_length[superframe]);
   endfunction
 
   // ==========================================================================
@@ -596,15 +605,15 @@ module milarite_fea_tb;
       end
     end
     if (truth_sf < num_sf && sf_pin[truth_sf] >= 0 && cycle >= sf_pin[truth_sf] && !in_gap) begin
-      if (word_index >= SF_TRUTH_WORDS) begin
+      if (word_index >= words_in(truth_sf)) begin
         fatal($sformatf("bench: truth of superframe %0d overrun", truth_sf));
       end
-      stream_index = SF_TRUTH_WORDS * truth_sf + int'(word_index);
+      stream_index = stream.first_word(truth_sf) + int'(word_index);
       truth_data   = stream.data[stream_index];
       truth_mask   = stream.mask[stream_index];
       truth_valid = 1'b1;
       truth_start = (word_index == 0) && !start_dropped[truth_sf];
-      if (word_index == SF_TRUTH_WORDS - 1) begin
+      if (word_index == words_in(truth_sf) - 1) begin
         truth_sf = truth_sf + 1;
       end
     end else begin
@@ -755,6 +764,101 @@ module milarite_fea_tb;
     end
   endfunction
 
+  // The lead seen at rec_* is the grant's lead shifted by the delay from
+  // the grant to the pins. No document fixes that delay, and it grows by a
+  // cycle wherever the log banks leave a gap in the records. Each run of
+  // records taken in consecutive cycles is therefore judged at each of the
+  // eight lead phases, and the phase that fits it best counts.
+  longint      pair_from [2];
+  longint      pair_until [2];
+  logic [7:0]  pair_offers [2];
+  int          pair_records [2];
+  int          pair_broken [2];
+  string       pair_first [2];
+  int          pair_window;
+  longint      pair_last;
+  int          pair_phase_broken [LANES];
+  string       pair_phase_first [LANES];
+
+  function automatic string lanes_text(logic [7:0] mask);
+    string text;
+    text = "";
+    for (int index = 0; index < LANES; index++) begin
+      if (mask[index]) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d", index)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string lane_counts_text(int count [LANES]);
+    string text;
+    text = "";
+    for (int index = 0; index < LANES; index++) begin
+      if (count[index] != 0) begin
+        text = {text, $sformatf(" %0d:%0d", index, count[index])};
+      end
+    end
+    return text;
+  endfunction
+
+  // ends the current run of consecutive records
+  function automatic void pair_close();
+    int best;
+    if (pair_window >= 0) begin
+      best = 0;
+      for (int phase = 1; phase < LANES; phase++) begin
+        if (pair_phase_broken[phase] < pair_phase_broken[best]) begin
+          best = phase;
+        end
+      end
+      pair_broken[pair_window] += pair_phase_broken[best];
+      if (pair_first[pair_window] == "" && pair_phase_broken[best] != 0) begin
+        pair_first[pair_window] = pair_phase_first[best];
+      end
+    end
+    pair_window = -1;
+    for (int phase = 0; phase < LANES; phase++) begin
+      pair_phase_broken[phase] = 0;
+      pair_phase_first[phase]  = "";
+    end
+  endfunction
+
+  function automatic void pair_rules(longint cycle, int full, int lane [SLOTS]);
+    int    window;
+    int    count [LANES];
+    string problem;
+    window = -1;
+    for (int index = 0; index < 2; index++) begin
+      if (cycle >= pair_from[index] && cycle < pair_until[index]) begin
+        window = index;
+      end
+    end
+    if (window != pair_window || cycle != pair_last + 1) begin
+      pair_close();
+    end
+    pair_last = cycle;
+    if (window < 0) begin
+      return;
+    end
+    pair_window = window;
+    count = '{default: 0};
+    for (int slot = 0; slot < full; slot++) begin
+      count[lane[slot]]++;
+    end
+    pair_records[window]++;
+    for (int phase = 0; phase < LANES; phase++) begin
+      problem = grant_problem(int'((cycle + phase) % LANES), pair_offers[window], count);
+      if (problem != "") begin
+        pair_phase_broken[phase]++;
+        if (pair_phase_first[phase] == "") begin
+          pair_phase_first[phase] = $sformatf("record at cycle %0d with lanes%s: %s", cycle,
+                                              lane_counts_text(count), problem);
+        end
+      end
+    end
+  endfunction
+
   function automatic void take_entry_record(longint cycle, record_t record);
     int     full;
     int     lane [SLOTS];
@@ -766,6 +870,7 @@ module milarite_fea_tb;
       return;
     end
     grant_rules(cycle, full, lane);
+    pair_rules(cycle, full, lane);
     for (int slot = 0; slot < full; slot++) begin
       if (!board[lane[slot]].accept(entry[slot])) begin
         fail($sformatf("entry stream: %s (record slot %0d)", board[lane[slot]].problem, slot));
@@ -890,15 +995,11 @@ module milarite_fea_tb;
 
   // Flags of a quiet superframe are cleared from 12 words ahead of it, so
   // that no interleaved symbol of that superframe carries a flag.
-  function automatic bit flags_quiet(int lane, int word);
-    int superframe;
-    int position;
-    superframe = word / SF_TRUTH_WORDS;
-    position   = word % SF_TRUTH_WORDS;
+  function automatic bit flags_quiet(int lane, int superframe, int position);
     if (kind_quiet(kind_of(lane, superframe))) begin
       return 1'b1;
     end
-    return position >= SF_TRUTH_WORDS - 12 && kind_quiet(kind_of(lane, superframe + 1));
+    return position >= words_in(superframe) - 12 && kind_quiet(kind_of(lane, superframe + 1));
   endfunction
 
   function automatic int run_length();
@@ -982,16 +1083,44 @@ module milarite_fea_tb;
   // Exactly count of the twelve symbols of codeword m carry a flag, each
   // set in the truth word that feeds it through the interleaver
   function automatic void plant_flags(int lane, int superframe, int m, int count);
-    longint n;
-    longint source;
-    int     word;
-    int     share;
+    int          word;
+    int          share;
+    truth_mask_t mask;
     for (int t = 0; t < 12; t++) begin
-      n      = longint'(SF_SYMBOLS) * superframe + 12 * m + t;
-      source = n - BRANCH_STEP * (n % 4);
-      word   = int'(source / SHARE_SYMBOLS);
-      share  = int'(source % SHARE_SYMBOLS);
-      stream.mask[word][8 * share + lane] = t < count;
+      word                   = stream.source_word(superframe, 12 * m + t, share);
+      mask                   = stream.mask[word];
+      mask[8 * share + lane] = t < count;
+      stream.mask[word]      = mask;
+    end
+  endfunction
+
+  // The codewords that the first 12 words after a long superframe complete
+  // have results that are left open, because the interleaver then holds
+  // symbols of the extra words. Every valid word from 16 ahead of the next
+  // truth_start to 11 behind it is therefore made the same word, so those
+  // codewords come out the same whichever of these words feed them.
+  function automatic void even_out_long_ends();
+    int          next;
+    int          owner;
+    truth_mask_t mask;
+    for (int superframe = 0; superframe + 1 < num_sf; superframe++) begin
+      if (extra_words[superframe] == 0) begin
+        continue;
+      end
+      next = stream.first_word(superframe + 1);
+      for (int word = next - 15; word < next + 12; word++) begin
+        owner             = word < next ? superframe : superframe + 1;
+        stream.data[word] = stream.data[next - 16];
+        mask              = stream.mask[next - 16];
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (flags_quiet(lane, owner, word - stream.first_word(owner))) begin
+            for (int share = 0; share < SHARE_SYMBOLS; share++) begin
+              mask[8 * share + lane] = 1'b0;
+            end
+          end
+        end
+        stream.mask[word] = mask;
+      end
     end
   endfunction
 
@@ -1001,6 +1130,20 @@ module milarite_fea_tb;
         plant_flags(3, 3, m, 8);
       end
     end
+  endfunction
+
+  function automatic bit pair_saturated(int lane, int superframe);
+    if (superframe >= 1 && superframe < PAIR_SECOND - 1) begin
+      return lane == 4 || lane == 6;
+    end
+    return superframe >= PAIR_SECOND && (lane == 1 || lane == 4 || lane == 6);
+  endfunction
+
+  function automatic bit pair_sparse(int lane, int superframe);
+    if (superframe >= 1 && superframe < PAIR_SECOND - 1) begin
+      return lane == 5;
+    end
+    return superframe >= PAIR_SECOND && !pair_saturated(lane, superframe);
   endfunction
 
   function automatic void apply_special(fea_lane_frame frame);
@@ -1048,6 +1191,32 @@ module milarite_fea_tb;
       frame.error[202] = 128'h1 << 64;
     end
 
+    // One error in every codeword of lane 0. The error of codeword 203 stays
+    // off bit 127, which a long superframe clears to keep its runs closed.
+    if (test_name == "long_superframe" && lane == 0) begin
+      for (int m = 0; m < SF_CODEWORDS; m++) begin
+        frame.error[m]   = codeword_t'(1) << traffic_random.below(m == SF_CODEWORDS - 1 ? CODEWORD_BITS - 1 : CODEWORD_BITS);
+        frame.outcome[m] = traffic_random.below(3);
+      end
+    end
+
+    // Saturated lanes give four entries from every codeword. Sparse lanes
+    // give one entry from one codeword in five, drawn at random, so that two
+    // of their entries at times arrive together. The others give none.
+    if (test_name == "pair_grant") begin
+      for (int m = 0; m < SF_CODEWORDS; m++) begin
+        frame.error[m]   = '0;
+        frame.outcome[m] = OUTCOME_CLEAN;
+        if (pair_saturated(lane, superframe)) begin
+          frame.error[m]   = random_mask(4 + traffic_random.below(9));
+          frame.outcome[m] = traffic_random.below(3);
+        end else if (pair_sparse(lane, superframe) && traffic_random.below(5) == 0) begin
+          frame.error[m]   = random_mask(1);
+          frame.outcome[m] = traffic_random.below(2);
+        end
+      end
+    end
+
     // one to three errors in every codeword, so each gives one head entry
     if (test_name == "lead" && lane == LONE_LANE && superframe > LEAD_NO_START) begin
       for (int m = 0; m < SF_CODEWORDS; m++) begin
@@ -1064,7 +1233,8 @@ module milarite_fea_tb;
     fea_lane_frame frame;
     stream = new();
     for (int superframe = 0; superframe < num_sf; superframe++) begin
-      for (int word = 0; word < SF_TRUTH_WORDS; word++) begin
+      stream.begin_superframe();
+      for (int word = 0; word < words_in(superframe); word++) begin
         for (int part = 0; part < 43; part++) begin
           value = traffic_random.next();
           if (part < 42) begin
@@ -1080,7 +1250,7 @@ module milarite_fea_tb;
           end
         end
         for (int lane = 0; lane < LANES; lane++) begin
-          if (flags_quiet(lane, SF_TRUTH_WORDS * superframe + word)) begin
+          if (flags_quiet(lane, superframe, word)) begin
             for (int share = 0; share < SHARE_SYMBOLS; share++) begin
               mask[8 * share + lane] = 1'b0;
             end
@@ -1089,6 +1259,7 @@ module milarite_fea_tb;
         stream.add(data, mask);
       end
     end
+    even_out_long_ends();
     plant_special_flags();
     frames = new[LANES * num_sf];
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1099,7 +1270,8 @@ module milarite_fea_tb;
           add_noise(frame);
           apply_special(frame);
         end
-        if (kind_of(lane, superframe + 1) == KIND_CUT || kind_of(lane, superframe + 1) == KIND_CLEAR) begin
+        if (kind_of(lane, superframe + 1) == KIND_CUT || kind_of(lane, superframe + 1) == KIND_CLEAR
+            || extra_words[superframe] > 0) begin
           frame.error[SF_CODEWORDS - 1][CODEWORD_BITS - 1] = 1'b0;
         end
         frame.pack();
@@ -1161,6 +1333,12 @@ module milarite_fea_tb;
           end
           board[lane].add_frame(frame, sf_number);
           sf_number++;
+        end
+
+        // a 145th valid word ends alignment once the superframe is compared
+        if (extra_words[superframe] > 0 && aligned) begin
+          expected[lane].stop();
+          aligned = 1'b0;
         end
         if (superframe == reset_superframe) begin
           expected[lane].clear();
@@ -2181,6 +2359,77 @@ module milarite_fea_tb;
   endtask
 
   // ==========================================================================
+  // Long superframes and the merge grant
+  // ==========================================================================
+
+  // A read of a lane's STATUS in the truth pause behind a superframe, taken
+  // and answered inside the pause
+  task automatic check_pause_status(input int superframe, input bit aligned);
+    logic [31:0] data;
+    longint      take;
+    wait_edge(pin(superframe) + words_in(superframe) + 20);
+    for (int lane = 0; lane < LANES; lane += 4) begin
+      command(new_packet(OPCODE_READ, 4'(lane), LANE_STATUS, 32'h0), data, take);
+      if (response_edge >= pin(superframe + 1)) begin
+        fatal($sformatf("bench timing: STATUS read of lane %0d answered at cycle %0d, after the pause", lane, response_edge));
+      end
+      if (data[2:0] !== {2'b11, aligned}) begin
+        fail($sformatf("lane %0d STATUS %h in the pause after %0d truth words, expected bits 2..0 = 11%b",
+                       lane, data, words_in(superframe), aligned));
+      end
+    end
+  endtask
+
+  // Superframes of 145 to 147 valid truth words. Codewords 201 to 203 are
+  // completed by words 142 and 143, while the lane is still aligned, so all
+  // 204 are compared before the 145th word ends alignment. The next
+  // truth_start realigns with superframe number 0. Lane 0 alone gives an
+  // entry for every codeword, so none may be lost.
+  task automatic run_long_superframe();
+    schedule_run(0, num_sf, FIRST_PIN);
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+    check_pause_status(7, 1'b1);
+    check_pause_status(8, 1'b0);
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+    note($sformatf("lane 0: %0d entries received, ALIGN_COUNT %0d", board[0].sent, expected[0].align_count));
+  endtask
+
+  // Records taken while lanes 4 and 6, and later lanes 1, 4 and 6, offer
+  // two entries in every cycle. Each must carry two entries from each of
+  // the first two lanes in rotating order that offer two.
+  task automatic run_pair_grant();
+    schedule_run(0, num_sf, FIRST_PIN);
+    pair_from[0]   = pin(1) + 100;
+    pair_until[0]  = pin(PAIR_SECOND - 2) + SF_TRUTH_WORDS;
+    pair_offers[0] = 8'b0101_0000;
+    pair_from[1]   = pin(PAIR_SECOND) + 100;
+    pair_until[1]  = pin(num_sf - 1) + SF_TRUTH_WORDS;
+    pair_offers[1] = 8'b0101_0010;
+    check_idle_top();
+    set_lane_enable(8'hFF, pin(1) - 130);
+    wait_truth_done();
+    wait_drained();
+    final_checks();
+
+    pair_close();
+    for (int window = 0; window < 2; window++) begin
+      note($sformatf("merge grant: %0d records while lanes %s offer two entries, %0d break the service order",
+                     pair_records[window], lanes_text(pair_offers[window]), pair_broken[window]));
+      if (pair_records[window] < PAIR_RECORDS) begin
+        fail($sformatf("bench: %0d records judged while lanes %s offer two entries, fewer than %0d",
+                       pair_records[window], lanes_text(pair_offers[window]), PAIR_RECORDS));
+      end
+      if (pair_broken[window] != 0) begin
+        fail($sformatf("merge grant: %0d of %0d records break the lane service order while lanes %s offer two entries, first %s",
+                       pair_broken[window], pair_records[window], lanes_text(pair_offers[window]), pair_first[window]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Command channel runs
   // ==========================================================================
 
@@ -2251,7 +2500,8 @@ module milarite_fea_tb;
   // A core reset after a packet's transfer, before its response is taken.
   // The next packet goes on the pins in the cycle after the transfer and is
   // held through the reset.
-  task automatic reset_in_packet(input int delay, input bit hold_response, input bit lane_request = 1'b0);
+  task automatic reset_in_packet(input int delay, input bit hold_response, input bit lane_request = 1'b0,
+                                 input int lane = 3);
     longint cleared;
     longint wanted;
     longint take;
@@ -2266,8 +2516,8 @@ module milarite_fea_tb;
     end
     burst_follow = 1'b0;
     if (lane_request) begin
-      offered = {offered, " while its lane request was in flight"};
-      burst_packets.push_back(new_packet(OPCODE_READ, 4'd3, LANE_ALIGN_COUNT, 32'h0));
+      offered = {offered, $sformatf(" while its request to lane %0d was in flight", lane)};
+      burst_packets.push_back(new_packet(OPCODE_READ, 4'(lane), LANE_ALIGN_COUNT, 32'h0));
     end else begin
       burst_packets.push_back(new_packet(OPCODE_WRITE, TARGET_TOP, TOP_LANE_ENABLE, 32'(8'h5A + 8'(delay))));
     end
@@ -2349,6 +2599,16 @@ module milarite_fea_tb;
     reset_in_packet(2, 1'b1);
     reset_in_packet(6, 1'b0, 1'b1);
 
+    // A lane read's return is on the register bus in the cycle ahead of the
+    // tenth edge after the packet's transfer (the lane samples the request
+    // at the fourth). The reset falls in that cycle, and on lane 0 also one
+    // cycle to either side of it. The return's register resets only at the
+    // first edge of the reset, so it is still high there.
+    reset_in_packet(10, 1'b0, 1'b1, 3);
+    for (int delay = 9; delay <= 11; delay++) begin
+      reset_in_packet(delay, 1'b0, 1'b1, 0);
+    end
+
     packet_after_reset();
     run_burst(16, "after the core resets");
 
@@ -2361,8 +2621,8 @@ module milarite_fea_tb;
     wait_edge(core_edge + 2);
     note($sformatf("%0d transfers, %0d responses, %0d packets cleared by core resets",
                    rule_transfers, rule_responses, rule_cleared));
-    if (rule_cleared != 4 || rule_transfers != rule_responses + rule_cleared) begin
-      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 4 resets",
+    if (rule_cleared != 8 || rule_transfers != rule_responses + rule_cleared) begin
+      fail($sformatf("%0d transfers against %0d responses and %0d packets in flight at the 8 resets",
                      rule_transfers, rule_responses, rule_cleared));
     end
   endtask
@@ -2416,6 +2676,8 @@ module milarite_fea_tb;
       "idle"         : num_sf = 19;
       "commands"     : num_sf = 1;
       "scan_clock"   : num_sf = 3;
+      "long_superframe" : num_sf = 10;
+      "pair_grant"   : num_sf = 8;
       default        : begin
         $display("Unknown run +test=%s", test_name);
         failures++;
@@ -2427,6 +2689,7 @@ module milarite_fea_tb;
     sf_pin        = new[num_sf];
     gap_word      = new[num_sf];
     gap_length    = new[num_sf];
+    extra_words   = new[num_sf];
     start_dropped = new[num_sf];
     lane_start    = new[LANES * num_sf];
     slip          = new[LANES * num_sf];
@@ -2442,6 +2705,7 @@ module milarite_fea_tb;
       sf_pin[superframe]        = -1;
       gap_word[superframe]      = -1;
       gap_length[superframe]    = 0;
+      extra_words[superframe]   = 0;
       start_dropped[superframe] = 1'b0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2562,6 +2826,28 @@ module milarite_fea_tb;
           set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
         end
       end
+      "long_superframe" : begin
+        error_bits = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lead[lane] = 20 + 10 * lane;
+          set_kind(lane, 1, num_sf - 1, lane == 0 ? KIND_COMPARE : KIND_QUIET);
+        end
+
+        // one to three extra words back to back, then an idle cycle ahead
+        // of the extra words and one behind them, then pauses behind 144
+        // and 145 words
+        extra_words = '{0, 0, 1, 2, 3, 2, 2, 0, 1, 0};
+        gap_word    = '{-1, -1, -1, -1, -1, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 2, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 1, -1};
+        gap_length  = '{0, 0, 0, 0, 0, 1, 1, LONG_PAUSE, LONG_PAUSE, 0};
+      end
+      "pair_grant" : begin
+        drops_allowed = 1'b1;
+        error_bits    = 0;
+        flag_ppm      = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_kind(lane, 1, num_sf - 1, KIND_COMPARE);
+        end
+      end
       default : ;
     endcase
   endtask
@@ -2617,6 +2903,18 @@ module milarite_fea_tb;
     grant_three_until    = -1;
     grant_judged         = '{0, 0};
     grant_steps          = 0;
+    pair_from            = '{-1, -1};
+    pair_until           = '{-1, -1};
+    pair_offers          = '{8'h00, 8'h00};
+    pair_records         = '{0, 0};
+    pair_broken          = '{0, 0};
+    pair_first           = '{"", ""};
+    pair_window          = -1;
+    pair_last            = -1;
+    for (int phase = 0; phase < LANES; phase++) begin
+      pair_phase_broken[phase] = 0;
+      pair_phase_first[phase]  = "";
+    end
     monitor_on           = 1'b0;
     failures             = 0;
     for (int code = 0; code < 16; code++) begin
@@ -2679,6 +2977,8 @@ module milarite_fea_tb;
       "idle"         : run_idle();
       "commands"     : run_commands();
       "scan_clock"   : run_scan_clock();
+      "long_superframe" : run_long_superframe();
+      "pair_grant"   : run_pair_grant();
       default        : ;
     endcase
     end_run();
