@@ -61,6 +61,7 @@ set m5_strap              {width 0.12  spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap              {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set macro_m5_strap        {width 0.12  spacing 0.072 pitch 1.35 offset 0.3}
 set supply_pin_layer      M6
+set row_end_strap         $m5_strap
 
 # ----------------------------------------------------------------------------
 # Scan

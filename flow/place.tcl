@@ -13,6 +13,49 @@ source flow/rc_$design.tcl
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
+# Row ends beside the macros
+# ----------------------------------------------------------------------------
+
+# The rows east of the delay-line column start inside the first strap pitch,
+# whose strap falls in the macros' halo, so their rails are fed from the east
+# only. Two clock buffers at one such row end dropped 4.8 mV (0.69% against
+# 0.5%), so the rows take no cells up to the first strap.
+if {[info exists row_end_strap]} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set macro_east  {}
+  set macro_south {}
+  set macro_north {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_east  [$box xMax]
+      lappend macro_south [$box yMin]
+      lappend macro_north [$box yMax]
+    }
+  }
+  set row_start [expr {[tcl::mathfunc::max {*}$macro_east] + round($macro_halo_x * $dbu)}]
+
+  # the fixed end caps at the row starts stay outside it
+  set cap_east $row_start
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box xMin] >= $row_start && [$box xMin] < $row_start + $dbu} {
+      set cap_east [expr {max($cap_east, [$box xMax])}]
+    }
+  }
+  set core_west [[$block getCoreArea] xMin]
+  set pitch     [expr {round([dict get $row_end_strap pitch] * $dbu)}]
+  set first     [expr {$core_west + round([dict get $row_end_strap offset] * $dbu)}]
+  set strap_x   [expr {$first + $pitch * int(ceil(($row_start - $first) / double($pitch)))}]
+  set south     [expr {[tcl::mathfunc::min {*}$macro_south] - round($macro_halo_y * $dbu)}]
+  set north     [expr {[tcl::mathfunc::max {*}$macro_north] + round($macro_halo_y * $dbu)}]
+  odb::dbBlockage_create $block $cap_east $south $strap_x $north
+  puts [format "row ends: no cells from %.3f to %.3f um beside the macros" \
+    [expr {$cap_east / double($dbu)}] [expr {$strap_x / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
