@@ -77,6 +77,8 @@ if {![llength $leaves]} {
 
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing {*}$extract_args
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 follow_edits
 
 proc step_shift {step} {

@@ -23,7 +23,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations 50 -verbose
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick when read. Read before any wire, they picked another
+# register than the sign-off does (rec_ready missed by 16.8 ps at the
+# sign-off of release 1.4), so they are read again once the wires are known.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
