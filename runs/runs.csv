@@ -41,3 +41,7 @@ release_1_2,20e6cd4,milarite_fea,6_final,0.0,0.0,-1.7,-2.4,not read,25,0,99990,r
 release_1_3,ffcdd7c,fea_lane,6_final,20.3,0.0,9.4,39.2,15.0,0,0,7059,release_1_3.rst,"build/layout/fea_lane reports and logs of the release 1.3 checkout; flow WNS and TNS over the clocks, worst of SS and FF; DRC is the router's markers left; sign-off setup and hold from that run's report (SIGNOFF PASS)"
 cts_07_U11,8227a0e,milarite_fea,6_final,0.0,0.0,4.3,0.0,7.9,15,0,100297,cts_08_clock_slew.rst,"U6 with input port buffers restored after the routed balance; flow WNS and TNS over the clocks, worst of SS and FF; sign-off setup and hold from signoff --only electrical,slack; overflow is the global route's before detailed routing"
 cts_08_U12,d429c30,milarite_fea,6_final,0.0,0.0,3.6,6.1,8.1,16,0,100142,cts_08_clock_slew.rst,"the attempt's own layout folder, laid out before the balance's slew report left macros out; flow WNS and TNS over the clocks, worst of SS and FF; sign-off setup and hold from signoff --only clocks,electrical,slack; overflow is the global route's before detailed routing"
+release_1_4,a294e4e,fea_lane,6_final,13.2,0.0,5.9,48.9,14.2,not read,0,6997,release_1_4.rst,"build/layout/fea_lane reports and logs of the release 1.4 checkout; flow WNS and TNS over the clocks, worst of SS and FF; sign-off setup and hold from that run's report (SIGNOFF FAIL on ir only)"
+release_1_4,a294e4e,milarite_fea,6_final,0.0,0.0,0.7,-16.8,6.7,not read,0,99921,release_1_4.rst,"build/layout/milarite_fea reports and logs of the release 1.4 checkout; flow WNS and TNS over the clocks, worst of SS and FF; sign-off setup and hold from that run's report (SIGNOFF FAIL on slack and levels)"
+trial_32d623b,32d623b,fea_lane,6_final,16.6,0.0,7.9,41.2,13.8,not read,0,6974,release_1_4.rst,"trial layout at the flow of 32d623b in its own build folder; sign-off setup and hold from signoff --only power,ir,slack,electrical (all four pass, IR drop 0.23%)"
+trial_32d623b,32d623b,milarite_fea,6_final,2.3,0.0,3.6,-11.0,6.9,not read,0,100237,release_1_4.rst,"trial layout at the flow of 32d623b over the partition of the same trial; sign-off setup and hold from signoff --only slack,electrical (slack fails on truth_data[1079], electrical passes)"
