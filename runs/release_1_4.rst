@@ -109,7 +109,33 @@ buffers (about 190 ps); electrical passes and hold reads +6.9 ps. No whole
 sign-off was run on that layout, and the top's input paths with hold
 buffers stay open.
 
-BENCH_AFTER
+At commit 32d623b, which adds the bench runs ``long_superframe`` and
+``pair_grant``, the core resets during a read return in ``commands`` and the
+mended register-port rule, ``signoff run --only
+lock,design,bench,coverage,mutants`` passed at both levels (bench 14 of 14
+and 24 of 24, coverage 3 of 3, mutants 2 of 2), and ``make bench-rules
+bench-rules-test`` passed 12 of 12 runs and rejected both bad inputs. On the
+RTL before the mends, ``long_superframe`` fails at codeword 201 of the long
+superframe, ``pair_grant`` finds 8 of 316 records out of order with two
+saturated lanes and 43 of 316 with three, and the old register-port rule
+stops the ``commands`` run with "reg_rsp_valid high while core_rst_n is
+low".
+
+The mutant checks of that commit pass their bars with these survivors. The
+partition's draw keeps #4 (a constant bit in the entry port's refill),
+#6, #17, #21 and #98 as before, and #97 (``!follow`` stuck at 1 in the
+aligner's restart), #104 (the unpacker's frame tag never toggling) and #106
+(bit 6 of the live-word count stuck at 1) in the new logic. The top's draw
+keeps #15 and #92 as before, #107 (``!restart`` in the overflow check, #105
+in release 1.3), and #103 (the hand-over's frame end never loaded) and #108
+(the macro output kept valid after its word is taken) in the new logic.
+#97 is thought to change no output, since a follow handed over as a
+realignment ends the frame at the same 136 words, but no proof was run. The
+others need bench cases of a realignment before a superframe's 144th word,
+which are not in this release.
+
+The top's power figure of the run reads 122.43 mW against 516.78 mW in the
+figures of release 1.3; the cause was not examined.
 
 5. Own checks
 =============
