@@ -327,6 +327,11 @@ package fea_model_pkg;
     return 4 * ((word + share) % 4);
   endfunction
 
+  // Codewords completed by the first valid truth words of a superframe
+  function automatic int codewords_completed(int words);
+    return words >= SF_TRUTH_WORDS ? SF_CODEWORDS : SHARE_SYMBOLS * words / 12;
+  endfunction
+
   // ==========================================================================
   // Entries and records
   // ==========================================================================
@@ -477,6 +482,7 @@ package fea_model_pkg;
   class fea_lane_frame;
     int         lane;
     int         superframe;
+    int         codewords;
     codeword_t  truth   [SF_CODEWORDS];
     codeword_t  error   [SF_CODEWORDS];
     int         outcome [SF_CODEWORDS];
@@ -487,6 +493,7 @@ package fea_model_pkg;
     function new(int lane_number, int superframe_index);
       lane       = lane_number;
       superframe = superframe_index;
+      codewords  = SF_CODEWORDS;
       for (int m = 0; m < SF_CODEWORDS; m++) begin
         error[m]   = '0;
         outcome[m] = OUTCOME_CLEAN;
@@ -614,7 +621,7 @@ package fea_model_pkg;
     function void compare_frame(fea_lane_frame frame, bit counted);
       int count;
       int failure;
-      for (int m = 0; m < SF_CODEWORDS; m++) begin
+      for (int m = 0; m < frame.codewords; m++) begin
         count   = frame.error_count(m);
         failure = frame.class_of(m);
         if (counted) begin
@@ -677,7 +684,7 @@ package fea_model_pkg;
     function void add_frame(fea_lane_frame frame, int sf_number);
       fea_entry_group group;
       entry_t list [$];
-      for (int m = 0; m < SF_CODEWORDS; m++) begin
+      for (int m = 0; m < frame.codewords; m++) begin
         list.delete();
         frame.entries_of(m, sf_number, list);
         if (list.size() > 0) begin

@@ -112,6 +112,8 @@ module milarite_fea_tb;
   localparam int     GRANT_WAIT     = 6;
   localparam int     RESPONSE_WAIT  = 60;
   localparam int     LONG_PAUSE     = 80;
+  localparam int     RAISE_PAUSE    = 100;
+  localparam int     SHORT_PAUSE    = 3;
   localparam int     PAIR_SECOND    = 5;
   localparam int     PAIR_RECORDS   = 280;
 
@@ -149,6 +151,7 @@ module milarite_fea_tb;
   bit                 start_dropped [];
   longint             lane_start [];
   int                 slip [];
+  int                 lead_plan [];
   int                 sf_lead [];
   fea_truth_stream    stream;
   fea_lane_frame      frames [];
@@ -185,7 +188,8 @@ module milarite_fea_tb;
     return sf_pin[superframe];
   endfunction
 
-  // Valid truth words of a superframe, more than 144 where it runs long
+  // Valid truth words of a superframe, fewer than 144 where the next
+  // truth_start comes early, and more where it runs long
   function automatic int words_in(int superframe);
     return SF_TRUTH_WORDS + extra_words[superframe];
   endfunction
@@ -1104,7 +1108,7 @@ module milarite_fea_tb;
     int          owner;
     truth_mask_t mask;
     for (int superframe = 0; superframe + 1 < num_sf; superframe++) begin
-      if (extra_words[superframe] == 0) begin
+      if (extra_words[superframe] <= 0) begin
         continue;
       end
       next = stream.first_word(superframe + 1);
@@ -1191,11 +1195,12 @@ module milarite_fea_tb;
       frame.error[202] = 128'h1 << 64;
     end
 
-    // One error in every codeword of lane 0. The error of codeword 203 stays
-    // off bit 127, which a long superframe clears to keep its runs closed.
+    // One error in every codeword of lane 0. The error of the last codeword
+    // compared stays off bit 127, which a long or cut superframe clears to
+    // keep its runs closed.
     if (test_name == "long_superframe" && lane == 0) begin
       for (int m = 0; m < SF_CODEWORDS; m++) begin
-        frame.error[m]   = codeword_t'(1) << traffic_random.below(m == SF_CODEWORDS - 1 ? CODEWORD_BITS - 1 : CODEWORD_BITS);
+        frame.error[m]   = codeword_t'(1) << traffic_random.below(m == frame.codewords - 1 ? CODEWORD_BITS - 1 : CODEWORD_BITS);
         frame.outcome[m] = traffic_random.below(3);
       end
     end
@@ -1264,15 +1269,16 @@ module milarite_fea_tb;
     frames = new[LANES * num_sf];
     for (int lane = 0; lane < LANES; lane++) begin
       for (int superframe = 0; superframe < num_sf; superframe++) begin
-        frame = new(lane, superframe);
+        frame           = new(lane, superframe);
+        frame.codewords = codewords_completed(words_in(superframe));
         frame.build_truth(stream);
         if (!kind_quiet(kind_of(lane, superframe))) begin
           add_noise(frame);
           apply_special(frame);
         end
         if (kind_of(lane, superframe + 1) == KIND_CUT || kind_of(lane, superframe + 1) == KIND_CLEAR
-            || extra_words[superframe] > 0) begin
-          frame.error[SF_CODEWORDS - 1][CODEWORD_BITS - 1] = 1'b0;
+            || extra_words[superframe] != 0) begin
+          frame.error[frame.codewords - 1][CODEWORD_BITS - 1] = 1'b0;
         end
         frame.pack();
         frames[slot_of(lane, superframe)] = frame;
@@ -1321,7 +1327,7 @@ module milarite_fea_tb;
             aligned   = 1'b1;
             sf_number = 0;
             expected[lane].align_count++;
-          end else if (slip[slot_of(lane, superframe)] != 0) begin
+          end else if (slip[slot_of(lane, superframe)] != 0 || (superframe > 0 && extra_words[superframe - 1] < 0)) begin
             sf_number = 0;
           end
           if (kind_now == KIND_CLEAR) begin
@@ -1339,6 +1345,11 @@ module milarite_fea_tb;
         if (extra_words[superframe] > 0 && aligned) begin
           expected[lane].stop();
           aligned = 1'b0;
+        end
+
+        // an early truth_start realigns to the slipped start at once
+        if (extra_words[superframe] < 0 && aligned) begin
+          expected[lane].stop();
         end
         if (superframe == reset_superframe) begin
           expected[lane].clear();
@@ -1366,23 +1377,36 @@ module milarite_fea_tb;
     return total;
   endfunction
 
+  // A planned lead is the most that the lane reaches. Its superframes stay
+  // whole, so when truth starts early the next start word comes later and
+  // the lead shrinks. Only a pause in truth lets it grow back.
   task automatic schedule_superframe(int superframe, longint cycle);
     longint start;
     longint previous;
+    longint truth_cycle;
+    int     slot;
     sf_pin[superframe] = cycle;
     for (int lane = 0; lane < LANES; lane++) begin
-      start = lane_cycle_at(lane, core_time_fs(cycle)) - lead[lane] + slip_shift(lane, superframe);
+      slot        = slot_of(lane, superframe);
+      truth_cycle = lane_cycle_at(lane, core_time_fs(cycle));
+      start       = truth_cycle - (lead_plan[slot] >= 0 ? lead_plan[slot] : lead[lane]) + slip_shift(lane, superframe);
       if (superframe > 0) begin
         previous = lane_start[slot_of(lane, superframe - 1)];
-        if (previous >= 0 && start < previous + SF_LANE_WORDS + slip[slot_of(lane, superframe)]) begin
+        if (previous >= 0 && lead_plan[slot] >= 0 && start < previous + SF_LANE_WORDS + slip[slot]) begin
+          start = previous + SF_LANE_WORDS + slip[slot];
+        end
+        if (previous >= 0 && start < previous + SF_LANE_WORDS + slip[slot]) begin
           fatal($sformatf("bench: superframe %0d overlaps the previous one on lane %0d", superframe, lane));
         end
       end
       if (start <= lane_edge[lane] + 1) begin
         fatal($sformatf("bench: superframe %0d scheduled too late for lane %0d", superframe, lane));
       end
-      lane_start[slot_of(lane, superframe)] = start;
-      sf_lead[slot_of(lane, superframe)]    = lead[lane] - slip_shift(lane, superframe);
+      lane_start[slot] = start;
+      sf_lead[slot]    = int'(truth_cycle - start);
+      if (lead_plan[slot] >= 0 && !lead_aligns(sf_lead[slot])) begin
+        fatal($sformatf("bench: lead %0d of lane %0d in superframe %0d does not align", sf_lead[slot], lane, superframe));
+      end
     end
   endtask
 
@@ -2676,7 +2700,7 @@ module milarite_fea_tb;
       "idle"         : num_sf = 19;
       "commands"     : num_sf = 1;
       "scan_clock"   : num_sf = 3;
-      "long_superframe" : num_sf = 10;
+      "long_superframe" : num_sf = 18;
       "pair_grant"   : num_sf = 8;
       default        : begin
         $display("Unknown run +test=%s", test_name);
@@ -2693,12 +2717,14 @@ module milarite_fea_tb;
     start_dropped = new[num_sf];
     lane_start    = new[LANES * num_sf];
     slip          = new[LANES * num_sf];
+    lead_plan     = new[LANES * num_sf];
     sf_lead       = new[LANES * num_sf];
     for (int index = 0; index < LANES * num_sf; index++) begin
       kind[index]        = KIND_SKIP;
       clear_after[index] = 1'b0;
       lane_start[index]  = -1;
       slip[index]        = 0;
+      lead_plan[index]   = -1;
       sf_lead[index]     = -1;
     end
     for (int superframe = 0; superframe < num_sf; superframe++) begin
@@ -2836,9 +2862,25 @@ module milarite_fea_tb;
         // one to three extra words back to back, then an idle cycle ahead
         // of the extra words and one behind them, then pauses behind 144
         // and 145 words
-        extra_words = '{0, 0, 1, 2, 3, 2, 2, 0, 1, 0};
-        gap_word    = '{-1, -1, -1, -1, -1, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 2, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 1, -1};
-        gap_length  = '{0, 0, 0, 0, 0, 1, 1, LONG_PAUSE, LONG_PAUSE, 0};
+        extra_words = '{0, 0, 1, 2, 3, 2, 2, 0, 1, 0, 0, -80, 0, 0, -44, -20, -4, 0};
+        gap_word    = '{-1, -1, -1, -1, -1, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 2, SF_TRUTH_WORDS, SF_TRUTH_WORDS + 1,
+                        SF_TRUTH_WORDS, -1, -1, SF_TRUTH_WORDS, SF_TRUTH_WORDS, 100, -1, -1, -1};
+        gap_length  = '{0, 0, 0, 0, 0, 1, 1, LONG_PAUSE, LONG_PAUSE, RAISE_PAUSE, 0, 0, SHORT_PAUSE, RAISE_PAUSE,
+                        SHORT_PAUSE, 0, 0, 0};
+
+        // Truth starts early after 64, 100, 124 and 140 words, the second
+        // time behind a short pause. The lanes keep whole superframes and
+        // slip by one word pair, so each early start realigns to a new
+        // start. The pauses behind superframes 9 and 13 let the leads grow
+        // back to their plan.
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int superframe = 10; superframe < num_sf; superframe++) begin
+            lead_plan[slot_of(lane, superframe)] = 96 + lane % 5;
+            if (extra_words[superframe - 1] < 0) begin
+              slip[slot_of(lane, superframe)] = 2;
+            end
+          end
+        end
       end
       "pair_grant" : begin
         drops_allowed = 1'b1;
