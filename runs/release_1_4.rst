@@ -129,10 +129,19 @@ aligner's restart), #104 (the unpacker's frame tag never toggling) and #106
 keeps #15 and #92 as before, #107 (``!restart`` in the overflow check, #105
 in release 1.3), and #103 (the hand-over's frame end never loaded) and #108
 (the macro output kept valid after its word is taken) in the new logic.
-#97 is thought to change no output, since a follow handed over as a
-realignment ends the frame at the same 136 words, but no proof was run. The
-others need bench cases of a realignment before a superframe's 144th word,
-which are not in this release.
+
+Commit 42ed981 adds to ``long_superframe`` early truth_starts while aligned,
+after 64, 100, 124 and 140 valid words, with the codewords completed before
+each one compared, counted and reported, and idle gaps before a realignment
+and a follow. At commit 45cecb2 the partition's check catches #106 (26 of 30
+and 17 of 20, survivors #4, #6, #17, #21, #97, #98 and #104) and the top's
+catches #103 (survivors #15, #92, #107 and #108), with bench 14 of 14 and
+24 of 24 and ``bench-rules`` 12 of 12. #97 and #104 are argued to change no
+output, and no proof was run: a follow handed over as a realignment ends the
+frame at the same 136 words, and at most one new word, whose tag is right in
+both designs, is queued when the last old codeword drops the old ones. #107
+needs a restart in the cycle in which the unread words first pass 118, and
+#108 a state that already underflows in the original; neither has a case.
 
 The top's power figure of the run reads 122.43 mW against 516.78 mW in the
 figures of release 1.3; the cause was not examined.
