@@ -100,6 +100,11 @@ set cts_root_buffer       BUFx12f_ASAP7_75t_SL
 set cts_max_skew          25
 set cts_max_slew          45
 set cts_cluster_size      20
+# The layout steps read timing as the sign-off does, by the tables with no
+# crosstalk (tools/hooks/timing_aim.tcl). With the router's crosstalk
+# allowance the steps inserted 4,023 hold buffers in the partition, and
+# 1,922 by the tables (trial layouts at seven threads).
+set timing_reading        tables
 set hold_margin           8
 set cts_extra_args        {}
 
@@ -138,6 +143,6 @@ set place_seed            1
 set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 set slew_margin           10
 set cap_margin            10
-set setup_margin          0
+set setup_margin          5
 set layer_adjustment      0.25
 

@@ -25,7 +25,7 @@ PIN_ORDER    := pins/milarite_fea.pins
 
 LANE_VIEWS := $(LANE_DIR)/views/fea_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/views/fea_lane_$(corner).lib)
 
-.PHONY: place-lane place-top layout-lane layout-top pin-order check-pin-order check-floorplan \
+.PHONY: place-lane place-top layout-lane layout-top pin-order check-pin-order check-floorplan row-ends \
         check-floorplan-lane check-floorplan-top check-floorplan-test check-supply-test FORCE
 
 place-lane: $(LANE_DIR)/2_place.odb $(LANE_DIR)/2_place.png
@@ -247,3 +247,13 @@ check-supply-test: $(LANE_DIR)/2_place.odb
 	  fi
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Row ends and the straps that feed them (a report, read by hand)
+# ----------------------------------------------------------------------------
+
+# Each row end's distance to the nearest M5 strap of each supply, on both
+# levels' routed layouts, with the strap pitch of each level
+row-ends: $(LANE_DIR)/6_final.def $(TOP_DIR)/6_final.def
+	@python3 flow/row_ends.py $(LANE_DIR)/6_final.def M5 2.7
+	@python3 flow/row_ends.py $(TOP_DIR)/6_final.def M5 5.4

@@ -156,10 +156,18 @@ set cts_root_buffer       BUFx12f_ASAP7_75t_SL
 set cts_max_skew          25
 set cts_max_slew          45
 set cts_cluster_size      20
-# Hold is met at the fast corner with the router's crosstalk allowance,
-# which already covers what a margin would; each fast-corner buffer costs
-# three times its delay on the setup side of the same path.
-set hold_margin           0
+# The layout steps read timing as the sign-off does, by the tables with no
+# crosstalk (tools/hooks/timing_aim.tcl). With the router's crosstalk
+# allowance on the routed top of commit 32d623b, they read setup at SS
+# 90 ps and hold at FF 31 ps worse than the sign-off on the same layout, on
+# average over the ends within 150 ps of missing; by the tables they read
+# within 0.1 and 0.7 ps of it (standard deviation 3.2 and 4.1 ps). The
+# allowance had hold repair add buffers that the sign-off did not need:
+# six of them (190 ps at SS) took truth_data[1079] 11.0 ps past setup.
+set timing_reading        tables
+# Hold and setup margins cover the spread between the two readings; each
+# fast-corner buffer costs three times its delay on the setup side.
+set hold_margin           4
 
 # Leaves of the trees of registers on paths between the levels are brought
 # into the window of section 7.2 on the routed layout: the partition's
@@ -201,7 +209,7 @@ set route_target          0.8
 set place_seed            1
 set slew_margin           10
 set cap_margin            10
-set setup_margin          0
+set setup_margin          5
 set layer_adjustment      0.25
 
 # ----------------------------------------------------------------------------

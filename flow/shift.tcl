@@ -125,7 +125,8 @@ proc scan_clock_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    # Repair may split the net with a pair of inverters as well as buffers
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[scan_clock_loads [$output getNet]]
