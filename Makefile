@@ -203,10 +203,13 @@ ci: ci-bench
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS, then the whole sign-off of each level and
-# the project's own checks across the levels, side by side. The top's run
-# reads the partition's verdict at its end, long after the partition's run
-# has ended.
+# Both levels from the RTL to GDS, then the whole sign-off of the partition
+# beside the project's own checks, and the top's once the partition's has
+# ended, as the sign-off's own help on levels asks. Begun beside the
+# partition's run in release 1.5, the top's run failed levels ("no run of
+# its own has judged this GDS") although the partition's run had ended with
+# SIGNOFF PASS an hour before it, and its power counted no partition;
+# signoff run --only levels after both passed.
 OWN_CHECKS := clock-report clock-report-test flat-timing flat-timing-test \
               scan-shift-lane scan-shift-top scan-shift-test \
               scan-enable-lane scan-enable-top scan-enable-test \
@@ -218,17 +221,16 @@ OWN_CHECKS += port-slack port-slack-test
 .PHONY: signoff signoff-lane signoff-top own-checks
 # A level that is not signed off must not stop the rest: each part runs,
 # and the target fails after all of them if any failed. The partition's
-# sign-off and the own checks take four threads each beside the top's.
+# sign-off and the own checks take four threads each beside each other.
 OWN_THREADS  ?= 4
 LANE_SIGNOFF_JOBS ?= 4
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layout-lane layout-top || status=1; \
-	$(MAKE) --no-print-directory signoff-lane SIGNOFF_JOBS=$(LANE_SIGNOFF_JOBS) > $(BUILD)/signoff_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory -k own-checks THREADS=$(OWN_THREADS) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory signoff-lane SIGNOFF_JOBS=$(LANE_SIGNOFF_JOBS) > $(BUILD)/signoff_lane.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	wait $$lane || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD)/signoff_lane.log $(BUILD)/own_checks.log; \
 	exit $$status
