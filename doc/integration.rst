@@ -124,13 +124,12 @@ square, at a pitch of 33.4 by 32.4 um over the partitions and the log banks,
 with a VDD and a VSS column on either side of every partition's centre line.
 The static drop budget is 3% per rail, of which 0.5% is used inside the
 partition and 2.5% at the top. The power and drop figures at the workload
-are those of the sign-off run named in the README's release section.
+are those of the sign-off run named in the README's status section.
 
 6. Open items
 =============
 
-The items that are not closed are listed in the README's release section
-with their figures: the top's clock insertion against the plan's 350 ps,
-and any sign-off row that stands in ``signoff/pending``. Timing views of the
-register files and the SRAM macros are typical only, so paths through them
-and their power are estimates.
+The items that are not closed are listed in the README's status section
+with their figures, and each stands in ``signoff/pending``. Timing views of
+the register files and the SRAM macros are typical only, so paths through
+them and their power are estimates.

@@ -45,3 +45,7 @@ release_1_4,a294e4e,fea_lane,6_final,13.2,0.0,5.9,48.9,14.2,not read,0,6997,rele
 release_1_4,a294e4e,milarite_fea,6_final,0.0,0.0,0.7,-16.8,6.7,not read,0,99921,release_1_4.rst,"build/layout/milarite_fea reports and logs of the release 1.4 checkout; flow WNS and TNS over the clocks, worst of SS and FF; sign-off setup and hold from that run's report (SIGNOFF FAIL on slack and levels)"
 trial_32d623b,32d623b,fea_lane,6_final,16.6,0.0,7.9,41.2,13.8,not read,0,6974,release_1_4.rst,"trial layout at the flow of 32d623b in its own build folder; sign-off setup and hold from signoff --only power,ir,slack,electrical (all four pass, IR drop 0.23%)"
 trial_32d623b,32d623b,milarite_fea,6_final,2.3,0.0,3.6,-11.0,6.9,not read,0,100237,release_1_4.rst,"trial layout at the flow of 32d623b over the partition of the same trial; sign-off setup and hold from signoff --only slack,electrical (slack fails on truth_data[1079], electrical passes)"
+trial_7b42b1c,7b42b1c,fea_lane,6_final,21.8,0.0,10.3,26.5,10.3,not read,0,6711,release_1_5.rst,"trial layout at the flow of 7b42b1c (timing read by the tables) at seven threads in its own build folder; routed DEF identical to release_1_5's; sign-off setup and hold from signoff --only power,ir,slack,electrical (all pass but the stale pending row, IR drop 0.233%)"
+trial_7b42b1c,7b42b1c,milarite_fea,6_final,0.0,0.0,6.4,0.0,6.5,not read,0,99096,release_1_5.rst,"trial layout at the flow of 7b42b1c over the partition of the same trial; routed DEF identical to release_1_5's; sign-off from signoff --only slack,electrical (setup 0.0 ps at the lockup latches, +21.8 ps elsewhere; fails only on the stale pending row)"
+release_1_5,5f589e6,fea_lane,6_final,21.8,0.0,10.3,26.5,10.3,not read,0,6711,release_1_5.rst,"build/layout/fea_lane logs of the release 1.5 checkout; flow WNS and hold from the routed repair's last kept round; sign-off setup and hold from that run's report (SIGNOFF PASS)"
+release_1_5,5f589e6,milarite_fea,6_final,0.0,0.0,6.4,0.0,6.5,not read,0,99096,release_1_5.rst,"build/layout/milarite_fea logs of the release 1.5 checkout; flow WNS and hold from the routed repair's last kept round; sign-off setup 0.0 ps at the lockup latches (+21.8 ps elsewhere) and hold from that run's report (SIGNOFF FAIL on levels alone)"
