@@ -661,10 +661,12 @@ from the requirements and the changed specification and no other file. Its findi
        beside the registers add 23 to 217 ps a tap. The lane 6 buffers to
        the port gate read 89.6 ps from the arrivals of 181.6 and 271.2 ps
        in the clock path report of the routed top of 109a59b, so the
-       column adds to 365.6 ps. Open: the router's own timing reads the
-       taps of lanes 5 to 7 up to 33.6 ps short of setup, which the
-       sign-off does not, and the lane stage table is not measured again
-       on release 1.2
+       column adds to 365.6 ps. The router's own timing read the taps of
+       lanes 5 to 7 up to 33.6 ps short of setup, which the sign-off did
+       not, while it took its crosstalk allowance; it reads by the tables
+       since release 1.5 (runs record release_1_5, section 2), where the
+       taps meet setup by +135.6 ps at SS at the worst (port-slack). Open:
+       the lane stage table is not measured again after release 1.2
 
 7. Review of the top's own clock trunk
 ======================================
