@@ -321,15 +321,22 @@ RUN=release_1_5`` wrote ``runs/clock_report.rst`` and
 6. The top's sign-off after the partition's
 ===========================================
 
-The top's whole sign-off was started again on the release checkout at
-11:19 UTC, once the partition's run had ended, with ``signoff run
+The top's whole sign-off was started again on the release checkout at 11:19
+UTC, once the partition's run had ended, with ``signoff run
 signoff/milarite_fea.toml -j 14 --record`` and its own output folder, the
-layouts and every input unchanged. It had not ended when this record was
-written.
+layouts and every input unchanged. It ended at 13:01 UTC with SIGNOFF PASS:
+29 checks passed, ``levels`` among them, and frozen, antenna, rebuilt,
+faults and record had nothing to judge. Its figures equal the release run's
+but for the power, 515.4 mW, in which each of the eight partitions counts
+with the 50.49 mW of its own run. ``--record`` renewed ``runs/signoff.csv``
+with them.
 
 7. Open
 =======
 
+* Both levels are signed off on the release layouts, but not by one ``make
+  signoff``: the target with the corrected order (commit 2c4dec0) has not
+  been run whole.
 * ``mutant-proofs``: #21 and #109 stay undecided (pending row
   ``mutant_proofs``).
 * Mutant survivors without a case or a proof: partition #97 and #104

@@ -26,7 +26,7 @@ milarite_fea,exceptions,27
 milarite_fea,hold_slack_ns,0.006532
 milarite_fea,max_delays_ns,15.2463
 milarite_fea,period_ns,0.8
-milarite_fea,power_mw,111.453
+milarite_fea,power_mw,515.357
 milarite_fea,setup_slack_ns,0
 milarite_fea,synth_cells,19142
 milarite_fea,timed_endpoints,38246
