@@ -205,11 +205,9 @@ ci: ci-bench
 
 # Both levels from the RTL to GDS, then the whole sign-off of the partition
 # beside the project's own checks, and the top's once the partition's has
-# ended, as the sign-off's own help on levels asks. Begun beside the
-# partition's run in release 1.5, the top's run failed levels ("no run of
-# its own has judged this GDS") although the partition's run had ended with
-# SIGNOFF PASS an hour before it, and its power counted no partition;
-# signoff run --only levels after both passed.
+# ended: the top's levels check and its power read the partition's verdict
+# and figures from the partition's own run, as the sign-off's help on levels
+# says.
 OWN_CHECKS := clock-report clock-report-test flat-timing flat-timing-test \
               scan-shift-lane scan-shift-top scan-shift-test \
               scan-enable-lane scan-enable-top scan-enable-test \
@@ -239,11 +237,23 @@ signoff:
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 
-signoff-lane: layout-lane
-	$(SIGNOFF) run signoff/fea_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# The partition's run leaves its exit status in LANE_SIGNOFF_END once it has
+# ended, and removes it while it runs; the top's run starts only when that
+# file is there and newer than the partition's GDS, since it reads the
+# partition's verdict and power from the partition's own run.
+LANE_SIGNOFF_END := $(BUILD)/signoff_lane.end
 
-# The top's run reads the partition's verdict from the partition's own run
-signoff-top: layout-top
+signoff-lane: layout-lane
+	@rm -f $(LANE_SIGNOFF_END)
+	@status=0; $(SIGNOFF) run signoff/fea_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
+	echo $$status > $(LANE_SIGNOFF_END); exit $$status
+
+.PHONY: lane-signoff-ended
+lane-signoff-ended:
+	@test -f $(LANE_SIGNOFF_END) -a $(LANE_SIGNOFF_END) -nt $(LANE_DIR)/6_final.gds || \
+	{ echo "signoff-top: no ended run of the partition's whole sign-off on its present GDS; run make signoff-lane first"; exit 1; }
+
+signoff-top: lane-signoff-ended layout-top
 	$(SIGNOFF) run signoff/milarite_fea.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)

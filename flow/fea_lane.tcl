@@ -101,9 +101,8 @@ set cts_max_skew          25
 set cts_max_slew          45
 set cts_cluster_size      20
 # The layout steps read timing as the sign-off does, by the tables with no
-# crosstalk (tools/hooks/timing_aim.tcl). With the router's crosstalk
-# allowance the steps inserted 4,023 hold buffers in the partition, and
-# 1,922 by the tables (trial layouts at seven threads).
+# crosstalk allowance (tools/hooks/timing_aim.tcl), so that repair mends
+# the misses that the sign-off sees and pads no path it does not need.
 set timing_reading        tables
 set hold_margin           8
 set cts_extra_args        {}

@@ -157,14 +157,8 @@ set cts_max_skew          25
 set cts_max_slew          45
 set cts_cluster_size      20
 # The layout steps read timing as the sign-off does, by the tables with no
-# crosstalk (tools/hooks/timing_aim.tcl). With the router's crosstalk
-# allowance on the routed top of commit 32d623b, they read setup at SS
-# 175.2 ps and hold at FF 31.9 ps worse than the sign-off on the same
-# layout, on average over the ends within 150 ps of missing at the layout
-# steps; by the tables within 0.0 and 0.7 ps of it (standard deviations
-# 3.0 and 4.1 ps; flow/slack_compare.py, runs record release_1_5). The
-# allowance had hold repair add buffers that the sign-off did not need:
-# six of them (190 ps at SS) took truth_data[1079] 11.0 ps past setup.
+# crosstalk allowance (tools/hooks/timing_aim.tcl), so that repair mends
+# the misses that the sign-off sees and pads no path it does not need.
 set timing_reading        tables
 # Hold and setup margins cover the spread between the two readings; each
 # fast-corner buffer costs three times its delay on the setup side.
