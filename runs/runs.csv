@@ -50,3 +50,5 @@ trial_7b42b1c,7b42b1c,milarite_fea,6_final,0.0,0.0,6.4,0.0,6.5,not read,0,99096,
 release_1_5,5f589e6,fea_lane,6_final,21.8,0.0,10.3,26.5,10.3,not read,0,6711,release_1_5.rst,"build/layout/fea_lane logs of the release 1.5 checkout; flow WNS and hold from the routed repair's last kept round; sign-off setup and hold from that run's report (SIGNOFF PASS)"
 release_1_5,5f589e6,milarite_fea,6_final,0.0,0.0,6.4,0.0,6.5,not read,0,99096,release_1_5.rst,"build/layout/milarite_fea logs of the release 1.5 checkout; flow WNS and hold from the routed repair's last kept round; sign-off setup 0.0 ps at the lockup latches (+21.8 ps elsewhere) and hold from that run's report (SIGNOFF FAIL on levels alone)"
 release_1_5_top_after,5f589e6,milarite_fea,6_final,0.0,0.0,6.4,0.0,6.5,not read,0,99096,release_1_5.rst,"the top's whole sign-off run again on the release 1.5 checkout and layouts after the partition's run (SIGNOFF PASS, 29 checks; power 515.36 mW with each partition at its own run's 50.49 mW); flow figures as release_1_5"
+release_1_6,f7da3a2,fea_lane,6_final,21.8,0.0,10.3,26.5,10.3,not read,0,6711,release_1_6.rst,"build/layout/fea_lane logs of the release 1.6 checkout (make signoff); flow WNS and hold from the routed repair's last kept round; sign-off setup and hold from that run's report (SIGNOFF PASS); routed DEF identical to release_1_5's"
+release_1_6,f7da3a2,milarite_fea,6_final,0.0,0.0,6.4,0.0,6.5,not read,0,99096,release_1_6.rst,"build/layout/milarite_fea logs of the release 1.6 checkout (make signoff); flow WNS and hold from the routed repair's last kept round; sign-off setup 0.0 ps at the lockup latches (+21.8 ps elsewhere) and hold from that run's report (SIGNOFF PASS after the partition's run); routed DEF identical to release_1_5's"
