@@ -13,11 +13,12 @@ Run release_1_6
 ``make signoff THREADS=7 SIGNOFF_JOBS=12 LANE_SIGNOFF_JOBS=8 OWN_THREADS=4
 SIGNOFF_ARGS=--record`` was run once in a clean checkout of commit f7da3a2
 beside the locked limits, with ``build/`` empty, from 13:32 UTC. The
-checkout differs from release 1.5 (commit 5f589e6) only in the order of the
+checkout differs from release 1.5 (commit 5f589e6) in the order of the
 ``signoff`` target, which runs the partition's whole sign-off to its end
 before the top's starts (``signoff-top`` refuses to start without an ended
-partition run newer than the partition's GDS), and in comments and
-documents. At seven threads the routed DEFs of both levels are identical,
+partition run newer than the partition's GDS), in two study scripts outside
+the build (``tools/aim_compare.tcl``, ``flow/slack_compare.py``), in the
+pending rows' text, and in comments, documents and run records. At seven threads the routed DEFs of both levels are identical,
 byte for byte, to those of release 1.5.
 
 The parts took the times given in the table below.
